@@ -1019,3 +1019,17 @@ pass their bars (the README gives the figures and their runs). The slice
 closes placed timing at SS (run S3) and the top closes placed timing on the
 slice's placed views (run T2). The figures in this document are planning
 estimates unless a run is named with them.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The receive FIFO's overflow assertion (``rqs_rx_fifo``) checks only
+       once the FIFO has seen its reset; simulation only, the synthesized
+       netlist is unchanged (byte for byte, checked by a fresh synthesis)
+     - The first whole sign-off run of the slice (gatesim): from random and
+       all-ones starts the spine's reset pipe can hold ``rst_n`` high before
+       reset reaches it, and the assertion fired at the first clock edge

@@ -88,11 +88,24 @@ module rqs_rx_fifo #(
 
   assign out_valid = (count != '0);
 
-  // Overflow means the sender broke the ready rule
+  // Overflow means the sender broke the ready rule. The check starts once this
+  // FIFO has seen its reset: from a random start the reset pipe's registers
+  // may hold rst_n high before reset has reached them, and the sender's
+  // state means nothing until then. Simulation only.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && (count == COUNT_W'(DEPTH))));
     end
   end
+`endif
 
 endmodule
