@@ -181,10 +181,13 @@ puts [format "Early branch kept on %s, %.1f ps off the target" [lindex $kept 0] 
 # ------------------------------------------------------------------------------
 # Non-default rule
 # ------------------------------------------------------------------------------
-# Double width and spacing on the tree nets that drive only clock buffers.
-# Leaf nets keep the default rule: with double width at the dense flop clock
-# pins the detailed router did not converge.
-create_ndr -name clock_double -spacing {M2:M6 *2} -width {M2:M6 *2}
+# Double spacing at the default width on the tree nets that drive only
+# clock buffers. ASAP7's rules forbid a wire width that is an even multiple
+# of the minimum (M4.W.3, M5.W.3) and bends on M4 to M6: double width broke
+# them over 600 times in the first sign-off run. Leaf nets keep the default
+# rule: with the rule at the dense flop clock pins the detailed router did
+# not converge.
+create_ndr -name clock_double -spacing {M2:M6 *2}
 
 set trunk_nets 0
 set nets [list [$block findNet clk] [$block findNet ring_clk]]
@@ -219,7 +222,9 @@ puts "Clock trunk nets on the non-default rule: $trunk_nets"
 # Repair on the built tree
 # ------------------------------------------------------------------------------
 # The port budgets now count from the mean flop arrival, so the constraints
-# are read again. Hold keeps 10 ps in hand, since flat timing across both
+# are read again. Setup keeps 15 ps in hand for routing (the first routed
+# slice lost 16 ps on the scan_en tree between placement and sign-off
+# parasitics). Hold keeps 10 ps in hand, since flat timing across both
 # levels reads a block's hold a few ps worse than the block alone.
 set ::clock_tree_built 1
 read_constraints $sdc_file
@@ -227,7 +232,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "After the tree\n[corner_slacks]"
 
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -max_utilization 85
 detailed_placement
 optimize_mirroring

@@ -18,6 +18,27 @@ setup_timing [file dirname $flow_dir]/constraints/rqs_slice_func.sdc
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+# Every switching input gets a buffer at its pin. enq_valid and scan_en
+# reached logic straight from the port in the first sign-off run (electrical
+# check); the other inputs had a repair buffer or a register there.
+foreach port {enq_valid scan_en} {
+  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name ${port}_input_buffer -net_name ${port}_buffered
+}
+
+# The scan enable reaches about 6,400 pins. Global placement's timing mode
+# left it a chain of 241 buffers 13 deep, whose last pin the placement
+# estimate put 2.25 ns behind the port; it is replaced by a balanced tree
+# (flow/common/fanout.tcl), which brought that pin to 0.42 ns.
+source $flow_dir/common/fanout.tcl
+set chain [fanout_buffers_below $block [[fanout_port_buffer_net $block scan_en] getName]]
+if {[llength $chain] > 0} {
+  remove_buffers {*}$chain
+}
+fanout_tree $block [[fanout_port_buffer_net $block scan_en] getName] 16 \
+  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} scan_en_tree
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

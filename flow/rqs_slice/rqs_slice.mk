@@ -71,7 +71,7 @@ slice-stitch: slice-global
 
 slice-place: slice-stitch
 	$(SLICE_STAGE) $(SLICE_BUILD)/place.stamp $(SLICE_BUILD)/stitch.stamp \
-	  flow/rqs_slice/place.tcl $(SLICE_COMMON) -- \
+	  flow/rqs_slice/place.tcl flow/common/fanout.tcl $(SLICE_COMMON) -- \
 	  $(SLICE_OPENROAD) $(SLICE_BUILD)/logs/place.log flow/rqs_slice/place.tcl
 	$(SLICE_STAGE) $(SLICE_BUILD)/hold.stamp $(SLICE_BUILD)/place.stamp \
 	  flow/rqs_slice/hold_estimate.tcl $(SLICE_COMMON) -- \
@@ -98,7 +98,7 @@ slice-groute: slice-cts
 	  $(SLICE_OPENROAD) $(SLICE_BUILD)/logs/global_route.log flow/rqs_slice/route.tcl
 
 # Search and repair iterations of the detailed router
-SLICE_ROUTE_ITERATIONS ?= 3
+SLICE_ROUTE_ITERATIONS ?= 20
 
 slice-route: slice-groute
 	$(SLICE_STAGE) $(SLICE_BUILD)/route.stamp $(SLICE_BUILD)/global_route.stamp \
@@ -118,7 +118,7 @@ slice-gds: slice-route
 # a session of its own
 slice-views: slice-route
 	$(SLICE_STAGE) $(SLICE_BUILD)/views.stamp $(SLICE_BUILD)/route.stamp \
-	  flow/rqs_slice/views.tcl flow/rqs_slice/corners.tcl constraints/rqs_slice_func.sdc $(SLICE_COMMON) -- \
+	  flow/rqs_slice/views.tcl flow/rqs_slice/corners.tcl flow/common/extraction.tcl constraints/rqs_slice_func.sdc $(SLICE_COMMON) -- \
 	  bash -c 'set -e; for corner in slow fast typical; do \
 	    env SLICE_CORNER=$$corner $(SLICE_OPENROAD) $(SLICE_BUILD)/logs/views_$$corner.log flow/rqs_slice/views.tcl; done'
 

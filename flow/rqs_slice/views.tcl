@@ -36,7 +36,8 @@ foreach line [split [read $source_sdc] \n] {
 close $source_sdc
 close $view_sdc
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source $flow_dir/common/extraction.tcl
+extract_routed
 
 set ::clock_tree_built 1
 read_constraints $views/rqs_slice_$corner.sdc

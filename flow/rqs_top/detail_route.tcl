@@ -1,6 +1,10 @@
 # ==============================================================================
-# detail_route.tcl : detailed route, fill and final views
+# detail_route.tcl : detailed route on the tree's slice views
 # ==============================================================================
+# The tree and both routing stages read slice views written from the slice's
+# tree database, so that the top can be routed while the slice is; the ECO
+# stage (eco.tcl) then times the routed top on the routed slice's views and
+# repairs it. This stage writes route.odb, with fill, for that stage.
 
 # Platform settings of the synthesis run. They name the slice views of the
 # synthesis run, so the views for timing are taken first.
@@ -51,25 +55,11 @@ check_supplies $block
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
-write_db $build/final.odb
-write_def $build/final.def
+write_db $build/route.odb
 
-# The netlist leaves out taps, fill and decaps, which have no function
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $build/final.v
+source $::env(TOP_FLOW)/../common/extraction.tcl
+extract_routed
 
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/final.spef
 foreach corner {slow fast} {
     puts "route: $corner corner, extracted"
     report_checks -path_delay max -corner $corner -format end

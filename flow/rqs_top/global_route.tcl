@@ -47,7 +47,9 @@ foreach corner {slow fast} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
-repair_timing -hold -hold_margin 5
+# Hold keeps 10 ps in hand: run T3 lost up to 72 ps of hold between this
+# estimate and extraction, which the ECO stage repairs on the routed views
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 

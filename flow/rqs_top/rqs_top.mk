@@ -59,11 +59,13 @@ top-synth: top-slice-views
 # ------------------------------------------------------------------------------
 TOP_LOGS := $(TOP_BUILD)/logs
 
-# One own stage: its name, then the inputs beside its script
+# One own stage: its name, the inputs beside its script, and optionally the
+# slice views that it reads in place of SLICE_VIEWS
 define top_stage
 	mkdir -p $(TOP_LOGS)
 	scripts/run_stage.sh $(TOP_BUILD)/$(1).stamp $(2) -- \
 	    bash -c 'set -o pipefail; TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) QT_QPA_PLATFORM=offscreen \
+	        SLICE_VIEWS=$(or $(3),$(SLICE_VIEWS)) \
 	        openroad -threads $(TOP_THREADS) -no_init -exit $(TOP_FLOW)/$(1).tcl 2>&1 | tee $(TOP_LOGS)/$(1).log'
 endef
 
@@ -88,19 +90,37 @@ top-route-estimate: top-place
 # ------------------------------------------------------------------------------
 # Clock trees, routing and GDS
 # ------------------------------------------------------------------------------
-# The timing stages read the views named here, not those of the synthesis run
+# The tree and routing stages read views written from the slice's tree
+# database (clock wires estimated on M5, one session per corner), so that
+# the top is routed while the slice is. The ECO stage then times the routed
+# top on the routed slice's views (SLICE_VIEWS) and repairs it.
 export SLICE_VIEWS
 
-TOP_VIEW_LIBS := $(SLICE_VIEWS)/rqs_slice_slow.lib $(SLICE_VIEWS)/rqs_slice_fast.lib
+TOP_TREE_VIEWS := $(TOP_BUILD)/tree_views
+SLICE_TREE_DB  ?= build/rqs_slice/cts.odb
+TOP_TREE_LIBS  := $(TOP_TREE_VIEWS)/rqs_slice_slow.lib $(TOP_TREE_VIEWS)/rqs_slice_fast.lib
+TOP_VIEW_LIBS  := $(SLICE_VIEWS)/rqs_slice_slow.lib $(SLICE_VIEWS)/rqs_slice_fast.lib
 
-.PHONY: top-cts top-route top-gds
-top-cts: top-place slice-views
-	$(call top_stage,cts,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl $(TOP_VIEW_LIBS))
+.PHONY: top-tree-views top-cts top-route top-eco top-gds
+top-tree-views: slice-cts
+	mkdir -p $(TOP_TREE_VIEWS) $(TOP_BUILD)/logs
+	scripts/run_stage.sh $(TOP_BUILD)/tree_views.stamp $(SLICE_TREE_DB) $(TOP_FLOW)/slice_views.tcl \
+	    constraints/rqs_slice_func.sdc -- \
+	    bash -c 'set -e; for corner in slow fast typical; do \
+	        SLICE_DB=$(SLICE_TREE_DB) SLICE_VIEWS=$(TOP_TREE_VIEWS) SLICE_CORNER=$$corner SLICE_TREE=1 \
+	        openroad -threads $(TOP_THREADS) -no_init -exit $(TOP_FLOW)/slice_views.tcl \
+	        > $(TOP_BUILD)/logs/tree_views_$$corner.log 2>&1; done'
+
+top-cts: top-place top-tree-views
+	$(call top_stage,cts,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl $(TOP_TREE_LIBS),$(TOP_TREE_VIEWS))
 
 top-route: top-cts
-	$(call top_stage,global_route,$(TOP_BUILD)/cts.stamp $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl constraints/rqs_top_func.sdc $(TOP_FLOW)/congestion_picture.tcl $(TOP_VIEW_LIBS))
-	$(call top_stage,detail_route,$(TOP_BUILD)/global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
-	$(call top_stage,route_picture,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/route_picture.tcl $(TOP_FLOW)/route_picture_view.tcl)
+	$(call top_stage,global_route,$(TOP_BUILD)/cts.stamp $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl constraints/rqs_top_func.sdc $(TOP_FLOW)/congestion_picture.tcl $(TOP_TREE_LIBS),$(TOP_TREE_VIEWS))
+	$(call top_stage,detail_route,$(TOP_BUILD)/global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_TREE_LIBS),$(TOP_TREE_VIEWS))
+
+top-eco: top-route slice-views
+	$(call top_stage,eco,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
+	$(call top_stage,route_picture,$(TOP_BUILD)/eco.stamp $(TOP_FLOW)/route_picture.tcl $(TOP_FLOW)/route_picture_view.tcl)
 
 # The slice's GDS is merged in. The SRAM views have no layout, so their
 # cells stay empty.
@@ -110,8 +130,8 @@ TOP_LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 TOP_LAYOUT_GDS = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds) \
     build/rqs_slice/final.gds
 
-top-gds: top-route slice-gds
-	scripts/run_stage.sh $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/detail_route.stamp $(TOP_LAYOUT_GDS) -- \
+top-gds: top-eco slice-gds
+	scripts/run_stage.sh $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/eco.stamp $(TOP_LAYOUT_GDS) -- \
 	    bash -c 'set -o pipefail; \
 	        $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	            --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

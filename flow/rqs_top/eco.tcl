@@ -1,0 +1,167 @@
+# ==============================================================================
+# eco.tcl : timing ECO of the routed top on the routed slice's views
+# ==============================================================================
+# The tree and routing stages read slice views written from the slice's tree
+# database, so that the top is routed while the slice is. This stage reads
+# the routed top, times it on the views of the routed slice (SLICE_VIEWS)
+# with extracted parasitics, and repairs hold by buffers on the routed
+# database: the existing cells stay where they are, the new buffers are
+# legalised around them, and only the nets whose pins changed are rerouted.
+# It writes the final database, DEF, netlist and parasitics.
+
+set build $::env(TOP_BUILD)
+set views $::env(SLICE_VIEWS)
+source $build/synth/objects/vars.tcl
+source $::env(TOP_FLOW)/../common/checks.tcl
+source $::env(TOP_FLOW)/../common/extraction.tcl
+
+read_db $build/route.odb
+set block [ord::get_db_block]
+
+source $::env(TOP_FLOW)/corners.tcl
+source $::env(TOP_FLOW)/route_setup.tcl
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+set reports $build/reports
+file mkdir $reports
+
+# Hold is repaired to this margin, in ps: flat timing across both levels reads
+# hold a few ps worse than the top on the slice's views
+set hold_margin 15
+
+# ------------------------------------------------------------------------------
+# Timing on the routed slice's views
+# ------------------------------------------------------------------------------
+# New nets are estimated from placement; every routed net is extracted
+estimate_parasitics -placement
+extract_routed
+
+proc eco_slacks {label} {
+    foreach corner {slow fast} {
+        set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
+        set hold  [sta::worst_slack_scene [sta::find_scene $corner] min]
+        puts [format "eco: %-22s %-4s setup %8.1f ps  hold %8.1f ps" $label $corner \
+            [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+    }
+}
+eco_slacks "before repair"
+
+# ------------------------------------------------------------------------------
+# Hold repair on the routed database
+# ------------------------------------------------------------------------------
+remove_fillers
+
+# Pins of every net, and the place of every cell, before the repair
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    dict set before_nets [$net getName] [net_signature $net]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization 90 -verbose
+
+# Only the new buffers move: the cells that were there are locked while the
+# placer legalises them
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Cells that the repair resized or that moved, and new cells
+set changed_cells 0
+set new_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} {
+        incr new_cells
+    } elseif {[dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        incr changed_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set before_nets [$net getName] {}
+            }
+        }
+    }
+}
+
+# Nets whose pins changed lose their wires, so that the router draws them again
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+puts "eco: $new_cells new cells, $changed_cells resized or moved cells, $rerouted nets to route again"
+
+global_route -end_incremental
+
+detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+check_antennas -report_file $reports/eco_antenna.rpt
+
+# ------------------------------------------------------------------------------
+# Fill and final views
+# ------------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies $block
+
+write_db $build/final.odb
+write_def $build/final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $build/final.v
+
+extract_routed
+write_spef $build/final.spef
+eco_slacks "after repair"
+
+report_checks -path_delay max -group_path_count 5 -corner slow \
+    -fields {slew cap fanout} -digits 1 > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast \
+    -fields {slew cap fanout} -digits 1 > $reports/final_hold_fast.rpt
+report_checks -path_delay min -group_path_count 5 -corner slow \
+    -fields {slew cap fanout} -digits 1 > $reports/final_hold_slow.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+report_design_area
