@@ -72,7 +72,7 @@ early: slice-stitch top-synth
 # ------------------------------------------------------------------------------
 # Layout pictures for the documents (generated: copied from the flow's pictures)
 # ------------------------------------------------------------------------------
-pictures: slice-place slice-route-picture top-place top-eco
+pictures: slice-place slice-route-picture top-place top-final
 	mkdir -p doc/images
 	cp build/rqs_slice/rqs_slice_place.png doc/images/rqs_slice_place.png
 	cp build/rqs_slice/rqs_slice_route.png doc/images/rqs_slice_route.png

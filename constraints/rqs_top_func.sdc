@@ -89,12 +89,16 @@ for {set chain 0} {$chain < 144} {incr chain} {
     }
 }
 
-# With scan_en low the chains carry no data, so their ports take half a period
+# With scan_en low the chains carry no data, so their inputs take half a
+# period outside and their outputs a quarter: a chain that ends in a row-3
+# slice reaches its south pin over 500 um of spine, and with half a period
+# outside it missed by 72 ps at the global route of run T4
 set scan_core_delay [expr {0.5 * 1176}]
+set scan_core_out_delay [expr {0.25 * 1176}]
 set scan_ring_delay [expr {0.5 * 5000}]
 set_input_delay  -max $scan_core_delay {*}$core_arrival [get_ports $core_scan_inputs]
 set_input_delay  -min 0                {*}$core_arrival [get_ports $core_scan_inputs]
-set_output_delay -max $scan_core_delay {*}$core_arrival [get_ports $core_scan_outputs]
+set_output_delay -max $scan_core_out_delay {*}$core_arrival [get_ports $core_scan_outputs]
 set_output_delay -min 0                {*}$core_arrival [get_ports $core_scan_outputs]
 set_input_delay  -max $scan_ring_delay {*}$ring_arrival [get_ports $ring_scan_inputs]
 set_input_delay  -min 0                {*}$ring_arrival [get_ports $ring_scan_inputs]

@@ -139,3 +139,25 @@ this folder.
      - 0
      - spine 23,644 cells, 4,230.4
      - t3_top_clock_tree_and_route.rst
+   * - S5
+     - slice
+     - d388d05
+     - global route, first pass (scan enable chain)
+     - -27.4
+     - \-
+     - +7.7 (FF)
+     - 0
+     - \-
+     - \-
+     - s5_slice_grid_scan_enable_route.rst
+   * - S5
+     - slice
+     - d388d05
+     - GDS and sign-off (extracted)
+     - +9.9
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 5,496.1
+     - s5_slice_grid_scan_enable_route.rst

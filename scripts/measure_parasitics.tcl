@@ -20,11 +20,8 @@ foreach net [$block getNets] {
 # Routed: extraction with the platform's rules
 # ------------------------------------------------------------------------------
 # ASAP7 has one rule set, so the slow and fast corners share this file. The
-# LEF gives the vias no resistance: the cut layers take the platform's values
-# (flow/common/extraction.tcl).
+# rules and the LEF give the vias no resistance.
 if {$routed} {
-  source [file dirname [file dirname [file normalize [info script]]]]/flow/common/extraction.tcl
-  set_cut_resistances
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $::env(MEASURE_SPEF)

@@ -18,11 +18,12 @@ gds   = "build/rqs_top/final.gds"
 # Port budgets beyond the specification's: scan, clocks, resets and shift mode
 # ------------------------------------------------------------------------------
 # With scan_en low in func the chains carry no data: half a period outside
+# for inputs, a quarter for outputs, which cross up to 500 um of spine
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+output_ns = [0.0, 0.294]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 

@@ -7,13 +7,19 @@
 # with extracted parasitics, and repairs hold by buffers on the routed
 # database: the existing cells stay where they are, the new buffers are
 # legalised around them, and only the nets whose pins changed are rerouted.
-# It writes the final database, DEF, netlist and parasitics.
+# It writes eco.odb, eco.def, eco.v and eco.spef.
+#
+# Not in the main chain: a trial on the routed database of run T3 inserted
+# 3,792 hold buffers and rerouted 6,969 nets, and the detailed router then
+# reported 275,905 markers at 30% of its first iteration, when the trial was
+# stopped. The final views come from final.tcl.
 
 set build $::env(TOP_BUILD)
 set views $::env(SLICE_VIEWS)
 source $build/synth/objects/vars.tcl
 source $::env(TOP_FLOW)/../common/checks.tcl
 source $::env(TOP_FLOW)/../common/extraction.tcl
+source $::env(TOP_FLOW)/write_views.tcl
 
 read_db $build/route.odb
 set block [ord::get_db_block]
@@ -27,13 +33,14 @@ file mkdir $reports
 
 # Hold is repaired to this margin, in ps: flat timing across both levels reads
 # hold a few ps worse than the top on the slice's views
-set hold_margin 15
+set hold_margin 10
 
 # ------------------------------------------------------------------------------
 # Timing on the routed slice's views
 # ------------------------------------------------------------------------------
-# New nets are estimated from placement; every routed net is extracted
-estimate_parasitics -placement
+# Fill goes first: removing cells after parasitics are set leaves the
+# estimator with stale nets, and repair then stops (EST-0104)
+remove_fillers
 extract_routed
 
 proc eco_slacks {label} {
@@ -49,8 +56,6 @@ eco_slacks "before repair"
 # ------------------------------------------------------------------------------
 # Hold repair on the routed database
 # ------------------------------------------------------------------------------
-remove_fillers
-
 # Pins of every net, and the place of every cell, before the repair
 proc net_signature {net} {
     set pins {}
@@ -124,7 +129,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $new_cells new cells, $changed_cells resized or moved cells, $rerouted nets to route again"
 
-global_route -end_incremental
+# The incremental router counts the kept wires' tracks as used and reports
+# congestion where the new buffers crowd in (GRT-0116 on a trial ECO of run
+# T3); the detailed router resolves the overflow, and its markers decide
+global_route -end_incremental -allow_congestion
 
 detailed_route \
     -output_drc $reports/eco_drc.rpt \
@@ -141,27 +149,14 @@ global_connect
 check_placement -verbose
 check_supplies $block
 
-write_db $build/final.odb
-write_def $build/final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $build/final.v
-
-extract_routed
-write_spef $build/final.spef
+write_routed_views $build eco
 eco_slacks "after repair"
 
 report_checks -path_delay max -group_path_count 5 -corner slow \
-    -fields {slew cap fanout} -digits 1 > $reports/final_setup.rpt
+    -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -corner fast \
-    -fields {slew cap fanout} -digits 1 > $reports/final_hold_fast.rpt
+    -fields {slew cap fanout} -digits 1 > $reports/eco_hold_fast.rpt
 report_checks -path_delay min -group_path_count 5 -corner slow \
-    -fields {slew cap fanout} -digits 1 > $reports/final_hold_slow.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+    -fields {slew cap fanout} -digits 1 > $reports/eco_hold_slow.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 report_design_area

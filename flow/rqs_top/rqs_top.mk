@@ -92,8 +92,8 @@ top-route-estimate: top-place
 # ------------------------------------------------------------------------------
 # The tree and routing stages read views written from the slice's tree
 # database (clock wires estimated on M5, one session per corner), so that
-# the top is routed while the slice is. The ECO stage then times the routed
-# top on the routed slice's views (SLICE_VIEWS) and repairs it.
+# the top is routed while the slice is. The final stage then times the
+# routed top on the routed slice's views (SLICE_VIEWS).
 export SLICE_VIEWS
 
 TOP_TREE_VIEWS := $(TOP_BUILD)/tree_views
@@ -101,7 +101,7 @@ SLICE_TREE_DB  ?= build/rqs_slice/cts.odb
 TOP_TREE_LIBS  := $(TOP_TREE_VIEWS)/rqs_slice_slow.lib $(TOP_TREE_VIEWS)/rqs_slice_fast.lib
 TOP_VIEW_LIBS  := $(SLICE_VIEWS)/rqs_slice_slow.lib $(SLICE_VIEWS)/rqs_slice_fast.lib
 
-.PHONY: top-tree-views top-cts top-route top-eco top-gds
+.PHONY: top-tree-views top-cts top-route top-final top-eco top-gds
 top-tree-views: slice-cts
 	mkdir -p $(TOP_TREE_VIEWS) $(TOP_BUILD)/logs
 	scripts/run_stage.sh $(TOP_BUILD)/tree_views.stamp $(SLICE_TREE_DB) $(TOP_FLOW)/slice_views.tcl \
@@ -118,9 +118,13 @@ top-route: top-cts
 	$(call top_stage,global_route,$(TOP_BUILD)/cts.stamp $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl constraints/rqs_top_func.sdc $(TOP_FLOW)/congestion_picture.tcl $(TOP_TREE_LIBS),$(TOP_TREE_VIEWS))
 	$(call top_stage,detail_route,$(TOP_BUILD)/global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_TREE_LIBS),$(TOP_TREE_VIEWS))
 
+top-final: top-route slice-views
+	$(call top_stage,final,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/final.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
+	$(call top_stage,route_picture,$(TOP_BUILD)/final.stamp $(TOP_FLOW)/route_picture.tcl $(TOP_FLOW)/route_picture_view.tcl)
+
+# Trial hold ECO on the routed top (eco.tcl), outside the main chain
 top-eco: top-route slice-views
-	$(call top_stage,eco,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
-	$(call top_stage,route_picture,$(TOP_BUILD)/eco.stamp $(TOP_FLOW)/route_picture.tcl $(TOP_FLOW)/route_picture_view.tcl)
+	$(call top_stage,eco,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
 
 # The slice's GDS is merged in. The SRAM views have no layout, so their
 # cells stay empty.
@@ -130,8 +134,8 @@ TOP_LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 TOP_LAYOUT_GDS = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds) \
     build/rqs_slice/final.gds
 
-top-gds: top-eco slice-gds
-	scripts/run_stage.sh $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/eco.stamp $(TOP_LAYOUT_GDS) -- \
+top-gds: top-final slice-gds
+	scripts/run_stage.sh $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/final.stamp $(TOP_LAYOUT_GDS) -- \
 	    bash -c 'set -o pipefail; \
 	        $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	            --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

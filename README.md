@@ -4,24 +4,24 @@ Rockfowl-RQS is the preemptive shortest-remaining-first RPC scheduler of a 400G 
 
 ![Placed top level](doc/images/rqs_top_place.png)
 
-**Status: not signed off.** The RTL is frozen (specification, section 12). The slice is routed to GDS with 984 router markers left (run S4) and has had its first whole sign-off run; the top is routed on interim slice views (run T3) and must be rebuilt on the routed slice's views. Every open item stands in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (specification, section 12; one simulation-only change since, listed there). The slice (run S5) is routed to GDS with no router marker, and its whole sign-off run passes every check but two: static IR drop (0.69% against 0.5%) and the RTL comparison check `rtl`, whose register pairing fails on merged register arrays. The top (run T4) is being routed on views of the slice's tree database, and its final timing is taken on the routed slice's views. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
-The table gives every target of the specification against its measured figure. Runs S1 to S4 (slice) and T1 to T3 (top) are recorded in `runs/`. "bench", "coverage" and "mutants" are the sign-off checks of that name at both levels on the bench of this commit; "cells" is `scripts/measure_cells.sh` on the slice's global-route database of run S4 and the top's routed database of run T3.
+The table gives every target of the specification against its measured figure. Runs S1 to S5 (slice) and T1 to T4 (top) are recorded in `runs/`. "bench", "coverage" and "mutants" are the sign-off checks of that name at both levels on the RTL and bench of commit d388d05; "S5 sign-off" is the slice's whole sign-off run on the layout of run S5 (`signoff run signoff/rqs_slice.toml`); "cells" is `scripts/measure_cells.sh` on the slice's global-route database of run S4 and the top's routed database of run T3.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function: testbench runs | all pass | 12 of 12 runs (16 bench items) pass, 29.5 s of simulation | bench |
+| function: testbench runs | all pass | 12 of 12 runs (16 bench items) pass at both levels, 29.5 s of simulation; gatesim: every run passes on the slice's synthesized and final netlists from random and all-ones starts | bench, S5 sign-off |
 | ingress throughput | at least 999 per 1000 cycles | 1000 | bench, workload |
 | slice enqueue throughput | at least 999 per 1000 cycles | 1000 | bench, burst |
 | idle latency, ingress to dispatch | at most 16 cycles | 14 | bench, latency |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20; top 28 of 30 and 17 of 20 | mutants |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, three unreachable items excluded with reasons | coverage |
-| slice size | planned 22,000 cells, limit 44,000 | 35,602 synthesized, 39,694 after the tree and repair, `NUM_BINS` 8 | S1, S3, S4 |
+| slice size | planned 22,000 cells, limit 44,000 | 35,597 synthesized, 39,877 placed after the tree, routing and the scan enable tree, `NUM_BINS` 8 | S5 sign-off |
 | spine size | planned 14,000 cells, limit 28,000 | 16,147 synthesized, 23,644 after the tree and routing | T2, T3 |
-| core clock 850 MHz at SS | no negative slack | slice -16.1 ps at sign-off, one `scan_en` endpoint of 19,107; top +101.6 ps extracted, on interim slice views | S4 sign-off, T3 |
-| hold at FF and SS | no negative slack | slice +2.7 ps at sign-off; top -39.9 ps (FF) and -67.1 ps (SS) extracted, open | S4 sign-off, T3 |
+| core clock 850 MHz at SS | no negative slack | slice +9.9 ps setup at SS in every mode (extracted); top: on the tree views +2.0 ps at the global route, routed result open | S5 sign-off, T4 |
+| hold at FF and SS | no negative slack | slice +3.1 ps at FF, +14.6 ps at SS; top: -67.1 ps (SS) and -37.7 ps (FF) extracted on run T3's database, run T4 open | S5 sign-off, T3 |
 | port budgets (530, 470, 590 ps; ring 2.0 ns) | met, from the mean clock arrival | setup met in run T3; output hold of the early-branch registers open | T3 |
 | insertion delay | 595 ps across both levels | 552.2 ps from the `clk` pin to the slice flops, placement estimate | T3 |
 | skew across both levels | 100 ps | spine registers 532.9 to 569.8 ps against slice flops at 552.2 ps; slice flops spread about 78 ps | S4, T3 |
@@ -30,13 +30,13 @@ The table gives every target of the specification against its measured figure. R
 | hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | not measured on final data yet | none |
 | hold buffers | under 10% of cell area | slice 5.37% (3,936 cells), top 6.39% (3,577 cells) | cells |
 | SLVT cells | at most 28% | slice 13.08%, top 9.80% | cells |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 1.51% VDD, 1.33% VSS at the class SRAMs, at 40.6 mW (open); top not analysed | S4 sign-off |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.58% VDD, 0.69% VSS at 40.6 mW with each regfile at 7.7 mW (1.51% and 1.33% in run S4), open; top not analysed | S5 sign-off |
 | slice outline | 2:3 at 52% starting utilization | 88.8 x 132.8 um | S3 |
 | plain channels | at most 10 um | slice macro channels 9.9 um, top row channels 8.0 um | S3, T2 |
 | scan chains | at most 500 flops, one clock each | slice 16 chains, longest 402; spine 16 chains, longest 429 | S3, T2 |
-| sign-off | SIGNOFF PASS at both levels | slice: first whole run passes lock, design, bench, coverage, mutants, size, equiv, structure, crossings, placement, macros, grid, antenna, power, corners, parasitics, clocks, sdc, constrained and exceptions; open: gatesim, rtl, routing, drc, lvs, slack (-16.1 ps setup on `scan_en`), electrical and the rest of `signoff/pending`; top: not run | S4 sign-off |
+| sign-off | SIGNOFF PASS at both levels | slice: the whole run of layout S5 passes lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, power, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals (antenna, frozen, rebuilt, levels and faults not applicable); open: ir and rtl; top: not run on run T4 yet | S5 sign-off |
 
-Most timing figures are estimates: the slice's are at global route, the top's rest on interim timing views written from the slice's clock-tree database with placement parasitics, and the SRAMs have typical-only timing views (derated 10%). The pictures in `doc/images/` are generated by `make pictures` from the flow's own picture stages.
+The slice's timing figures are sign-off's, from extracted parasitics; the top's rest on run T3 or on run T4's global route, with the slice's tree views. The SRAMs have typical-only timing views (derated 10%), so paths through them are estimates. The pictures in `doc/images/` are generated by `make pictures` from the flow's own picture stages.
 
 The two slice-level survivors change no port behaviour that a test can observe: an inverted bit of the ring access wait counter, which still reaches its limit after 16 cycles, and a local register write that completes one core cycle later, which the asynchronous ring crossing hides. The top-level survivors are an inverted clock at one clock gate of a run table record, an inverted constant in a ring occupancy index, and three terms of the scheduler's requeue and class order logic that no test yet reaches; they are listed as open weaknesses of the bench.
 
@@ -47,6 +47,9 @@ The two slice-level survivors change no port behaviour that a test can observe: 
 - `scripts/measure_insertion.tcl` reads clock arrivals through the arrival procedures of the sign-off command's SDC helper, which is not a published interface.
 - The flat-timing, insertion and cross-partition hold measurements have run only on placed databases (no clock tree), not on final data. Their bad-input tests (`make measure-bad`) failed the doctored inputs as they must, also on placed data. The hold-buffer and SLVT tests failed their doctored databases as they must. The hold-buffer count relies on the names that OpenROAD's hold repair gives.
 - The slice's stage summaries count fill cells among standard cells (`reports/route_summary.rpt`).
+- The slice's own final report (`reports/final_slow.rpt`, from the views stage) reads hold -17.0 ps at SS and -13.2 ps at FF on the routed slice of run S5, where sign-off reads +14.6 and +3.1 ps on the same layout; the difference is not analysed.
+- At the top, the platform's layer RC, which the tree and global-route stages estimate with, makes the long wires about twice as slow as the extraction rules (run T3's worst hold path: spine capture clock 544.3 ps estimated, 363.0 ps extracted), so hold repaired on the estimate falls short between the early output branch and the balanced tree. The trial ECO that should mend this on the routed database (`flow/rqs_top/eco.tcl`) left the detailed router with 275,905 markers at 30% of its first iteration and is not used.
+- The scan enable tree of the slice (`flow/common/fanout.tcl`) is built by bisection of the loads' positions and is not balanced for delay. In a trial on the stitched database of run S5 (ideal clocks) its last pin was 0.42 ns from the port at the placement and global-route estimates; sign-off times every scan enable pin of run S5 without a miss.
 
 ## Tools
 
@@ -68,7 +71,8 @@ The test command, run by `.ci/run` on every landing, is:
 | `make top-place` | slice views, top synthesis with the slice as a black box, floorplan, power grid and spine placement |
 | `make early` | sign-off early checks (constraints and taps) at both levels |
 | `make slice-final` | slice clock trees, routing, GDS, views for the top and the routed picture |
-| `make top-gds` | top H-tree and clock trees, routing and GDS on the routed slice's views |
+| `make top-gds` | top H-tree and clock trees and routing on the views of the slice's tree database, final views timed on the routed slice's views, GDS |
+| `make top-eco` | trial hold ECO on the routed top (outside the main chain; see run T4) |
 | `make coverage` | sign-off coverage check at both levels |
 | `make measure` | the project's own measurements: flat timing, insertion and skew, cross-partition hold, hold buffers, SLVT share |
 | `make signoff` | both levels to GDS, the whole sign-off run of each and the own measurements |
