@@ -78,6 +78,7 @@ pictures: slice-place slice-route-picture top-place top-final
 	cp build/rqs_slice/rqs_slice_route.png doc/images/rqs_slice_route.png
 	cp build/rqs_top/reports/place.png doc/images/rqs_top_place.png
 	cp build/rqs_top/reports/route_congestion.png doc/images/rqs_top_congestion.png
+	cp build/rqs_top/reports/route.png doc/images/rqs_top_route.png
 
 # ------------------------------------------------------------------------------
 # Own checks

@@ -78,3 +78,76 @@ changed. Its findings:
   overstates the top's long wires against the extraction rules by about
   a factor of two, so hold repaired on the estimate falls short on paths
   between the early branch and the balanced tree.
+
+4 Detailed route and final views
+================================
+
+The router reached no marker in eight iterations, 1 h 44 min at 4 threads
+(12.8 GB at most):
+
+.. code-block:: text
+
+   iteration   0      1      2    3   4   5   6   7
+   markers  9,368  2,132  1,720   97   5   5   2   0
+
+The final stage (``make top-gds -o top-route``: the route stage's stamp
+predates the last change to ``flow/common/extraction.tcl``, whose only
+effect on that stage is a report) timed the routed top with extraction on
+the routed slice's views:
+
+.. code-block:: text
+
+   final: slow setup     61.5 ps  hold    -83.1 ps
+   final: fast setup    348.5 ps  hold    -44.6 ps
+
+The worst hold endpoints are the egress FIFO registers of dispatch port 4
+(launched from the early branch's ``dsp_valid[4]``), the dispatch outputs
+against their budget from the mean arrival, and scan inputs of spine
+registers next to early-branch neighbours.
+
+5 Sign-off
+==========
+
+``signoff run signoff/rqs_top.toml -j 10 --only`` every check but
+coverage and mutants, which passed at this level on the same RTL and bench
+in their own runs of this session (``make coverage``, ``make mutants``):
+
+.. code-block:: text
+
+   pass   lock, design, bench, size, equiv, rtl, parasitics, corners,
+          placement, grid, routing, power, electrical, sdc, constrained,
+          exceptions (several only failed on stale pending rows)
+   open   structure (56 constant dispatch bits) and crossings (the spine
+          ring node's qualified registers and its core-ready synchronizer)
+          lacked entries; with them both pass (--only structure,crossings)
+   open   gatesim: the slices' RTL assertions fire from random starts
+          before reset (rqs_sched.sv:461 first)
+   open   macros: the tree views' abstract differs from the routed
+          slice's in 11 implant-layer obstructions
+   open   clocks: 193.2 ps slew at TT on 69 early-branch clock pins
+   open   slack: setup -82.3 ps (SS, 23 endpoints, scan_in[117] to
+          u_slice7/scan_in[5]); hold -65.3 ps SS, -57.2 ps FF on about
+          1,800 endpoints
+   open   ir: 6.88% VDD, 7.64% VSS against 2.5%, at u_slice0
+   open   lvs: 2,624 n-wells without a tap, 28 shorts at slice pins
+
+The top's ``rtl`` check passes, where the slice's fails on merged
+register arrays: the spine has none.
+
+6 Own measurements
+==================
+
+``make measure`` ran on the final data of runs S5 and T4. The flat
+timing script's parasitics check failed: 318,918 loaded drivers of the flat
+design got no parasitics, because the instance-wise SPEF does not match
+the final netlists' names, so its slack figures are not usable. The
+cross-partition hold script, on the same data, reported a worst of -3.3 ps
+at SS over 5,714 slice-to-spine paths; it rests on the same unannotated
+nets and is not used either.
+
+7 Not done
+==========
+
+No hold ECO: the trial of section 3 did not route. The drc check of the
+top and a whole run with coverage and mutants were not finished in this
+session.

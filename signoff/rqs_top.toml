@@ -54,6 +54,14 @@ name   = ["u_egress_head/gen_dispatch*out_msg*", "u_egress_head/dsp_valid*", "u_
 reason = "the dispatch output registers and the cpl_ready and ing_ready flops are clocked from the early branch of at most 360 ps at SS, which the specification sets so that these outputs meet their budgets at the pin"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["dsp0_msg[1]", "dsp0_msg[2]", "dsp0_msg[3]", "dsp0_msg[4]", "dsp0_msg[5]", "dsp0_msg[6]", "dsp0_msg[7]", "dsp1_msg[1]", "dsp1_msg[2]", "dsp1_msg[3]", "dsp1_msg[4]", "dsp1_msg[5]", "dsp1_msg[6]", "dsp1_msg[7]", "dsp2_msg[1]", "dsp2_msg[2]", "dsp2_msg[3]", "dsp2_msg[4]", "dsp2_msg[5]", "dsp2_msg[6]", "dsp2_msg[7]", "dsp3_msg[1]", "dsp3_msg[2]", "dsp3_msg[3]", "dsp3_msg[4]", "dsp3_msg[5]", "dsp3_msg[6]", "dsp3_msg[7]", "dsp4_msg[1]", "dsp4_msg[2]", "dsp4_msg[3]", "dsp4_msg[4]", "dsp4_msg[5]", "dsp4_msg[6]", "dsp4_msg[7]", "dsp5_msg[1]", "dsp5_msg[2]", "dsp5_msg[3]", "dsp5_msg[4]", "dsp5_msg[5]", "dsp5_msg[6]", "dsp5_msg[7]", "dsp6_msg[1]", "dsp6_msg[2]", "dsp6_msg[3]", "dsp6_msg[4]", "dsp6_msg[5]", "dsp6_msg[6]", "dsp6_msg[7]", "dsp7_msg[1]", "dsp7_msg[2]", "dsp7_msg[3]", "dsp7_msg[4]", "dsp7_msg[5]", "dsp7_msg[6]", "dsp7_msg[7]"]
+reason = "bits 7 to 1 of each dispatch message are always 0 (interface specification, section 2)"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 [[mode]]
@@ -91,9 +99,14 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
 
 [[crossing]]
+scheme = "qualified"
+from   = ["u_spine_regs.u_ring_node.reg_addr", "u_spine_regs.u_ring_node.reg_write", "u_spine_regs.u_ring_node.reg_wdata", "u_spine_regs.u_ring_node.core_rdata", "u_spine_regs.u_ring_node.core_status_done"]
+reason = "held ring request, read data and access status of the spine's ring node, used only after the synchronized request or acknowledge (specification, section 7)"
+
+[[crossing]]
 scheme = "synchroniser"
-from   = ["u_spine_regs.*"]
-reason = "four-phase ring access request and acknowledge between ring_clk and clk"
+from   = ["u_spine_regs.*", "u_reset_regs.stage[2]"]
+reason = "four-phase ring access request and acknowledge between ring_clk and clk; the spine's ring node takes its core-ready level from the core reset pipe's last stage through a two-flop synchronizer in ring_clk"
 
 # ------------------------------------------------------------------------------
 # Scan

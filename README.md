@@ -4,11 +4,11 @@ Rockfowl-RQS is the preemptive shortest-remaining-first RPC scheduler of a 400G 
 
 ![Placed top level](doc/images/rqs_top_place.png)
 
-**Status: not signed off.** The RTL is frozen (specification, section 12; one simulation-only change since, listed there). The slice (run S5) is routed to GDS with no router marker, and its whole sign-off run passes every check but two: static IR drop (0.69% against 0.5%) and the RTL comparison check `rtl`, whose register pairing fails on merged register arrays. The top (run T4) is being routed on views of the slice's tree database, and its final timing is taken on the routed slice's views. Every open item stands in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (specification, section 12; one simulation-only change since, listed there). The slice (run S5) is routed to GDS with no router marker, and its whole sign-off run passes every check but two: static IR drop (0.69% against 0.5%) and the RTL comparison check `rtl`, whose register pairing fails on merged register arrays. The top (run T4) is routed to GDS with no router marker on views of the slice's tree database and timed on the routed slice's views; its sign-off finds hold misses of up to 65 ps between the early output branch and the balanced tree, 7.6% of static IR drop, clock slew on the early branch and LVS shorts at slice pins. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
-The table gives every target of the specification against its measured figure. Runs S1 to S5 (slice) and T1 to T4 (top) are recorded in `runs/`. "bench", "coverage" and "mutants" are the sign-off checks of that name at both levels on the RTL and bench of commit d388d05; "S5 sign-off" is the slice's whole sign-off run on the layout of run S5 (`signoff run signoff/rqs_slice.toml`); "cells" is `scripts/measure_cells.sh` on the slice's global-route database of run S4 and the top's routed database of run T3.
+The table gives every target of the specification against its measured figure. Runs S1 to S5 (slice) and T1 to T4 (top) are recorded in `runs/`. "bench", "coverage" and "mutants" are the sign-off checks of that name at both levels on the RTL and bench of commit d388d05; "S5 sign-off" is the slice's whole sign-off run on the layout of run S5 (`signoff run signoff/rqs_slice.toml`); "T4 sign-off" is the top's run of every check but coverage and mutants on the layout of run T4; "cells" is `scripts/measure_cells.sh` on the final databases of runs S5 and T4.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -19,22 +19,22 @@ The table gives every target of the specification against its measured figure. R
 | mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20; top 28 of 30 and 17 of 20 | mutants |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, three unreachable items excluded with reasons | coverage |
 | slice size | planned 22,000 cells, limit 44,000 | 35,597 synthesized, 39,877 placed after the tree, routing and the scan enable tree, `NUM_BINS` 8 | S5 sign-off |
-| spine size | planned 14,000 cells, limit 28,000 | 16,147 synthesized, 23,644 after the tree and routing | T2, T3 |
-| core clock 850 MHz at SS | no negative slack | slice +9.9 ps setup at SS in every mode (extracted); top: on the tree views +2.0 ps at the global route, routed result open | S5 sign-off, T4 |
-| hold at FF and SS | no negative slack | slice +3.1 ps at FF, +14.6 ps at SS; top: -67.1 ps (SS) and -37.7 ps (FF) extracted on run T3's database, run T4 open | S5 sign-off, T3 |
-| port budgets (530, 470, 590 ps; ring 2.0 ns) | met, from the mean clock arrival | setup met in run T3; output hold of the early-branch registers open | T3 |
-| insertion delay | 595 ps across both levels | 552.2 ps from the `clk` pin to the slice flops, placement estimate | T3 |
-| skew across both levels | 100 ps | spine registers 532.9 to 569.8 ps against slice flops at 552.2 ps; slice flops spread about 78 ps | S4, T3 |
-| tap arrival spread | 20 ps at SS | 0.3 ps | T3 |
-| early output branch (review case S4) | at most 360 ps | `ing_ready` 320.6 ps; dispatch registers and `cpl_ready` up to 397.1 ps, open | T3 |
-| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | not measured on final data yet | none |
-| hold buffers | under 10% of cell area | slice 5.37% (3,936 cells), top 6.39% (3,577 cells) | cells |
-| SLVT cells | at most 28% | slice 13.08%, top 9.80% | cells |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.58% VDD, 0.69% VSS at 40.6 mW with each regfile at 7.7 mW (1.51% and 1.33% in run S4), open; top not analysed | S5 sign-off |
+| spine size | planned 14,000 cells, limit 28,000 | 27,380 cells after the tree, routing and 7,313 hold buffers | T4 (cells) |
+| core clock 850 MHz at SS | no negative slack | slice +9.9 ps setup at SS in every mode (extracted); top -82.3 ps on 23 scan input endpoints in func (open), +61.5 ps on the rest at the final stage | S5 sign-off, T4 sign-off |
+| hold at FF and SS | no negative slack | slice +3.1 ps at FF, +14.6 ps at SS; top -65.3 ps at SS and -57.2 ps at FF on about 1,800 endpoints, open | S5 sign-off, T4 sign-off |
+| port budgets (530, 470, 590 ps; ring 2.0 ns) | met, from the mean clock arrival | setup met; output hold of the dispatch ports missed, within the top's hold misses (open) | T4 sign-off |
+| insertion delay | 595 ps across both levels | 541.8 ps from the `clk` pin to the slice flops at the tree stage's estimate; the own measurement (493.2 ps) rests on flat data without the top's clock parasitics and is not used | T4 |
+| skew across both levels | 100 ps | spine registers 510.7 to 571.9 ps against slice flops at 541.8 ps (tree stage estimate); slice skew 47.8 ps at sign-off | S5 sign-off, T4 |
+| tap arrival spread | 20 ps at SS | 0.3 ps at the tree stage's estimate; not measured on extracted data | T4 |
+| early output branch (review case S4) | at most 360 ps | `ing_ready` 323.6 ps; dispatch registers up to 405.9 ps (tree stage estimate), and 193.2 ps of clock slew at TT on 69 of its pins at sign-off, open | T4 |
+| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | sign-off of the top reads -65.3 ps at SS on slice-to-spine paths (`u_slice5/dsp_msg[61]` to the egress FIFO); the own per-path report ran on flat data without the top's parasitics and is not used | T4 sign-off |
+| hold buffers | under 10% of cell area | slice 5.32% (3,880 cells); top 12.12% (7,313 cells), open | cells |
+| SLVT cells | at most 28% | slice 12.68%, top 7.95% | cells |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.58% VDD, 0.69% VSS at 40.6 mW with each regfile at 7.7 mW (1.51% and 1.33% in run S4); top 6.88% VDD, 7.64% VSS at `u_slice0`; both open | S5 sign-off, T4 sign-off |
 | slice outline | 2:3 at 52% starting utilization | 88.8 x 132.8 um | S3 |
 | plain channels | at most 10 um | slice macro channels 9.9 um, top row channels 8.0 um | S3, T2 |
 | scan chains | at most 500 flops, one clock each | slice 16 chains, longest 402; spine 16 chains, longest 429 | S3, T2 |
-| sign-off | SIGNOFF PASS at both levels | slice: the whole run of layout S5 passes lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, power, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals (antenna, frozen, rebuilt, levels and faults not applicable); open: ir and rtl; top: not run on run T4 yet | S5 sign-off |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, the whole run of layout S5 passes every check but ir and rtl (antenna, frozen, rebuilt, levels and faults not applicable); top: a run of every check but coverage and mutants (which passed in their own runs) on layout T4 passes lock, design, bench, size, equiv, rtl, structure, crossings, placement, grid, routing, power, parasitics, corners, electrical, sdc, constrained and exceptions; open: gatesim, macros, clocks, slack, ir, lvs, levels, record, and drc not finished | S5 sign-off, T4 sign-off |
 
 The slice's timing figures are sign-off's, from extracted parasitics; the top's rest on run T3 or on run T4's global route, with the slice's tree views. The SRAMs have typical-only timing views (derated 10%), so paths through them are estimates. The pictures in `doc/images/` are generated by `make pictures` from the flow's own picture stages.
 
