@@ -130,6 +130,9 @@ in their own runs of this session (``make coverage``, ``make mutants``):
           1,800 endpoints
    open   ir: 6.88% VDD, 7.64% VSS against 2.5%, at u_slice0
    open   lvs: 2,624 n-wells without a tap, 28 shorts at slice pins
+   open   drc (251 of 1,254 windows): 2,263 V6.S.1-2-3 in the grid's
+          M6-M7 via arrays, one V3.S.1 and one V4.S.1-2-3
+   open   levels (the slice's run is OPEN), record (not recorded)
 
 The top's ``rtl`` check passes, where the slice's fails on merged
 register arrays: the spine has none.
@@ -148,6 +151,5 @@ nets and is not used either.
 7 Not done
 ==========
 
-No hold ECO: the trial of section 3 did not route. The drc check of the
-top and a whole run with coverage and mutants were not finished in this
-session.
+No hold ECO: the trial of section 3 did not route. A whole run of the top
+with coverage and mutants in the same run was not made in this session.
