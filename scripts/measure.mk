@@ -1,11 +1,11 @@
 # ==============================================================================
 # measure.mk : the project's own measurements across both levels
 # ==============================================================================
-# Inputs default to the final databases and netlists of both levels and the
-# sign-off runs' parasitics; each MEASURE_* variable names another file.
+# Inputs default to the final netlist, SPEF and database of each level in
+# build/, and each MEASURE_* variable names another file.
 
-export MEASURE_SLICE_DB MEASURE_SLICE_NETLIST MEASURE_TOP_DB MEASURE_TOP_NETLIST
-export MEASURE_SLICE_SIGNOFF MEASURE_TOP_SIGNOFF MEASURE_SLICE_VIEW_LIB
+export MEASURE_SLICE_DB MEASURE_SLICE_NETLIST MEASURE_SLICE_SPEF MEASURE_SLICE_VIEW_LIB
+export MEASURE_TOP_DB MEASURE_TOP_NETLIST MEASURE_TOP_SPEF
 export MEASURE_OUT MEASURE_THREADS MEASURE_CORNERS MEASURE_MODES
 
 .PHONY: measure measure-bad

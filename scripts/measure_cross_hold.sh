@@ -12,11 +12,14 @@ mkdir -p "$out_dir"
 report=$out_dir/cross_hold.rpt
 {
     failed=0
-    prepare_liberty || { echo "FAIL  liberty: cannot write the flop views"; failed=1; }
+    inputs_failed=0
+    prepare_liberty || { echo "FAIL  liberty: cannot write the flop views"; inputs_failed=1; }
+
+    # A slack miss at one corner still lets the next one run
     for corner in $corners; do
-        [ "$failed" -eq 0 ] || break
+        [ "$inputs_failed" -eq 0 ] || break
         if ! flat_inputs "$corner"; then
-            failed=1
+            inputs_failed=1
             break
         fi
         log=$out_dir/cross_hold_$corner.log
@@ -28,7 +31,7 @@ report=$out_dir/cross_hold.rpt
             failed=1
         fi
     done
-    if [ "$failed" -eq 0 ]; then
+    if [ "$failed" -eq 0 ] && [ "$inputs_failed" -eq 0 ]; then
         echo "measure_cross_hold: PASS"
     else
         echo "measure_cross_hold: FAIL"

@@ -48,24 +48,17 @@ foreach instance $instances {
   }
 }
 
-# Each file is read with its own hierarchy divider. The joined boundary nets
-# go last and replace the top's part of each.
-proc read_parasitics {file args} {
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-  sta::set_path_divider $divider
-  read_spef -reduce {*}$args $file
-  sta::set_path_divider /
+# The path divider stays / for every file, as read_spef maps a file's own
+# divider. Set to | for a | file, it left each flat name that holds a /
+# (u_enq/_1342_) apart from the netlist's escaped name, and one slice lost the
+# parasitics of 37,051 drivers.
+read_spef -reduce $::env(MEASURE_TOP_SPEF)
+foreach instance $instances {
+  read_spef -reduce -path $instance $::env(MEASURE_SLICE_SPEF)
 }
 
-proc read_all_parasitics {} {
-  global instances
-  read_parasitics $::env(MEASURE_TOP_SPEF)
-  foreach instance $instances {
-    read_parasitics $::env(MEASURE_SLICE_SPEF) -path $instance
-  }
-  read_parasitics $::env(MEASURE_BOUNDARY_SPEF)
-}
-read_all_parasitics
+# Joined boundary nets last, replacing the top's part of each
+read_spef -reduce $::env(MEASURE_BOUNDARY_SPEF)
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -86,13 +79,28 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
 # Reduced models were made before the SDC set the port loads
-read_parasitics $::env(MEASURE_TOP_SPEF)
-read_parasitics $::env(MEASURE_BOUNDARY_SPEF)
+read_spef -reduce $::env(MEASURE_TOP_SPEF)
+read_spef -reduce $::env(MEASURE_BOUNDARY_SPEF)
 
 # ------------------------------------------------------------------------------
 # Annotation
 # ------------------------------------------------------------------------------
-# A driver whose net reaches no load (an unused output) has nothing to annotate
+# A driver that reaches no load (an unused output) has nothing to annotate.
+# Loads are counted across the slice boundary, as the driver's own net inside
+# a slice may hold no load.
+proc leaf_loads {pin} {
+  set count 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other ne $pin && [$other is_load] && ![$other is_hierarchical]} {
+      incr count
+    }
+  }
+  $iterator finish
+  return $count
+}
+
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -101,6 +109,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]
   fail "flat $mode $corner: cannot read report_parasitic_annotation"
 }
 set missing {}
+set unloaded 0
 set listing [lindex [split [string map [list "Found $partial_count partially" \x01] $annotation] \x01] 0]
 foreach line [lrange [split $listing \n] 1 end] {
   set name [string trim $line]
@@ -108,10 +117,13 @@ foreach line [lrange [split $listing \n] 1 end] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] > 1} {
+  if {$pin ne "" && [leaf_loads $pin] == 0} {
+    incr unloaded
+  } else {
     lappend missing $name
   }
 }
+puts [format "FIGURE unloaded_drivers_%s_%s %d" $mode $corner $unloaded]
 puts [format "FIGURE unannotated_drivers_%s_%s %d" $mode $corner [llength $missing]]
 puts [format "FIGURE partially_annotated_drivers_%s_%s %d" $mode $corner $partial_count]
 if {[llength $missing] > 0 || $partial_count > 0} {

@@ -12,11 +12,14 @@ mkdir -p "$out_dir"
 report=$out_dir/flat_timing.rpt
 failed=0
 {
-    prepare_liberty || { echo "FAIL  liberty: cannot write the flop views"; failed=1; }
+    inputs_failed=0
+    prepare_liberty || { echo "FAIL  liberty: cannot write the flop views"; inputs_failed=1; }
+
+    # A slack miss at one corner still lets the next one run
     for corner in $corners; do
-        [ "$failed" -eq 0 ] || break
+        [ "$inputs_failed" -eq 0 ] || break
         if ! flat_inputs "$corner"; then
-            failed=1
+            inputs_failed=1
             break
         fi
         for mode in $modes; do
@@ -30,7 +33,7 @@ failed=0
             fi
         done
     done
-    if [ "$failed" -eq 0 ]; then
+    if [ "$failed" -eq 0 ] && [ "$inputs_failed" -eq 0 ]; then
         echo "measure_flat_timing: PASS"
     else
         echo "measure_flat_timing: FAIL"

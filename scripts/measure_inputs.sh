@@ -4,11 +4,11 @@
 # Sourced by the flat measurements from the repository root.
 
 slice_db=${MEASURE_SLICE_DB:-build/rqs_slice/final.odb}
-slice_netlist=${MEASURE_SLICE_NETLIST:-build/rqs_slice/final.v}
+slice_netlist=${MEASURE_SLICE_NETLIST:-build/rqs_slice/views/rqs_slice.v}
+slice_parasitics=${MEASURE_SLICE_SPEF:-build/rqs_slice/views/rqs_slice.spef}
 top_db=${MEASURE_TOP_DB:-build/rqs_top/final.odb}
 top_netlist=${MEASURE_TOP_NETLIST:-build/rqs_top/final.v}
-slice_signoff=${MEASURE_SLICE_SIGNOFF:-build/signoff/rqs_slice}
-top_signoff=${MEASURE_TOP_SIGNOFF:-build/signoff/rqs_top}
+top_parasitics=${MEASURE_TOP_SPEF:-build/rqs_top/final.spef}
 slice_view_lib=${MEASURE_SLICE_VIEW_LIB:-build/rqs_slice/views/rqs_slice_slow.lib}
 out_dir=${MEASURE_OUT:-build/measure}
 threads=${MEASURE_THREADS:-2}
@@ -38,34 +38,32 @@ prepare_liberty() {
 # ------------------------------------------------------------------------------
 # Parasitics of one level and corner
 # ------------------------------------------------------------------------------
-# In order: a file named by MEASURE_<LEVEL>_SPEF_<CORNER>, sign-off's own
-# extraction when it is newer than the database, else one made here from the
-# database (extract_parasitics when routed, the flow's RC estimate when
-# placed). Sign-off's netlist goes with its parasitics, so that names agree.
-# Sets spef and netlist, and prints where they came from.
+# In order: a file named by MEASURE_<LEVEL>_SPEF_<CORNER>, the level's own
+# routed SPEF (MEASURE_<LEVEL>_SPEF), else one made here from the database
+# (extract_parasitics when routed, the flow's RC estimate when placed). A
+# named file that is missing fails. Sets spef and netlist, and prints where
+# they came from.
 level_inputs() {
     local level=$1 corner=$2
     local upper=${level^^}
     local given=MEASURE_${upper}_SPEF_${corner}
-    local db signoff_dir
+    local named=MEASURE_${upper}_SPEF
+    local db default_spef
     if [ "$level" = slice ]; then
-        db=$slice_db; netlist=$slice_netlist; signoff_dir=$slice_signoff
+        db=$slice_db; netlist=$slice_netlist; default_spef=$slice_parasitics
     else
-        db=$top_db; netlist=$top_netlist; signoff_dir=$top_signoff
+        db=$top_db; netlist=$top_netlist; default_spef=$top_parasitics
     fi
     if [ -n "${!given:-}" ]; then
         spef=${!given}
-        echo "NOTE  parasitics $level $corner: given, $spef"
-    elif [ -f "$signoff_dir/parasitics/$corner.spef" ] && [ "$signoff_dir/parasitics/$corner.spef" -nt "$db" ]; then
-        spef=$signoff_dir/parasitics/$corner.spef
-        if [ -f "$signoff_dir/layout/final.v" ]; then
-            netlist=$signoff_dir/layout/final.v
-        fi
-        echo "NOTE  parasitics $level $corner: sign-off extraction, $spef with $netlist"
+        echo "NOTE  parasitics $level $corner: given, $spef with $netlist"
+    elif [ -n "${!named:-}" ] || [ -f "$default_spef" ]; then
+        spef=$default_spef
+        echo "NOTE  parasitics $level $corner: $spef with $netlist"
     else
         spef=$out_dir/parasitics/$level.spef
         if [ ! -f "$db" ]; then
-            echo "FAIL  parasitics $level $corner: no database $db and no sign-off parasitics"
+            echo "FAIL  parasitics $level $corner: no $default_spef and no database $db"
             return 1
         fi
         if [ ! -f "$spef" ] || [ "$db" -nt "$spef" ]; then
@@ -78,7 +76,7 @@ level_inputs() {
                 return 1
             fi
         fi
-        echo "NOTE  parasitics $level $corner: $(grep -m1 '^parasitics:' "$out_dir/parasitics/$level.log" | cut -d' ' -f2-), $spef"
+        echo "NOTE  parasitics $level $corner: $(grep -m1 '^parasitics:' "$out_dir/parasitics/$level.log" | cut -d' ' -f2-), $spef with $netlist"
     fi
     if [ ! -f "$netlist" ] || [ ! -f "$spef" ]; then
         echo "FAIL  parasitics $level $corner: missing $netlist or $spef"

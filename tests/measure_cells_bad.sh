@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 slice_db=${1:-${MEASURE_SLICE_DB:-build/rqs_slice/final.odb}}
 top_db=${2:-${MEASURE_TOP_DB:-build/rqs_top/final.odb}}
-work=build/measure/bad/cells
+work=${MEASURE_OUT:-build/measure}/bad/cells
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -4,10 +4,12 @@
 # ==============================================================================
 """Usage: measure_doctor_spef.py IN.spef OUT.spef late_tap INSTANCE
           measure_doctor_spef.py IN.spef OUT.spef slow_net INSTANCE PORT_PREFIX
+          measure_doctor_spef.py IN.spef OUT.spef drop_net
 
 late_tap puts 10 Mohm between the top's clock wire and INSTANCE's clk pin.
 slow_net puts 100 Mohm on every resistor of the first net that reaches a pin
-of INSTANCE whose name starts with PORT_PREFIX.
+of INSTANCE whose name starts with PORT_PREFIX. drop_net leaves out the
+first spine net that a cell drives into at least one cell input.
 """
 
 import re
@@ -17,9 +19,15 @@ UNITS = {"OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
 
 
 def main():
-    if len(sys.argv) < 5 or sys.argv[3] not in ("late_tap", "slow_net"):
+    if len(sys.argv) < 4 or sys.argv[3] not in ("late_tap", "slow_net", "drop_net"):
         raise SystemExit(__doc__)
-    source, target, fault, instance = sys.argv[1:5]
+    source, target, fault = sys.argv[1:4]
+    if fault == "drop_net":
+        drop_net(source, target)
+        return
+    if len(sys.argv) < 5:
+        raise SystemExit(__doc__)
+    instance = sys.argv[4]
     prefix = sys.argv[5] if fault == "slow_net" else "clk"
 
     lines = open(source).read().split("\n")
@@ -75,6 +83,30 @@ def main():
         raise SystemExit(f"{source}: no resistor found for {fault} on {instance}")
     open(target, "w").write("\n".join(lines))
     print(f"doctor_spef: {fault} on {instance}, {changed} resistors set to {value:g} x {ohms:g} ohm")
+
+
+def drop_net(source, target):
+    lines = open(source).read().split("\n")
+    start = None
+    for index, line in enumerate(lines):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "*D_NET":
+            start = index
+            driven = loaded = boundary = False
+        elif start is not None and words[0] == "*I" and len(words) >= 3:
+            driven = driven or words[2] == "O"
+            loaded = loaded or words[2] == "I"
+            boundary = boundary or words[-1] == "rqs_slice"
+        elif start is not None and words[0] == "*END":
+            if driven and loaded and not boundary:
+                name = lines[start].split()[1]
+                open(target, "w").write("\n".join(lines[:start] + lines[index + 1:]))
+                print(f"doctor_spef: drop_net left out net {name}")
+                return
+            start = None
+    raise SystemExit(f"{source}: no net from a cell output to a cell input")
 
 
 if __name__ == "__main__":

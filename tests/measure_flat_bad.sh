@@ -16,7 +16,7 @@ case $item in
     *) echo "usage: $0 flat_timing|insertion|cross_hold"; exit 2 ;;
 esac
 
-work=build/measure/bad/$item
+work=${MEASURE_OUT:-build/measure}/bad/$item
 rm -rf "$work"
 mkdir -p "$work"
 export MEASURE_CORNERS=SS MEASURE_MODES=func
@@ -69,6 +69,24 @@ if [ "$status" -ne 0 ] && [ "$moved" = 1 ]; then
 else
     echo "${fault%% *}: exit $status, $figure ${bad:-missing} against $good, but must fail with the figure $worse"
     failed=$((failed + 1))
+fi
+
+# One spine net without parasitics
+if ! python3 tests/measure_doctor_spef.py "$spef" "$work/top_dropped.spef" drop_net > "$work/drop.log" 2>&1; then
+    echo "could not write the copy without a net: $(tail -1 "$work/drop.log")"
+    failed=$((failed + 1))
+else
+    MEASURE_OUT=$work/dropped MEASURE_TOP_SPEF_SS=$work/top_dropped.spef MEASURE_TOP_NETLIST=$netlist \
+        scripts/measure_$item.sh > "$work/dropped.log" 2>&1
+    status=$?
+    unannotated=$(sed -n 's/^FIGURE unannotated_drivers_func_SS \([0-9]*\).*/\1/p' "$work/dropped.log" | head -1)
+    if [ "$status" -ne 0 ] && [ "${unannotated:-0}" -ge 1 ] && grep -q '^FAIL  parasitics func SS' "$work/dropped.log"; then
+        echo "drop_net: fails, as it must ($unannotated loaded drivers unannotated, $(cut -d' ' -f5- "$work/drop.log"))"
+        passed=$((passed + 1))
+    else
+        echo "drop_net: exit $status, ${unannotated:-no} unannotated drivers, but the parasitics check must fail"
+        failed=$((failed + 1))
+    fi
 fi
 
 # Missing parasitics
