@@ -4,6 +4,7 @@
     "rtl/rqs_pkg.sv",
     "rtl/rqs_sync.sv",
     "rtl/rqs_reset_sync.sv",
+    "rtl/rqs_reset_seen.sv",
     "rtl/rqs_clock_gate.sv",
     "rtl/rqs_rx_fifo.sv",
     "rtl/rqs_sram_128x64.sv",

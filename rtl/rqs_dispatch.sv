@@ -102,10 +102,21 @@ module rqs_dispatch
     end
   end
 
+  // Checks
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  rqs_reset_seen u_reset_seen (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !send_stored && (count == 3'(DEPTH))));
     end
   end
+`endif
 
 endmodule

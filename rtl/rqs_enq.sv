@@ -442,12 +442,23 @@ module rqs_enq
   // Checks
   // ==========================================================================
 
+  // Held-reset flag
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  rqs_reset_seen u_reset_seen (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(e2_pass && !e2_valid));
       assert (!(e3_write && !e3_valid));
       assert (!(grant_enq && walking));
     end
   end
+`endif
 
 endmodule

@@ -404,11 +404,22 @@ module rqs_run_table
   // Checks
   // ==========================================================================
 
+  // Held-reset flag
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  rqs_reset_seen u_reset_seen (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(run_hit && record_hit));
       assert (!(do_dispatch && do_preempt));
     end
   end
+`endif
 
 endmodule

@@ -88,18 +88,17 @@ module rqs_rx_fifo #(
 
   assign out_valid = (count != '0);
 
-  // Overflow means the sender broke the ready rule. The check starts once this
-  // FIFO has seen its reset: from a random start the reset pipe's registers
-  // may hold rst_n high before reset has reached them, and the sender's
-  // state means nothing until then. Simulation only.
+  // Overflow means the sender broke the ready rule. The check waits for a held
+  // reset, because the sender's state means nothing until then. Simulation
+  // only.
 `ifndef SYNTHESIS
-  bit reset_seen = 1'b0;
+  logic reset_seen;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  rqs_reset_seen u_reset_seen (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
 
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin

@@ -447,8 +447,18 @@ module rqs_sched
   // Checks
   // ==========================================================================
 
+  // Held-reset flag
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  rqs_reset_seen u_reset_seen (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(do_preempt && do_dispatch));
       assert (!(e2_pass && !room_one[e2_ring]));
       assert (!(park_claim && park_claimed));
@@ -457,7 +467,7 @@ module rqs_sched
 
   for (genvar r = 0; r < RINGS; r++) begin : g_ring_check
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (ring_occupied[r] <= occ_t'(DEPTH));
       end
     end
@@ -465,12 +475,23 @@ module rqs_sched
 
   for (genvar b = 0; b < NUM_BINS; b++) begin : g_bin_check
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (order_count[b] <= count_t'(ORDER_N));
         assert ((order_count[b] == '0) || (front_class[b] == order_class[b][order_head[b]]));
         assert (!(fire && best_onehot[b] && requeue_bin_onehot[b]));
       end
     end
   end
+
+  // Same-address read and write is undefined in the macro. The check sits
+  // here and not in the SRAM wrapper, which has no reset.
+  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_sram_check
+    always @(posedge clk) begin
+      if (rst_n && reset_seen) begin
+        assert (!(g_class[c].read_enable && g_class[c].write_enable && ({best_bin, best_slot} == g_class[c].write_address)));
+      end
+    end
+  end
+`endif
 
 endmodule

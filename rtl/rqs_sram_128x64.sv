@@ -25,9 +25,4 @@ module rqs_sram_128x64 (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Same-address read and write is undefined in the macro
-  always @(posedge clk) begin
-    assert (!(read_enable && write_enable && (read_address == write_address)));
-  end
-
 endmodule

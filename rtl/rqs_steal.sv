@@ -180,11 +180,22 @@ module rqs_steal
 
   assign park_class = park_entry[ENTRY_CLASS_LSB +: 2];
 
+  // Checks
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  rqs_reset_seen u_reset_seen (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset_seen (reset_seen)
+  );
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(in_valid && (park_waiting || park_claimed || !outstanding)));
       assert (!(do_give && do_refuse));
     end
   end
+`endif
 
 endmodule
