@@ -35,7 +35,7 @@ help:
 # Simulation
 # ------------------------------------------------------------------------------
 TOP_FILES   = $(shell python3 -c "import json; d = json.load(open('designs/rqs_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
-MODEL_FILES = tb/fakeregfile_128x64.sv tb/fakeram7_256x32.sv $(FLOW_HOME)/platforms/asap7/verilog/cells_clkgate_R.v
+MODEL_FILES = tb/fakeregfile_128x64.sv tb/fakeram7_256x32.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TEST       ?= workload
 SIM_DIR     = build/sim
 
@@ -64,10 +64,12 @@ mutants:
 	$(SIGNOFF) run signoff/rqs_top.toml -j $(MUTANT_THREADS) --only mutants --out build/signoff/mutants_top
 	$(SIGNOFF) run signoff/rqs_slice.toml -j $(MUTANT_THREADS) --only mutants --out build/signoff/mutants_slice
 
-early: slice-stitch top-synth
+# The top's early checks read the early views of the placed slice, so CI does
+# not wait for the routed slice
+early: slice-stitch top-synth-early
 	$(SIGNOFF) run signoff/rqs_slice.toml -j $(THREADS) --early build/rqs_slice/stitch.odb --out build/signoff/early_slice
-	$(SIGNOFF) run signoff/rqs_top.toml -j $(THREADS) -D slice_views=build/rqs_top/synth_views \
-	  --early build/rqs_top/synth/1_synth.v --out build/signoff/early_top
+	$(SIGNOFF) run signoff/rqs_top.toml -j $(THREADS) -D slice_views=build/rqs_top/early_views \
+	  --early build/rqs_top/synth_early/1_synth.v --out build/signoff/early_top
 
 # ------------------------------------------------------------------------------
 # Layout pictures for the documents (generated: copied from the flow's pictures)

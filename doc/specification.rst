@@ -614,8 +614,10 @@ whole area for the top's clock branches.
 The top has two columns of four slices with the spine between them and plain
 channels of 8 um between rows. The ingress head is at the south end of the
 spine and the egress head at the north end, each next to its pins. Station r
-sits between the slices of row r. Ingress, the ring, clocks, resets and scan
-use the south edge. Dispatch and completion use the north edge. M7 over the
+sits between the slices of row r. Ingress, the ring, clocks, resets and the
+scan ports of the spine and of the two southern rows use the south edge.
+Dispatch, completion and the scan ports of the two northern rows use the
+north edge. M7 over the
 slices takes overflow buses. The ring runs from the spine node up the left
 column, back down the spine, up the right column and down the spine to
 ``ring_out``.
@@ -910,6 +912,14 @@ straps and rails. In the slice the M6 straps use the tracks outside the clock
 reservation and form its supply pins, and M5 straps cross the macros' M4
 supply pins.
 
+The M7 straps come in VDD and VSS pairs. Over each slice there are nine pairs
+at a 10.8 um pitch, one of them centred on the slice, and the spine has two
+pairs clear of the clock trunk. Each slice supply pin is a pair of M6 tracks
+64 nm apart. A via on each track at the usual cut pitch would put V6 cuts
+32 nm apart across the pair, under the 45 nm spacing rule, so the lower track
+takes three cuts at the left of the M7 strap and the upper track four at its
+right.
+
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. The top carries the whole die's current, so it takes the
 larger share, as given below.
@@ -966,9 +976,11 @@ plan is given below.
      - 1
      - 128 to 143, of which 143 on ``ring_clk``
 
-The top has 144 ``scan_in`` and 144 ``scan_out`` ports on the south edge. In
-the RTL the slices' chains are wired through and the spine's ``scan_out`` bits
-are tied to 0.
+The top has 144 ``scan_in`` and 144 ``scan_out`` ports. Those of the spine
+and of slices 0, 1, 4 and 5 are on the south edge, and those of slices 2, 3,
+6 and 7 on the north edge, each within 30 um of the spine on the side of its
+slice, so that no scan path crosses the die. In the RTL the slices' chains are
+wired through and the spine's ``scan_out`` bits are tied to 0.
 
 The chain lengths of the stitched netlists are given below. They change with
 the RTL. The slice figures are at 16 bins, with 6,528 scan flops in all.
@@ -1027,9 +1039,37 @@ Changes after the freeze:
 
    * - Change
      - Reason
+     - Checked after the change
    * - The receive FIFO's overflow assertion (``rqs_rx_fifo``) checks only
        once the FIFO has seen its reset; simulation only, the synthesized
        netlist is unchanged (byte for byte, checked by a fresh synthesis)
      - The first whole sign-off run of the slice (gatesim): from random and
        all-ones starts the spine's reset pipe can hold ``rst_n`` high before
        reset reaches it, and the assertion fired at the first clock edge
+     - Bench 16 of 16 items and coverage 7 of 7 at both levels, gatesim
+       24 of 24 items on the slice's synthesized and run S4 netlists
+   * - The assertions of ``rqs_sched``, ``rqs_run_table``, ``rqs_enq``,
+       ``rqs_dispatch`` and ``rqs_steal``, and the receive FIFO's, check only
+       after ``rst_n`` has been low for eight cycles in a row, a flag that
+       the shared simulation-only module ``rqs_reset_seen`` gives. The class
+       queue SRAM's same-address check moves from its wrapper
+       (``rqs_sram_128x64``), which has no reset, into the scheduler.
+       Simulation only, the synthesized netlists of the slice and the top
+       are unchanged (byte for byte, checked by a fresh synthesis of each)
+     - The top's sign-off on run T4 (gatesim), in which the slices run as
+       RTL: from random and all-ones starts the reset registers ahead of each
+       unit hold ``rst_n`` high before reset reaches them, and the
+       assertions fired at the first clock edges (first the scheduler's ring
+       occupancy check). A guard on the first low ``rst_n`` still failed,
+       because the six reset registers between the pin and a unit can give a
+       false reset pulse of up to six cycles from a random start, while a
+       core reset lasts at least 16 cycles
+     - With the guard written out in each module: gatesim 24 of 24 items
+       at the top (synthesized netlist and run T4) and at the slice
+       (synthesized netlist and run S5); bench 16 of 16 items and coverage
+       100% of lines and branches at both levels; mutants at the slice 28
+       of 30 and 20 of 20 in control, at the top 28 of 30 and 17 of 20, the
+       same draws and survivors as before. With the shared module: bench 16
+       of 16 items and coverage 7 of 7 items at both levels, and the
+       slice's synthesized netlist byte for byte that of run S5 (rebuild
+       S5r); gatesim and mutants were not rerun on this form

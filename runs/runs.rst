@@ -161,3 +161,25 @@ this folder.
      - 0
      - 5,496.1
      - s5_slice_grid_scan_enable_route.rst
+   * - S5r
+     - slice
+     - 70258c4
+     - views stage, S5 rebuilt (extracted, read back)
+     - +14.0
+     - \-
+     - -1.0 (FF)
+     - 0
+     - \-
+     - \-
+     - t5_top_routed_views.rst
+   * - T5
+     - top
+     - 70258c4
+     - global route, after repair (stopped in detailed route)
+     - -361.1
+     - \-
+     - +7.1 (SS)
+     - 0
+     - \-
+     - \-
+     - t5_top_routed_views.rst

@@ -37,7 +37,7 @@ close $source_sdc
 close $view_sdc
 
 source $flow_dir/common/extraction.tcl
-extract_routed
+extract_routed $build_dir/extracted_$corner.spef
 
 set ::clock_tree_built 1
 read_constraints $views/rqs_slice_$corner.sdc
@@ -66,7 +66,7 @@ if {$corner ne "slow"} {
 # ------------------------------------------------------------------------------
 # Parasitics and netlist
 # ------------------------------------------------------------------------------
-write_spef $views/rqs_slice.spef
+file copy -force $build_dir/extracted_$corner.spef $views/rqs_slice.spef
 file copy -force $build_dir/final.v $views/rqs_slice.v
 
 # ------------------------------------------------------------------------------
@@ -124,6 +124,109 @@ for {set centre 16} {$centre + 192 <= [$die yMax]} {incr centre 192} {
 puts "$strips M6 blockage strips, every third track open"
 
 write_abstract_lef -bloat_factor 0 $views/rqs_slice.lef
+
+# ------------------------------------------------------------------------------
+# Pin stubs
+# ------------------------------------------------------------------------------
+# The abstract writes the slice's own wire from each pin inward as an
+# obstruction that overlaps the pin. The top's router then found no access
+# point on the pins that such a stub leaves shortest (DRT-0073 on ring_clk),
+# so every small obstruction that overlaps a signal pin on its layer becomes
+# part of that pin. A shape that overlaps a pin is on the pin's net.
+proc rect_of {line} {
+  regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1
+  return [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+set lef   [open $views/rqs_slice.lef]
+set lines [split [read $lef] \n]
+close $lef
+
+# Signal pin shapes by layer, and the line that ends each pin's first port
+set pin_rects {}
+set port_ends [dict create]
+set pin ""
+set layer ""
+set in_port 0
+foreach line $lines index [lsearch -all $lines *] {
+  if {[regexp {^  PIN (\S+)} $line -> name]} {
+    set pin [expr {$name in {VDD VSS} ? "" : $name}]
+  } elseif {[regexp {^  END } $line]} {
+    set pin ""
+  } elseif {$pin ne "" && [regexp {^\s*PORT} $line]} {
+    set in_port 1
+  } elseif {$pin ne "" && $in_port && [regexp {^\s*END\s*$} $line]} {
+    set in_port 0
+    if {![dict exists $port_ends $pin]} {
+      dict set port_ends $pin $index
+    }
+  } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+  } elseif {$pin ne "" && $in_port && [regexp {^\s*RECT} $line]} {
+    lappend pin_rects [list $pin $layer [rect_of $line]]
+  }
+}
+
+# Obstructions that overlap a pin on its layer, moved to the pin
+set pin_layers [lsort -unique [lmap entry $pin_rects {lindex $entry 1}]]
+set stubs [dict create]
+set dropped {}
+set in_obs 0
+foreach line $lines index [lsearch -all $lines *] {
+  if {[regexp {^  OBS} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^  END} $line]} {
+    set in_obs 0
+  } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+  } elseif {$in_obs && [regexp {^\s*RECT} $line]} {
+    if {$layer ni $pin_layers} {
+      continue
+    }
+    set rect [rect_of $line]
+    lassign $rect x0 y0 x1 y1
+    if {$x1 - $x0 > 2.0 || $y1 - $y0 > 2.0} {
+      continue
+    }
+    foreach entry $pin_rects {
+      lassign $entry name pin_layer pin_rect
+      if {$pin_layer eq $layer && [overlaps $rect $pin_rect]} {
+        dict lappend stubs $name "      LAYER $layer ;" "        RECT  $x0 $y0 $x1 $y1 ;"
+        lappend dropped $index
+        break
+      }
+    }
+  }
+}
+
+set skip   [dict create]
+foreach index $dropped {
+  dict set skip $index 1
+}
+set insert [dict create]
+dict for {name end} $port_ends {
+  if {[dict exists $stubs $name]} {
+    dict set insert $end [dict get $stubs $name]
+  }
+}
+set output {}
+foreach line $lines index [lsearch -all $lines *] {
+  if {[dict exists $skip $index]} {
+    continue
+  }
+  if {[dict exists $insert $index]} {
+    lappend output {*}[dict get $insert $index]
+  }
+  lappend output $line
+}
+set lef [open $views/rqs_slice.lef w]
+puts -nonewline $lef [join $output \n]
+close $lef
+puts "Abstract: [llength $dropped] obstruction stubs moved into [dict size $stubs] pins"
 
 # ------------------------------------------------------------------------------
 # Reserved tracks in the abstract

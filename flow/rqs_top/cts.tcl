@@ -241,11 +241,47 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
     set early [tree_buffer clk_early_$stage $early_cell $tree_x $y $early]
     lappend tree_nets $early
 }
-move_sinks $early_north $early
+
+# Leaf drivers near the sinks keep the clock slew at the dispatch registers
+# within its limit: one wire across the egress head gave 193 ps at TT.
+# Sinks within 20 um of a group's first one share a driver, four at most.
+set early_leaf_cell BUFx12f_ASAP7_75t_SL
+set early_groups {}
+foreach iterm [lsort -command {apply {{a b} {
+        expr {[lindex [centre_of [[$a getInst] getBBox]] 0] - [lindex [centre_of [[$b getInst] getBBox]] 0]}
+    }}} $early_north] {
+    lassign [centre_of [[$iterm getInst] getBBox]] x y
+    set last [lindex $early_groups end]
+    if {[llength $last] > 0 && [llength [lindex $last 2]] < 4 &&
+        abs($x - [lindex $last 0]) + abs($y - [lindex $last 1]) <= 20000} {
+        lset early_groups end 2 [concat [lindex $last 2] [list $iterm]]
+    } else {
+        lappend early_groups [list $x $y [list $iterm]]
+    }
+}
+set north_nets {}
+set group_index 0
+foreach group $early_groups {
+    set iterms [lindex $group 2]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [centre_of [[$iterm getInst] getBBox]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $iterms]
+    set leaf_net [tree_buffer clk_early_leaf_$group_index $early_leaf_cell \
+        [expr {$sum_x / $count}] [expr {$sum_y / $count}] $early]
+    move_sinks $iterms $leaf_net
+    lappend north_nets $leaf_net
+    lappend tree_nets $leaf_net
+    incr group_index
+}
 set north_net $early
 
-puts [format "cts: %d early sinks (%d south, %d north), %d tree nets" \
-    [llength $early_sinks] [llength $early_south] [llength $early_north] [llength $tree_nets]]
+puts [format "cts: %d early sinks (%d south, %d north in %d groups), %d tree nets" \
+    [llength $early_sinks] [llength $early_south] [llength $early_north] [llength $north_nets] [llength $tree_nets]]
 dict for {key iterms} $row_sinks {
     puts [format "cts: row %s %s: %d sinks" {*}$key [llength $iterms]]
 }
@@ -291,19 +327,28 @@ proc gated_nets {iterms} {
 
 set groups [dict create]
 set cts_nets {}
-foreach net [concat $leaf_nets [list $north_net]] {
+proc net_sinks {nets} {
     set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend sinks $iterm
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+            }
         }
     }
-    dict set groups [$net getName] [register_pins $sinks]
-    lappend cts_nets {*}[gated_nets $sinks]
-    if {$net ne $north_net} {
-        lappend cts_nets $net
-    }
+    return $sinks
 }
+
+foreach net $leaf_nets {
+    set sinks [net_sinks [list $net]]
+    dict set groups [$net getName] [register_pins $sinks]
+    lappend cts_nets $net {*}[gated_nets $sinks]
+}
+
+# The early north group is balanced in front of its last chain buffer
+set sinks [net_sinks $north_nets]
+dict set groups [$north_net getName] [register_pins $sinks]
+lappend cts_nets {*}[gated_nets $sinks]
 
 # ring_clk gets an ordinary tree from its pin
 set ring_net [[$block findBTerm ring_clk] getNet]
@@ -427,16 +472,16 @@ dict for {name pins} $groups {
 }
 puts "cts: $delay_count delay buffers"
 
-# From here on repair leaves the scripted tree as it is. The early branch's
-# last net reaches registers across the egress head and may take repeaters
-# like any leaf.
-set tree_net_names {}
+# From here on repair leaves the scripted tree as it is, but for the early
+# branch's last net, which runs across the egress head to the leaf drivers
+# and may take repeaters
+set held_nets {}
 foreach net $tree_nets {
     if {$net ne $north_net} {
-        lappend tree_net_names [$net getName]
+        lappend held_nets [$net getName]
     }
 }
-set_dont_touch [get_nets $tree_net_names]
+set_dont_touch [get_nets $held_nets]
 
 # The ring tree's clusters can join registers far apart, so long leaf wires
 # get repeaters

@@ -45,6 +45,22 @@ detailed_route \
 check_antennas -report_file $reports/route_antenna_final.rpt
 
 # ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+# The taps become the slice's RVT ones, of the same size and pins. Sign-off's
+# well check counts only the top's own tap masters, and with the platform's
+# LVT taps it found every well inside the slices untied.
+set slice_tap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set swapped_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) && [$inst getMaster] ne $slice_tap} {
+        $inst swapMaster $slice_tap
+        incr swapped_taps
+    }
+}
+puts "route: $swapped_taps taps swapped to TAPCELL_ASAP7_75t_R"
+
+# ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 filler_placement $::env(FILL_CELLS)
@@ -58,7 +74,7 @@ check_supplies $block
 write_db $build/route.odb
 
 source $::env(TOP_FLOW)/../common/extraction.tcl
-extract_routed
+extract_routed $build/route.spef
 
 foreach corner {slow fast} {
     puts "route: $corner corner, extracted"

@@ -41,7 +41,7 @@ set hold_margin 10
 # Fill goes first: removing cells after parasitics are set leaves the
 # estimator with stale nets, and repair then stops (EST-0104)
 remove_fillers
-extract_routed
+extract_routed $build/eco_start.spef
 
 proc eco_slacks {label} {
     foreach corner {slow fast} {

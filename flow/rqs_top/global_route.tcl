@@ -23,9 +23,13 @@ source $::env(TOP_FLOW)/route_setup.tcl
 # Global route
 # ------------------------------------------------------------------------------
 # Signals use M2 to M7, with M8 and M9 left to the supply mesh. Clock nets
-# above the leaves, the scripted tree among them, keep to M6 and M7, where
-# the slices leave every third M6 track open.
-set_routing_layers -signal M2-M7 -clock M6-M7
+# use M5 to M7. The slices' ring_clk pins are on M5 at their short edges.
+# M5 was opened to clocks while the detailed router found no access to those
+# pins (DRT-0073); a pin-access trial then showed M5 alone did not cure it.
+# The cause was the slice abstract, which drew each pin's own wire stub as an
+# obstruction over the pin, and the slice views stage now moves such stubs
+# into the pin. Clocks stay on M5 to M7, as in run T5.
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 set reports $build/reports
@@ -47,9 +51,19 @@ foreach corner {slow fast} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
-# Hold keeps 10 ps in hand: run T3 lost up to 72 ps of hold between this
-# estimate and extraction, which the ECO stage repairs on the routed views
+# Hold keeps 10 ps in hand for the step from this estimate to extraction
 repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+
+# The reroute of the nets that the hold buffers touched can send long nets
+# round the crowded spine: a scan input to a row-2 slice came back with
+# 79 fF, 1.2 ns of slew and 199 ps of setup miss. A second round repairs
+# slew and setup on the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 detailed_placement
 global_route -end_incremental
 

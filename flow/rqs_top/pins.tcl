@@ -32,26 +32,35 @@ set_io_pin_constraint -region $south_spine -pin_names {ring_clk rst_n ring_rst_n
 set_io_pin_constraint -region $south_spine -pin_names [get_ports {ing_valid ing_ready ing_desc[*]}]
 set_io_pin_constraint -region $south_spine -pin_names [get_ports {ring_in_* ring_out_*}]
 
-# Scan chains 0 to 63 serve the left column, 64 to 127 the right one and
-# 128 to 143 the spine
-set left_chains  {}
-set right_chains {}
+# Chain 16 k + c is chain c of u_slice<k>; 128 to 143 serve the spine. The
+# chains of the two southern slices of each column leave by the south edge
+# and those of the two northern ones by the north edge, so that no scan
+# path crosses the die.
+set south_left  {}
+set south_right {}
+set north_left  {}
+set north_right {}
 set spine_chains {}
 for {set chain 0} {$chain < 144} {incr chain} {
     set ports [list [format {scan_in[%d]} $chain] [format {scan_out[%d]} $chain]]
-    if {$chain < 64} {
-        lappend left_chains {*}$ports
-    } elseif {$chain < 128} {
-        lappend right_chains {*}$ports
-    } else {
+    set slice [expr {$chain / 16}]
+    if {$slice >= 8} {
         lappend spine_chains {*}$ports
+    } elseif {$slice < 2} {
+        lappend south_left {*}$ports
+    } elseif {$slice < 4} {
+        lappend north_left {*}$ports
+    } elseif {$slice < 6} {
+        lappend south_right {*}$ports
+    } else {
+        lappend north_right {*}$ports
     }
 }
 set_io_pin_constraint -region $south_spine -pin_names [get_ports $spine_chains]
 set_io_pin_constraint -region [edge_window bottom [expr {$spine_left - $scan_reach}] $spine_left] \
-    -pin_names [get_ports $left_chains]
+    -pin_names [get_ports $south_left]
 set_io_pin_constraint -region [edge_window bottom $spine_right [expr {$spine_right + $scan_reach}]] \
-    -pin_names [get_ports $right_chains]
+    -pin_names [get_ports $south_right]
 
 # ------------------------------------------------------------------------------
 # North edge
@@ -64,6 +73,13 @@ set_io_pin_constraint -region [edge_window top [expr {$spine_left - $dispatch_re
     -pin_names [get_ports {dsp0_* dsp1_* dsp2_* dsp3_*}]
 set_io_pin_constraint -region [edge_window top $centre [expr {$spine_right + $dispatch_reach}]] \
     -pin_names [get_ports {dsp4_* dsp5_* dsp6_* dsp7_*}]
+
+# The port buffers of scan pins must reach the spine rows, so the north
+# scan windows share the dispatch windows' outer 30 um
+set_io_pin_constraint -region [edge_window top [expr {$spine_left - $scan_reach}] $spine_left] \
+    -pin_names [get_ports $north_left]
+set_io_pin_constraint -region [edge_window top $spine_right [expr {$spine_right + $scan_reach}]] \
+    -pin_names [get_ports $north_right]
 
 # ------------------------------------------------------------------------------
 # Placement

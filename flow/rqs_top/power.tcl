@@ -29,9 +29,31 @@ add_pdn_stripe -grid die -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid die -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid die -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps stand at 21.6 um to spare the spine's vertical buses, and the
-# offset keeps them off the clock trunk at the die centre
-add_pdn_stripe -grid die -layer M7 -width 0.544 -spacing 0.512 -pitch 21.6 -offset 18.2
+# M7 straps come in pairs of VDD and VSS. Two pairs in the spine stand clear
+# of the clock trunk at the die centre. Over each slice, pairs stand at
+# 10.8 um with one centred on the slice, since sign-off's drop analysis
+# draws a slice's whole current at its centre line. The pattern repeats at
+# the column pitch, so both columns get the same straps.
+set block        [ord::get_db_block]
+set core_left    [[$block getCoreArea] xMin]
+set slice_left   [[$block findInst u_slice0] getBBox]
+set column_pitch [expr {[[[$block findInst u_slice4] getBBox] xMin] - [$slice_left xMin]}]
+set slice_width  [expr {[$slice_left xMax] - [$slice_left xMin]}]
+set pair_width   1600
+set pair_pitch   10800
+set slice_centre [expr {[$slice_left xMin] + $slice_width / 2}]
+
+set m7_offsets {}
+for {set pair -4} {$pair <= 4} {incr pair} {
+    lappend m7_offsets [expr {$slice_centre - $pair_width / 2 + $pair * $pair_pitch - $core_left}]
+}
+foreach spine_x {98000 119600} {
+    lappend m7_offsets [expr {$spine_x - $core_left}]
+}
+foreach offset $m7_offsets {
+    add_pdn_stripe -grid die -layer M7 -width 0.544 -spacing 0.512 \
+        -pitch [ord::dbu_to_microns $column_pitch] -offset [ord::dbu_to_microns $offset]
+}
 add_pdn_stripe -grid die -layer M8 -width 1.6   -spacing 2.0   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid die -layer M9 -width 1.6   -spacing 2.0   -pitch 10.8 -offset 2.0
 
@@ -43,14 +65,85 @@ add_pdn_connect -grid die -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid die -layers {M7 M8}
 add_pdn_connect -grid die -layers {M8 M9} -cut_pitch 0.114
 
+pdngen
+
 # ------------------------------------------------------------------------------
 # Slices
 # ------------------------------------------------------------------------------
-# Each slice's supply pins are M6 straps, joined to the M7 straps above them
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells rqs_slice
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+# Each slice supply pin is a pair of M6 tracks 64 nm apart. Vias on both
+# tracks at pdngen's pitch stand 32 nm apart across the pair, and V6 needs
+# 45 nm, so the lower track takes three cuts at the strap's left and the
+# upper track four at its right.
+set tech [ord::get_db_tech]
+set m6   [$tech findLayer M6]
+set v6   [$tech findLayer V6]
+set m7   [$tech findLayer M7]
 
-pdngen
+proc pair_via {name cuts} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set via   [odb::dbVia_create $block $name]
+    odb::dbBox_create $via [$tech findLayer M6] -272 -16 272 16
+    odb::dbBox_create $via [$tech findLayer M7] -272 -27 272 27
+    foreach x $cuts {
+        odb::dbBox_create $via [$tech findLayer V6] $x -16 [expr {$x + 32}] 16
+    }
+    return $via
+}
+set lower_via [pair_via M6_M7_pair_lower {-250 -172 -94}]
+set upper_via [pair_via M6_M7_pair_upper {-16 62 140 218}]
+
+set pair_vias 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rqs_slice"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach net_name {VDD VSS} {
+        set net   [$block findNet $net_name]
+        set swire [lindex [$net getSWires] 0]
+
+        # The slice's M6 pins of this net, lowest first
+        set tracks {}
+        foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[$geometry getTechLayer] eq $m6} {
+                    lappend tracks [expr {[$box yMin] + ([$geometry yMin] + [$geometry yMax]) / 2}]
+                }
+            }
+        }
+        set tracks [lsort -integer $tracks]
+        if {[llength $tracks] % 2 != 0} {
+            utl::error FLW 60 "[$inst getName] $net_name: [llength $tracks] M6 pin tracks, not pairs"
+        }
+
+        # M7 straps of this net over the slice
+        set straps {}
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $m7} {
+                continue
+            }
+            if {[$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax]} {
+                lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2}]
+            }
+        }
+        if {[llength $straps] == 0} {
+            utl::error FLW 61 "[$inst getName] $net_name: no M7 strap over the slice"
+        }
+
+        foreach {lower upper} $tracks {
+            if {$upper - $lower != 64} {
+                utl::error FLW 62 "[$inst getName] $net_name: M6 pin tracks at $lower and $upper are no pair"
+            }
+            foreach x $straps {
+                odb::dbSBox_create $swire $lower_via $x $lower STRIPE
+                odb::dbSBox_create $swire $upper_via $x $upper STRIPE
+                incr pair_vias 2
+            }
+        }
+    }
+}
+puts "power: $pair_vias strap vias on the slices' M6 pin pairs"
 
 # ------------------------------------------------------------------------------
 # Checks and database

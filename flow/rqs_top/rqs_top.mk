@@ -8,24 +8,32 @@ TOP_THREADS ?= 4
 SLICE_VIEWS ?= build/rqs_slice/views
 
 # ------------------------------------------------------------------------------
-# Slice views for synthesis and placement
+# Slice views
 # ------------------------------------------------------------------------------
-# Synthesis, floorplan and placement need only the slice's outline, pins and
-# a first timing view, so they read views of the placed slice, one session
-# per corner. The clock tree and routing stages read the routed slice's views
-# (SLICE_VIEWS below), which the slice's own stage writes.
-TOP_SYNTH_VIEWS := $(TOP_BUILD)/synth_views
+# Every stage reads the routed slice's views, one timing view per corner.
+# Views of an unrouted slice gave the top a clock pin of four times the
+# load and 61 ps more insertion, and the top balanced to them missed hold.
+TOP_SYNTH_VIEWS := $(SLICE_VIEWS)
+
+.PHONY: top-slice-views top-early-views
+top-slice-views: slice-views
+
+# Early views of the placed slice (one session per corner), for the top's
+# early synthesis and early sign-off checks in CI, which do not wait for the
+# routed slice. That netlist is not the one the layout stages use: with the
+# routed slice's views, synthesis gave a different netlist in this session's
+# check, not analysed.
+TOP_EARLY_VIEWS := $(TOP_BUILD)/early_views
 SLICE_PLACE_DB  ?= build/rqs_slice/place.odb
 
-.PHONY: top-slice-views
-top-slice-views: slice-place
-	mkdir -p $(TOP_SYNTH_VIEWS) $(TOP_BUILD)/logs
-	scripts/run_stage.sh $(TOP_BUILD)/slice_views.stamp $(SLICE_PLACE_DB) $(TOP_FLOW)/slice_views.tcl \
+top-early-views: slice-place
+	mkdir -p $(TOP_EARLY_VIEWS) $(TOP_BUILD)/logs
+	scripts/run_stage.sh $(TOP_BUILD)/early_views.stamp $(SLICE_PLACE_DB) $(TOP_FLOW)/slice_views.tcl \
 	    constraints/rqs_slice_func.sdc -- \
 	    bash -c 'set -e; for corner in slow fast typical; do \
-	        SLICE_DB=$(SLICE_PLACE_DB) SLICE_VIEWS=$(TOP_SYNTH_VIEWS) SLICE_CORNER=$$corner \
+	        SLICE_DB=$(SLICE_PLACE_DB) SLICE_VIEWS=$(TOP_EARLY_VIEWS) SLICE_CORNER=$$corner \
 	        openroad -threads $(TOP_THREADS) -no_init -exit $(TOP_FLOW)/slice_views.tcl \
-	        > $(TOP_BUILD)/logs/slice_views_$$corner.log 2>&1; done'
+	        > $(TOP_BUILD)/logs/early_views_$$corner.log 2>&1; done'
 
 # ------------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -49,10 +57,23 @@ TOP_SYNTH_INPUTS = $(TOP_FLOW)/config.mk \
     $(TOP_SYNTH_VIEWS)/rqs_slice.lef \
     $(TOP_SYNTH_VIEWS)/rqs_slice_slow.lib
 
-.PHONY: top-synth
-top-synth: top-slice-views
+define top_synthesis
 	scripts/run_stage.sh $(TOP_SYNTH_DIR)/synth.stamp $(TOP_SYNTH_INPUTS) -- \
 	    bash -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth vars && cp $(TOP_SYNTH_DIR)/1_2_yosys.v $(TOP_SYNTH_DIR)/1_synth.v'
+endef
+
+.PHONY: top-synth top-synth-early top-synth-only
+top-synth: top-slice-views
+	$(top_synthesis)
+
+# The same synthesis on the early views, into a folder of its own (CI)
+TOP_EARLY_SYNTH_DIR := $(TOP_BUILD)/synth_early
+
+top-synth-early: top-early-views
+	$(MAKE) --no-print-directory top-synth-only TOP_SYNTH_VIEWS=$(TOP_EARLY_VIEWS) TOP_SYNTH_DIR=$(TOP_EARLY_SYNTH_DIR)
+
+top-synth-only:
+	$(top_synthesis)
 
 # ------------------------------------------------------------------------------
 # Own stages (OpenROAD)
@@ -70,8 +91,10 @@ define top_stage
 endef
 
 .PHONY: top-floorplan top-place top-route-estimate
+# The floorplan keys on the synthesized netlist, not on the synthesis inputs,
+# so an RTL change that leaves the netlist as it was reruns synthesis only
 top-floorplan: top-synth
-	$(call top_stage,floorplan,$(TOP_SYNTH_DIR)/synth.stamp $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl)
+	$(call top_stage,floorplan,$(TOP_SYNTH_DIR)/1_synth.v $(TOP_SYNTH_VIEWS)/rqs_slice.lef $(TOP_FLOW)/config.mk $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl)
 	$(call top_stage,power,$(TOP_BUILD)/floorplan.stamp $(TOP_FLOW)/power.tcl)
 
 top-place: top-floorplan
@@ -90,40 +113,24 @@ top-route-estimate: top-place
 # ------------------------------------------------------------------------------
 # Clock trees, routing and GDS
 # ------------------------------------------------------------------------------
-# The tree and routing stages read views written from the slice's tree
-# database (clock wires estimated on M5, one session per corner), so that
-# the top is routed while the slice is. The final stage then times the
-# routed top on the routed slice's views (SLICE_VIEWS).
 export SLICE_VIEWS
 
-TOP_TREE_VIEWS := $(TOP_BUILD)/tree_views
-SLICE_TREE_DB  ?= build/rqs_slice/cts.odb
-TOP_TREE_LIBS  := $(TOP_TREE_VIEWS)/rqs_slice_slow.lib $(TOP_TREE_VIEWS)/rqs_slice_fast.lib
-TOP_VIEW_LIBS  := $(SLICE_VIEWS)/rqs_slice_slow.lib $(SLICE_VIEWS)/rqs_slice_fast.lib
+TOP_VIEW_LIBS := $(SLICE_VIEWS)/rqs_slice_slow.lib $(SLICE_VIEWS)/rqs_slice_fast.lib
 
-.PHONY: top-tree-views top-cts top-route top-final top-eco top-gds
-top-tree-views: slice-cts
-	mkdir -p $(TOP_TREE_VIEWS) $(TOP_BUILD)/logs
-	scripts/run_stage.sh $(TOP_BUILD)/tree_views.stamp $(SLICE_TREE_DB) $(TOP_FLOW)/slice_views.tcl \
-	    constraints/rqs_slice_func.sdc -- \
-	    bash -c 'set -e; for corner in slow fast typical; do \
-	        SLICE_DB=$(SLICE_TREE_DB) SLICE_VIEWS=$(TOP_TREE_VIEWS) SLICE_CORNER=$$corner SLICE_TREE=1 \
-	        openroad -threads $(TOP_THREADS) -no_init -exit $(TOP_FLOW)/slice_views.tcl \
-	        > $(TOP_BUILD)/logs/tree_views_$$corner.log 2>&1; done'
-
-top-cts: top-place top-tree-views
-	$(call top_stage,cts,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl $(TOP_TREE_LIBS),$(TOP_TREE_VIEWS))
+.PHONY: top-cts top-route top-final top-eco top-gds
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl $(TOP_VIEW_LIBS))
 
 top-route: top-cts
-	$(call top_stage,global_route,$(TOP_BUILD)/cts.stamp $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl constraints/rqs_top_func.sdc $(TOP_FLOW)/congestion_picture.tcl $(TOP_TREE_LIBS),$(TOP_TREE_VIEWS))
-	$(call top_stage,detail_route,$(TOP_BUILD)/global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_TREE_LIBS),$(TOP_TREE_VIEWS))
+	$(call top_stage,global_route,$(TOP_BUILD)/cts.stamp $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl constraints/rqs_top_func.sdc $(TOP_FLOW)/congestion_picture.tcl $(TOP_VIEW_LIBS))
+	$(call top_stage,detail_route,$(TOP_BUILD)/global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
 
-top-final: top-route slice-views
+top-final: top-route
 	$(call top_stage,final,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/final.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
 	$(call top_stage,route_picture,$(TOP_BUILD)/final.stamp $(TOP_FLOW)/route_picture.tcl $(TOP_FLOW)/route_picture_view.tcl)
 
 # Trial hold ECO on the routed top (eco.tcl), outside the main chain
-top-eco: top-route slice-views
+top-eco: top-route
 	$(call top_stage,eco,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
 
 # The slice's GDS is merged in. The SRAM views have no layout, so their

@@ -1,6 +1,9 @@
 # ==============================================================================
-# slice_views.tcl : slice abstract and timing view for the top
+# slice_views.tcl : early slice views for the top's early checks
 # ==============================================================================
+# Views of the placed slice, for the top's early synthesis and early sign-off
+# checks in CI, which do not wait for the routed slice. The top's layout
+# stages read the routed slice's views (the slice's views stage) instead.
 # One session writes one corner, because a session with several corners gives
 # every view the slow clock-to-output. The slow session also writes the LEF.
 
@@ -106,21 +109,8 @@ foreach line [split [read $source_sdc] \n] {
 close $source_sdc
 close $view_sdc
 
-# With SLICE_TREE = 1 the database has its clock trees (the slice's tree
-# stage): clocks are propagated, and the clock wires are estimated on M5,
-# where the slice routes its tree, as the slice's tree stage does. The
-# routed slice with extracted parasitics came within 13 ps of that stage's
-# mean flop arrival (233.6 ps against 246.7 ps at SS, run S4).
-set slice_tree [expr {[info exists ::env(SLICE_TREE)] && $::env(SLICE_TREE)}]
-if {$slice_tree} {
-    set ::clock_tree_built 1
-}
 read_sdc $views/rqs_slice_$corner.sdc
 source $platform_dir/setRC.tcl
-if {$slice_tree} {
-    set_wire_rc -clock -layer M5
-    set_propagated_clock [all_clocks]
-}
 estimate_parasitics -placement
 
 write_timing_model -library_name rqs_slice_$corner -cell_name rqs_slice $views/rqs_slice_$corner.lib

@@ -16,6 +16,5 @@ proc write_routed_views {build stem} {
         }
     }
     write_verilog -remove_cells $physical $build/$stem.v
-    extract_routed
-    write_spef $build/$stem.spef
+    extract_routed $build/$stem.spef
 }

@@ -8,7 +8,7 @@ Rockfowl-RQS is the preemptive shortest-remaining-first RPC scheduler of a 400G 
 
 ## Targets and results
 
-The table gives every target of the specification against its measured figure. Runs S1 to S5 (slice) and T1 to T4 (top) are recorded in `runs/`. "bench", "coverage" and "mutants" are the sign-off checks of that name at both levels on the RTL and bench of commit d388d05; "S5 sign-off" is the slice's whole sign-off run on the layout of run S5 (`signoff run signoff/rqs_slice.toml`); "T4 sign-off" is the top's run of every check but coverage and mutants on the layout of run T4; "cells" is `scripts/measure_cells.sh` on the final databases of runs S5 and T4.
+The table gives every target of the specification against its measured figure. Runs S1 to S5 and S5r (slice) and T1 to T5 (top) are recorded in `runs/`. "bench", "coverage" and "mutants" are the sign-off checks of that name at both levels on the RTL and bench of commit d388d05; "S5 sign-off" is the slice's whole sign-off run on the layout of run S5 (`signoff run signoff/rqs_slice.toml`); "T4 sign-off" is the top's run of every check but coverage and mutants on the layout of run T4; "cells" is `scripts/measure_cells.sh` on the final databases of runs S5 and T4.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -23,11 +23,11 @@ The table gives every target of the specification against its measured figure. R
 | core clock 850 MHz at SS | no negative slack | slice +9.9 ps setup at SS in every mode (extracted); top -82.3 ps on 23 scan input endpoints in func (open), +61.5 ps on the rest at the final stage | S5 sign-off, T4 sign-off |
 | hold at FF and SS | no negative slack | slice +3.1 ps at FF, +14.6 ps at SS; top -65.3 ps at SS and -57.2 ps at FF on about 1,800 endpoints, open | S5 sign-off, T4 sign-off |
 | port budgets (530, 470, 590 ps; ring 2.0 ns) | met, from the mean clock arrival | setup met; output hold of the dispatch ports missed, within the top's hold misses (open) | T4 sign-off |
-| insertion delay | 595 ps across both levels | 541.8 ps from the `clk` pin to the slice flops at the tree stage's estimate; the own measurement (493.2 ps) rests on flat data without the top's clock parasitics and is not used | T4 |
-| skew across both levels | 100 ps | spine registers 510.7 to 571.9 ps against slice flops at 541.8 ps (tree stage estimate); slice skew 47.8 ps at sign-off | S5 sign-off, T4 |
-| tap arrival spread | 20 ps at SS | 0.3 ps at the tree stage's estimate; not measured on extracted data | T4 |
+| insertion delay | 595 ps across both levels | 504.1 ps at SS, flat from extracted parasitics of both levels (`scripts/measure_insertion.sh`, commit 4a560fb) | S5 and T4 final data |
+| skew across both levels | 100 ps | 71.9 ps at SS, flat (same script and data); slice skew 47.8 ps at sign-off | S5 and T4 final data, S5 sign-off |
+| tap arrival spread | 20 ps at SS | 9.5 ps, flat (same script and data) | S5 and T4 final data |
 | early output branch (review case S4) | at most 360 ps | `ing_ready` 323.6 ps; dispatch registers up to 405.9 ps (tree stage estimate), and 193.2 ps of clock slew at TT on 69 of its pins at sign-off, open | T4 |
-| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | sign-off of the top reads -65.3 ps at SS on slice-to-spine paths (`u_slice5/dsp_msg[61]` to the egress FIFO); the own per-path report ran on flat data without the top's parasitics and is not used | T4 sign-off |
+| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | slice to spine -7.9 ps at SS and -23.8 ps at FF over 1,954 paths (slice dispatch registers to the egress FIFOs), open; partner +155.9 / +56.5 ps; spine to slice +65.4 / +13.4 ps (`scripts/measure_cross_hold.sh`, commit 4a560fb) | S5 and T4 final data |
 | hold buffers | under 10% of cell area | slice 5.32% (3,880 cells); top 12.12% (7,313 cells), open | cells |
 | SLVT cells | at most 28% | slice 12.68%, top 7.95% | cells |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.58% VDD, 0.69% VSS at 40.6 mW with each regfile at 7.7 mW (1.51% and 1.33% in run S4); top 6.88% VDD, 7.64% VSS at `u_slice0`; both open | S5 sign-off, T4 sign-off |
@@ -45,10 +45,11 @@ The two slice-level survivors change no port behaviour that a test can observe: 
 - The bench's requeue sweep covers bins 1, 3, 5 and 7, and its per-core preempt tests run on slices 0 to 3 only; the idle latency check expects exactly the specification's 14 cycles. Coverage is measured on `u_slice0`, and only lines and branches are counted.
 - The refinement cancellation test is timed to the ring write's measured latency of about 25 cycles; a change of that latency leaves the check passing but may stop it from exercising the cancel.
 - `scripts/measure_insertion.tcl` reads clock arrivals through the arrival procedures of the sign-off command's SDC helper, which is not a published interface.
-- The flat-timing, insertion and cross-partition hold measurements have run only on placed databases (no clock tree), not on final data. Their bad-input tests (`make measure-bad`) failed the doctored inputs as they must, also on placed data. The hold-buffer and SLVT tests failed their doctored databases as they must. The hold-buffer count relies on the names that OpenROAD's hold repair gives.
+- The flat-timing, insertion and cross-partition hold measurements ran on the final data of runs S5 and T4 (commit 4a560fb); their bad-input tests (`make measure-bad`) were last run on placed data. Run T5 is not yet measured. The hold-buffer and SLVT tests failed their doctored databases as they must. The hold-buffer count relies on the names that OpenROAD's hold repair gives.
 - The slice's stage summaries count fill cells among standard cells (`reports/route_summary.rpt`).
-- The slice's own final report (`reports/final_slow.rpt`, from the views stage) reads hold -17.0 ps at SS and -13.2 ps at FF on the routed slice of run S5, where sign-off reads +14.6 and +3.1 ps on the same layout; the difference is not analysed.
-- At the top, the platform's layer RC, which the tree and global-route stages estimate with, makes the long wires about twice as slow as the extraction rules (run T3's worst hold path: spine capture clock 544.3 ps estimated, 363.0 ps extracted), so hold repaired on the estimate falls short between the early output branch and the balanced tree. The trial ECO that should mend this on the routed database (`flow/rqs_top/eco.tcl`) left the detailed router with 275,905 markers at 30% of its first iteration and is not used.
+- Before the commit that records run T5, the flow's own "extracted" timing (the slice views stage, whose Liberty views the top reads, the top's detailed-route and final stages, and the trial ECO) ran without wire parasitics: `extract_parasitics` does not annotate the timer, and no `read_spef` followed. Earlier findings that rest on it are withdrawn, among them that the top's estimate is about twice as slow as extraction, and the slice views stage's hold of -17.0 ps at SS. `flow/common/extraction.tcl` now reads the written SPEF back for every corner. Sign-off's own figures were not affected, since it extracts for itself. With it, the rebuilt slice (run S5r) reports setup +14.0 ps and hold +8.9 ps at SS and -1.0 ps at FF in its views stage, against sign-off's +9.9 ps and +3.1 ps at FF on run S5.
+- The trial ECO on the routed top (`flow/rqs_top/eco.tcl`) left the detailed router with 275,905 markers at 30% of its first iteration, on run T4, and is not used.
+- Run T5 (the top on the routed slice's views) reached detailed routing in this session and was stopped there. After repair at global route it misses setup by 361.1 ps at SS in the flow's SDC on `u_slice6/scan_in[3]`, a scan input that crosses the spine to a northern slice; the scan input paths are not yet analysed.
 - The scan enable tree of the slice (`flow/common/fanout.tcl`) is built by bisection of the loads' positions and is not balanced for delay. In a trial on the stitched database of run S5 (ideal clocks) its last pin was 0.42 ns from the port at the placement and global-route estimates; sign-off times every scan enable pin of run S5 without a miss.
 
 ## Tools
