@@ -615,9 +615,8 @@ The top has two columns of four slices with the spine between them and plain
 channels of 8 um between rows. The ingress head is at the south end of the
 spine and the egress head at the north end, each next to its pins. Station r
 sits between the slices of row r. Ingress, the ring, clocks, resets and the
-scan ports of the spine and of the two southern rows use the south edge.
-Dispatch, completion and the scan ports of the two northern rows use the
-north edge. M7 over the
+scan ports of the spine and of rows 0 to 2 use the south edge. Dispatch,
+completion and the scan ports of row 3 use the north edge. M7 over the
 slices takes overflow buses. The ring runs from the spine node up the left
 column, back down the spine, up the right column and down the spine to
 ``ring_out``.
@@ -977,9 +976,11 @@ plan is given below.
      - 128 to 143, of which 143 on ``ring_clk``
 
 The top has 144 ``scan_in`` and 144 ``scan_out`` ports. Those of the spine
-and of slices 0, 1, 4 and 5 are on the south edge, and those of slices 2, 3,
-6 and 7 on the north edge, each within 30 um of the spine on the side of its
-slice, so that no scan path crosses the die. In the RTL the slices' chains are
+and of slices 0, 1, 2, 4, 5 and 6 are on the south edge, and those of slices
+3 and 7 on the north edge, each within 30 um of the spine on the side of its
+slice, so that no scan path crosses the die. The north end of the spine
+carries the dispatch buses, so the row-2 chains take the longer way from the
+south rather than add to that crowding. In the RTL the slices' chains are
 wired through and the spine's ``scan_out`` bits are tied to 0.
 
 The chain lengths of the stitched netlists are given below. They change with

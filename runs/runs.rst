@@ -183,3 +183,14 @@ this folder.
      - \-
      - \-
      - t5_top_routed_views.rst
+   * - T6
+     - top
+     - 70258c4
+     - sign-off, whole run (extracted)
+     - -427.0
+     - -1,274
+     - -8.5 (FF)
+     - 0
+     - 4
+     - 4,503.5
+     - t6_top_routed_views_signoff.rst

@@ -33,9 +33,11 @@ set_io_pin_constraint -region $south_spine -pin_names [get_ports {ing_valid ing_
 set_io_pin_constraint -region $south_spine -pin_names [get_ports {ring_in_* ring_out_*}]
 
 # Chain 16 k + c is chain c of u_slice<k>; 128 to 143 serve the spine. The
-# chains of the two southern slices of each column leave by the south edge
-# and those of the two northern ones by the north edge, so that no scan
-# path crosses the die.
+# chains of the northern slice of each column leave by the north edge and
+# the rest by the south edge. With rows 2 and 3 on the north edge, the row-2
+# scan nets joined the dispatch buses in the crowded north end of the spine,
+# and after hold repair the router sent them round the die edge (run T6: a
+# 75 um net routed over 389 um, -352 ps at global route).
 set south_left  {}
 set south_right {}
 set north_left  {}
@@ -46,11 +48,11 @@ for {set chain 0} {$chain < 144} {incr chain} {
     set slice [expr {$chain / 16}]
     if {$slice >= 8} {
         lappend spine_chains {*}$ports
-    } elseif {$slice < 2} {
+    } elseif {$slice < 3} {
         lappend south_left {*}$ports
-    } elseif {$slice < 4} {
+    } elseif {$slice == 3} {
         lappend north_left {*}$ports
-    } elseif {$slice < 6} {
+    } elseif {$slice < 7} {
         lappend south_right {*}$ports
     } else {
         lappend north_right {*}$ports
