@@ -194,3 +194,14 @@ this folder.
      - 4
      - 4,503.5
      - t6_top_routed_views_signoff.rst
+   * - S6
+     - slice
+     - trial RTL (see record)
+     - detailed route, stopped (out of memory) after iteration 10
+     - -3.4 (global route)
+     - \-
+     - +10.0 (FF, global route)
+     - 0
+     - 1 (iteration 10)
+     - 5,515.8 (global route)
+     - s6_slice_rtl_pairing_grid_pitch.rst
