@@ -205,3 +205,14 @@ this folder.
      - 1 (iteration 10)
      - 5,515.8 (global route)
      - s6_slice_rtl_pairing_grid_pitch.rst
+   * - T7
+     - top
+     - 70258c4
+     - sign-off, whole run (extracted), recorded
+     - -0.5
+     - -0.5
+     - -2.0 (FF)
+     - 0
+     - 4
+     - 4,468.2
+     - t7_top_row2_scan_south.rst

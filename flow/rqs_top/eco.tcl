@@ -1,18 +1,18 @@
 # ==============================================================================
-# eco.tcl : timing ECO of the routed top on the routed slice's views
+# eco.tcl : closing repair on the routed top
 # ==============================================================================
-# The tree and routing stages read slice views written from the slice's tree
-# database, so that the top is routed while the slice is. This stage reads
-# the routed top, times it on the views of the routed slice (SLICE_VIEWS)
-# with extracted parasitics, and repairs hold by buffers on the routed
-# database: the existing cells stay where they are, the new buffers are
-# legalised around them, and only the nets whose pins changed are rerouted.
-# It writes eco.odb, eco.def, eco.v and eco.spef.
+# Repairs slew, setup and hold on the routed database, timed with extraction
+# on the routed slice's views. The cells that were there stay in place, new
+# and resized cells are legalised around them, and only the nets whose pins
+# changed are routed again, with the clock crossbars that the router left
+# too close to a supply strap. It writes eco.odb, eco.def, eco.v and
+# eco.spef.
 #
-# Not in the main chain: a trial on the routed database of run T3 inserted
-# 3,792 hold buffers and rerouted 6,969 nets, and the detailed router then
-# reported 275,905 markers at 30% of its first iteration, when the trial was
-# stopped. The final views come from final.tcl.
+# Not in the main chain. On run T7's routed database the repair added 26
+# cells and sent 53 nets and the two crossbars to be routed again. The
+# detailed router then worked over the whole design (375,312 markers at 30%
+# of its first iteration) and was stopped for time, so it needs about the
+# time of a full detailed route.
 
 set build $::env(TOP_BUILD)
 set views $::env(SLICE_VIEWS)
@@ -31,9 +31,8 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set reports $build/reports
 file mkdir $reports
 
-# Hold is repaired to this margin, in ps: flat timing across both levels reads
-# hold a few ps worse than the top on the slice's views
-set hold_margin 10
+# Hold is repaired to this margin, in ps
+set hold_margin 5
 
 # ------------------------------------------------------------------------------
 # Timing on the routed slice's views
@@ -78,6 +77,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+repair_design
+repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization 90 -verbose
 
 # Only the new buffers move: the cells that were there are locked while the
@@ -124,6 +125,15 @@ foreach net [$block getNets] {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        incr rerouted
+    }
+}
+# Crossbars with an M7 spacing marker against a supply strap in runs T6 and T7
+foreach name {clk_cross_0 clk_cross_2} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
         incr rerouted
     }
 }
