@@ -1073,4 +1073,7 @@ Changes after the freeze:
        same draws and survivors as before. With the shared module: bench 16
        of 16 items and coverage 7 of 7 items at both levels, and the
        slice's synthesized netlist byte for byte that of run S5 (rebuild
-       S5r); gatesim and mutants were not rerun on this form
+       S5r); on this form the top's whole sign-off runs T6 and T7 pass
+       gatesim (24 of 24 items) and mutants (28 of 30, 17 of 20 in
+       control); the mutant checks of both levels passed in CI at the
+       landing of this change; the slice's gatesim was not rerun on it
