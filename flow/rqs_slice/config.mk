@@ -39,6 +39,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 export SYNTH_SCRIPT            = $(SLICE_ROOT)/flow/common/synth.tcl
+export SYNTH_CANONICALIZE_TCL  = $(SLICE_ROOT)/flow/rqs_slice/canonicalize.tcl
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -31,7 +31,7 @@ SLICE_OPENROAD := env $(SLICE_ENV) openroad -threads $(SLICE_THREADS) -no_init -
 # Synthesis
 # ------------------------------------------------------------------------------
 slice-synth:
-	$(SLICE_STAGE) $(SLICE_BUILD)/synth.stamp $(SLICE_CONFIG) flow/common/synth.tcl \
+	$(SLICE_STAGE) $(SLICE_BUILD)/synth.stamp $(SLICE_CONFIG) flow/common/synth.tcl flow/rqs_slice/canonicalize.tcl \
 	  designs/rqs_slice.json $(SLICE_RTL) -- \
 	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $(SLICE_ORFS)) \
 	  NUM_CORES=$(SLICE_THREADS) "DONT_USE_CELLS=$(SLICE_DONT_USE)" clean_synth synth
