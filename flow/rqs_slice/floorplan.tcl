@@ -49,6 +49,14 @@ set row_height 0.270
 set core_area  [expr {($cell_area + $macro_area) / 0.52}]
 set width      [expr {ceil(sqrt($core_area * 2.0 / 3.0) / $site_width) * $site_width}]
 
+# The top is built on the abstract of this outline (run S5, 1,628 sites), so
+# the width is held while the synthesized area stays within two sites of it
+set held_width 87.912
+if {abs($width - $held_width) > 2 * $site_width + 1e-6} {
+  utl::error FLW 3 [format "52%% outline width %.3f um is more than two sites from the held %.3f um" $width $held_width]
+}
+set width $held_width
+
 # Five macros and five pin-side channels of at least 6.6 um must fit
 set row_width [expr {$macro_widths + 5 * 6.6}]
 if {$width < $row_width} {
