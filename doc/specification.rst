@@ -1077,3 +1077,13 @@ Changes after the freeze:
        gatesim (24 of 24 items) and mutants (28 of 30, 17 of 20 in
        control); the mutant checks of both levels passed in CI at the
        landing of this change; the slice's gatesim was not rerun on it
+   * - ``rqs_run_table`` keeps the preempted flag and bit 0 of the requeue
+       entry, both constant, out of its register (``requeue_fields`` holds
+       bits 63 to 2). The entry written back to the class queue is unchanged
+     - The slice's rtl check with its register arrays kept as words (run
+       S6, on the synthesized netlist): synthesis ties the constant flop
+       ``requeue_entry[1]`` off, the check finds no partner for it, and
+       ``wdata_in[1]`` of the four class queues differs from the RTL
+     - Bench 16 of 16 items and coverage 7 of 7 items at both levels; the
+       rtl check proves the synthesized slice's 6,227 register next states,
+       168 outputs and 627 macro inputs equal to the RTL

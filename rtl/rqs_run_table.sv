@@ -240,14 +240,20 @@ module rqs_run_table
   assign release_class = requeue_class;
   assign release_bin   = requeue_bin;
 
+  logic [63:ENTRY_CLASS_LSB] requeue_fields;
+
   always_ff @(posedge clk) begin
     if (record_hit) begin
-      requeue_class <= record_class[cpl_core];
-      requeue_bin   <= record_bin[cpl_core];
-      requeue_entry <= {record_tag[cpl_core], record_method[cpl_core], record_cost[cpl_core],
-                        record_class[cpl_core], 1'b1, 1'b0};
+      requeue_class  <= record_class[cpl_core];
+      requeue_bin    <= record_bin[cpl_core];
+      requeue_fields <= {record_tag[cpl_core], record_method[cpl_core], record_cost[cpl_core],
+                         record_class[cpl_core]};
     end
   end
+
+  // The preempted flag and bit 0 are constant and stay out of the register,
+  // where synthesis would tie them off and leave the rtl check no partner.
+  assign requeue_entry = {requeue_fields, 1'b1, 1'b0};
 
   // ==========================================================================
   // Core state
