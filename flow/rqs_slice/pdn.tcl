@@ -27,9 +27,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Each 5.4 um period holds VSS centred at 0.30 um and VDD at 0.49 um. Every
-# macro is at least 8.36 um wide, so each one is crossed by both nets.
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
+# Each 2.7 um period holds VSS centred at 0.30 um and VDD at 0.49 um. Every
+# macro is at least 8.36 um wide, so each one is crossed by both nets. At
+# 5.4 um the rows along the SRAM row's top edge dropped 0.69% on VSS, most of
+# it along the rails between straps, against the slice's 0.5%.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 0.300
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -57,7 +59,7 @@ foreach net {VDD VSS} {
 # straps met each of them with only one or two M5 straps per net: the static
 # drop reached 1.5% against the 0.5% limit. Each macro therefore gets more M5
 # straps on the core pattern's grid (VSS, and VDD 0.192 um to its right) at
-# 1.08 um, a fifth of the core pitch, kept 1 um from the macro's pin edges,
+# 0.9 um, a third of the core pitch, kept 1 um from the macro's pin edges,
 # with pdngen's own M4-M5 via at each crossing of a supply pin of the net.
 set tech [ord::get_db_tech]
 set m4   [$tech findLayer M4]
@@ -79,7 +81,7 @@ proc macro_via {net m4 m5} {
   utl::error FLW 22 "No M4-M5 via of pdngen on [$net getName]"
 }
 
-set sram_pitch  1080
+set sram_pitch  900
 set sram_first  732
 set sram_added  0
 set sram_vias   0
@@ -128,7 +130,7 @@ foreach inst [$block getInsts] {
     set low  [expr {[$box xMin] + 1000}]
     set high [expr {[$box xMax] - 1000}]
     for {set step 0} {$sram_first + $step * $sram_pitch <= [$box xMax]} {incr step} {
-      if {$step % 5 == 0} {
+      if {$step % 3 == 0} {
         continue
       }
       # The pair spans from 60 nm left of its VSS centre to 60 nm right of
