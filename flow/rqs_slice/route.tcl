@@ -56,6 +56,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 
+# Legalizing the hold buffers and routing their nets again took up to 10 ps
+# of FF hold (run S6), so hold is repaired once more on the new routes. A
+# 20 ps margin in one pass instead took the hold buffers over 10% of the
+# cell area.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -max_utilization 85
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
+
 estimate_parasitics -global_routing
 puts "After repair at global route\n[corner_slacks]"
 set grt_report [open $build_dir/reports/route_global.rpt w]
