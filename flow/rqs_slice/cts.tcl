@@ -186,7 +186,10 @@ puts [format "Early branch kept on %s, %.1f ps off the target" [lindex $kept 0] 
 # of the minimum (M4.W.3, M5.W.3) and bends on M4 to M6: double width broke
 # them over 600 times in the first sign-off run. Leaf nets keep the default
 # rule: with the rule at the dense flop clock pins the detailed router did
-# not converge.
+# not converge. The port nets clk and ring_clk keep the default rule too:
+# their pins sit on free M6 tracks next to reserved ones, so an M6 wire at
+# the pin cannot keep double spacing (run S6 ended detailed routing with one
+# M6 spacing marker at the clk pin for that reason).
 create_ndr -name clock_double -spacing {M2:M6 *2}
 
 set trunk_nets 0
@@ -211,7 +214,7 @@ while {[llength $nets] > 0} {
       set trunk 0
     }
   }
-  if {$trunk} {
+  if {$trunk && [llength [$net getBTerms]] == 0} {
     assign_ndr -ndr clock_double -net [$net getName]
     incr trunk_nets
   }
