@@ -58,6 +58,41 @@ report_clock_latency -digits 1 > $build_dir/reports/final_${corner}_latency.rpt
 # ------------------------------------------------------------------------------
 write_timing_model -library_name rqs_slice_$corner -cell_name rqs_slice $views/rqs_slice_$corner.lib
 
+# The model's input arcs are scalars taken at an ideal input slew, so a slow
+# edge at a slice pin costs delay inside the slice that the top cannot see
+# (run T7: flat timing read -115.4 ps at SS on row-2 scan inputs that the
+# view passed at -0.5 ps, behind 58 fF of top wire). Each data input of the
+# view therefore carries a max_transition, which the top's repair meets with
+# repeaters and which sign-off checks at the slice pins. Clock pins keep the
+# library default; the clock slew limit covers them.
+set max_input_slew 60.0
+set lib_file [open $views/rqs_slice_$corner.lib]
+set lib_text [read $lib_file]
+close $lib_file
+if {![regexp {time_unit\s*:\s*"1ps"} $lib_text]} {
+  utl::error FLW 52 "views: the timing model's time unit is not 1ps"
+}
+set lib_lines {}
+set pin ""
+set limited 0
+foreach line [split $lib_text \n] {
+  lappend lib_lines $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    continue
+  }
+  if {$pin ni {"" clk ring_clk} && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend lib_lines "${indent}max_transition : $max_input_slew;"
+    incr limited
+  }
+}
+if {$limited < 200} {
+  utl::error FLW 53 "views: only $limited input pins found for a slew limit"
+}
+set lib_file [open $views/rqs_slice_$corner.lib w]
+puts -nonewline $lib_file [join $lib_lines \n]
+close $lib_file
+puts "Timing view: max_transition $max_input_slew ps on $limited data inputs"
+
 # Parasitics, netlist and abstract come from the slow session only
 if {$corner ne "slow"} {
   exit 0
