@@ -683,7 +683,10 @@ Two levels of vertical bars on M7 reach the row centres, and at each row an
 M6 crossbar of about 18 um per leg feeds the taps of the two partner slices.
 Partners share the whole tree except the last crossbar leg. The spine's
 registers hang off the row branch points and are balanced to the slices'
-internal insertion. The slice's own tree is built by CTS from its tap, with
+internal insertion. The clock gates of the dispatch FIFOs' storage have a
+leaf of their own at each row, branched ahead of the row driver and
+balanced 25 ps earlier, because they capture from the slices' dispatch
+registers, which run ahead of the slice's latest flops. The slice's own tree is built by CTS from its tap, with
 the SRAM clock pins on a planned early branch of about 50 ps. That early
 arrival meets the SRAMs' 50 ps hold without buffer chains, and the read path
 gains the same amount. ``ring_clk`` gets an ordinary CTS tree.
@@ -853,7 +856,9 @@ on every edge.
 The slice timing view applies the outside share as input delay and output
 delay, 705.6 ps on ``clk`` and 3.0 ns on ``ring_clk``, measured from the mean
 clock arrival at the slice's own flops, so the slice's insertion is not part
-of the budget.
+of the budget. Its input arcs are scalars taken at an ideal input slew, so
+every data input of the view carries a max_transition of 60 ps. The top
+meets it with repeaters, and sign-off checks it at the slice pins.
 
 The shares add up to the period on every boundary path. A path between a
 slice and the spine uses the slice's inside share and the outside share. A
@@ -955,8 +960,10 @@ by script after synthesis, and the flops of ``rqs_sync`` and
 ``rqs_reset_sync`` stay plain and off the chains. Clock gates are ICG cells
 with their test enable on ``scan_en``. Resets are synchronous, so shift needs
 no reset control. The chains are stitched by location after global
-placement, with one clock per chain and at most 500 flops in each. The chain
-plan is given below.
+placement, with one clock per chain and at most 500 flops in each. At the
+top a chain finishes the flops behind one clock gate before it moves to the
+next one, because every gate has a subtree of its own and a shift path
+between two subtrees carries their skew. The chain plan is given below.
 
 .. list-table::
    :header-rows: 1

@@ -124,7 +124,20 @@ foreach iterm $early_sinks {
     }
 }
 
-# Every other sink hangs off the row branch point nearest to it
+# Every other sink hangs off the row branch point nearest to it. The gates
+# of the dispatch FIFOs' storage, which captures from the slices' dispatch
+# registers, form a third group per row that is clocked ahead of the rest
+# of the spine (see the balance below).
+proc capture_gate {inst} {
+    foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$gated isInputSignal] &&
+            [string match {u_egress_head/gen_dispatch*.u_dsp_fifo/storage*} [[$gated getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set row_sinks [dict create]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -139,6 +152,9 @@ foreach iterm [$clock_net getITerms] {
         }
     }
     set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "flops"}]
+    if {$kind eq "gates" && [capture_gate $inst]} {
+        set kind capture
+    }
     dict lappend row_sinks "$row $kind" $iterm
 }
 
@@ -200,6 +216,14 @@ foreach half {0 1} {
         foreach kind {gates flops} {
             set leaf_net [tree_buffer clk_spine_${kind}_$row $leaf_cell $tree_x $y $spine_net]
             move_sinks [dict get $row_sinks "$row $kind"] $leaf_net
+            lappend leaf_nets $leaf_net
+        }
+
+        # The capture leaf branches off before the row driver, so that the
+        # delay added there for the other spine registers does not reach it
+        if {[dict exists $row_sinks "$row capture"]} {
+            set leaf_net [tree_buffer clk_spine_capture_$row $leaf_cell $tree_x $y $half_net]
+            move_sinks [dict get $row_sinks "$row capture"] $leaf_net
             lappend leaf_nets $leaf_net
         }
     }
@@ -286,10 +310,15 @@ dict for {key iterms} $row_sinks {
     puts [format "cts: row %s %s: %d sinks" {*}$key [llength $iterms]]
 }
 
-# The router keeps these nets on M6 and M7, at double spacing
+# The router keeps these nets on M6 and M7, at double spacing. The
+# crossbars keep single spacing on M7: where they drop to a slice tap next
+# to an M7 supply strap, the router left two spacing markers against the
+# doubled rule in runs T6 and T7 (52 nm, which the deck allows).
 create_ndr -name clock_tree -spacing {*2}
+create_ndr -name clock_cross -spacing {M2:M6 *2}
 foreach net $tree_nets {
-    assign_ndr -ndr clock_tree -net [$net getName]
+    set rule [expr {[string match clk_cross_* [$net getName]] ? "clock_cross" : "clock_tree"}]
+    assign_ndr -ndr $rule -net [$net getName]
 }
 
 # ------------------------------------------------------------------------------
@@ -379,6 +408,45 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -apply_ndr none \
     -dont_use_dummy_load
+
+# In run T7 the tree builder left a ring_clk leaf buffer 50 um from its
+# twelve ring node registers at the south edge, and the routed leaf wire
+# gave 75 ps of clock slew at TT against 60. Leaf buffers further than
+# 15 um from the centre of their registers move to that centre.
+set pulled 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set sink [$iterm getInst]
+        if {[string match *BUF* [[$sink getMaster] getName]]} {
+            set count -1
+            break
+        }
+        lassign [centre_of [$sink getBBox]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count <= 0} {
+        continue
+    }
+    lassign [centre_of [$inst getBBox]] x y
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    if {abs($centre_x - $x) + abs($centre_y - $y) > [ord::microns_to_dbu 15]} {
+        $inst setLocation [expr {$centre_x - [[$inst getMaster] getWidth] / 2}] [expr {$centre_y - [[$inst getMaster] getHeight] / 2}]
+        incr pulled
+    }
+}
+puts "cts: $pulled leaf buffers moved to their registers"
 detailed_placement
 
 set_propagated_clock [all_clocks]
@@ -416,9 +484,23 @@ set tap_mean  [mean_arrival $tap_pins]
 # Spine registers land where the slices' flops do; the early branch stays
 # under 360 ps with room for repair
 set early_target 320.0
+
+# The slice's max_clock_tree_path is its latest flop, and its dispatch
+# registers are clocked about 30 ps (SS) before that: in run T7 the slice to
+# FIFO paths took 1,959 hold buffers and still read -5.9 ps of FF hold in
+# flat timing. The capture groups are clocked 25 ps ahead of the spine
+# target. Their registers launch only into the dispatch output registers on
+# the early branch, so the earlier launch costs no hold there.
+set capture_offset 25.0
 set targets [dict create]
 foreach name [dict keys $groups] {
-    dict set targets $name [expr {[string match clk_early_* $name] ? $early_target : $tap_mean + $insertion}]
+    if {[string match clk_early_* $name]} {
+        dict set targets $name $early_target
+    } elseif {[string match clk_spine_capture_* $name]} {
+        dict set targets $name [expr {$tap_mean + $insertion - $capture_offset}]
+    } else {
+        dict set targets $name [expr {$tap_mean + $insertion}]
+    }
 }
 puts [format "cts: taps at %.1f ps, slice insertion %.1f ps, spine target %.1f ps" $tap_mean $insertion [expr {$tap_mean + $insertion}]]
 

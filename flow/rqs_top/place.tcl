@@ -7,6 +7,7 @@ set build $::env(TOP_BUILD)
 source $build/synth/objects/vars.tcl
 source $::env(TOP_FLOW)/../common/checks.tcl
 source $::env(TOP_FLOW)/../common/scan.tcl
+source $::env(TOP_FLOW)/scan_order.tcl
 
 read_db $build/power.odb
 set block [ord::get_db_block]

@@ -98,7 +98,7 @@ top-floorplan: top-synth
 	$(call top_stage,power,$(TOP_BUILD)/floorplan.stamp $(TOP_FLOW)/power.tcl)
 
 top-place: top-floorplan
-	$(call top_stage,place,$(TOP_BUILD)/power.stamp $(TOP_FLOW)/place.tcl $(TOP_FLOW)/pins.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl flow/common/scan.tcl)
+	$(call top_stage,place,$(TOP_BUILD)/power.stamp $(TOP_FLOW)/place.tcl $(TOP_FLOW)/pins.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl flow/common/scan.tcl $(TOP_FLOW)/scan_order.tcl)
 	$(call top_stage,picture,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/picture.tcl $(TOP_FLOW)/picture_view.tcl)
 
 # Spine chains only: the slices are port-only models here
