@@ -264,6 +264,81 @@ close $lef
 puts "Abstract: [llength $dropped] obstruction stubs moved into [dict size $stubs] pins"
 
 # ------------------------------------------------------------------------------
+# Cuts at the edge
+# ------------------------------------------------------------------------------
+# The routing blockages leave a 0.5 um band at the edge open, and
+# write_abstract_lef writes no cut layers, so the top's router could not see
+# the slice's vias in that band and set its own V4 cuts 24 nm from them
+# (run T7, V4.S.1-2-3). Every signal cut within 0.6 um of the edge is added
+# to the abstract's obstructions on its own cut layer.
+set reach     [ord::microns_to_dbu 0.6]
+set cut_lines [dict create]
+set decoder   [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+    } else {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getType] ne "CUT"} {
+        continue
+      }
+      set cut_x0 [expr {$x + [$box xMin]}]
+      set cut_y0 [expr {$y + [$box yMin]}]
+      set cut_x1 [expr {$x + [$box xMax]}]
+      set cut_y1 [expr {$y + [$box yMax]}]
+      if {$cut_x0 - [$die xMin] >= $reach && [$die xMax] - $cut_x1 >= $reach
+          && $cut_y0 - [$die yMin] >= $reach && [$die yMax] - $cut_y1 >= $reach} {
+        continue
+      }
+      dict lappend cut_lines [$layer getName] [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+        [ord::dbu_to_microns $cut_x0] [ord::dbu_to_microns $cut_y0] \
+        [ord::dbu_to_microns $cut_x1] [ord::dbu_to_microns $cut_y1]]
+    }
+  }
+}
+
+if {[dict size $cut_lines] == 0} {
+  utl::error FLW 54 "abstract: no signal cut found within 0.6 um of the edge"
+}
+set lef   [open $views/rqs_slice.lef]
+set lines [split [read $lef] \n]
+close $lef
+set output {}
+set in_obs 0
+set obs_closed 0
+foreach line $lines {
+  if {[regexp {^  OBS} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^  END} $line]} {
+    set in_obs 0
+    incr obs_closed
+    dict for {name rects} $cut_lines {
+      lappend output "    LAYER $name ;" {*}$rects
+    }
+  }
+  lappend output $line
+}
+if {$obs_closed != 1} {
+  utl::error FLW 55 "abstract: expected one OBS section, found $obs_closed"
+}
+set lef [open $views/rqs_slice.lef w]
+puts -nonewline $lef [join $output \n]
+close $lef
+puts "Abstract: [join [lmap {name rects} $cut_lines {format "%d %s" [llength $rects] $name}] {, }] cuts within 0.6 um of the edge"
+
+# ------------------------------------------------------------------------------
 # Reserved tracks in the abstract
 # ------------------------------------------------------------------------------
 # No M6 shape of the written abstract, obstruction or pin, may cover a
