@@ -566,8 +566,11 @@ foreach net $tree_nets {
 set_dont_touch [get_nets $held_nets]
 
 # The ring tree's clusters can join registers far apart, so long leaf wires
-# get repeaters
-repair_clock_nets
+# get repeaters. The limit stands above the platform's 151 um: with the
+# capture leaves, each half net of the H-tree drives six legalized row
+# drivers, whose wire came to more than 151 um, and the repair then stops on
+# the held net (RSZ-3006) instead of passing over it.
+repair_clock_nets -max_wire_length 200
 
 # Legalized, then fixed with the rest of the scripted tree
 detailed_placement
