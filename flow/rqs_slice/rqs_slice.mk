@@ -25,7 +25,7 @@ SLICE_ENV      := SLICE_BUILD=$(SLICE_BUILD) SLICE_NETLIST=$(SLICE_NETLIST) \
 SLICE_OPENROAD := env $(SLICE_ENV) openroad -threads $(SLICE_THREADS) -no_init -exit -log
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-global slice-stitch slice-place slice-scan-flush slice-ci
-.PHONY: slice-cts slice-groute slice-route slice-gds slice-views slice-route-picture slice-final
+.PHONY: slice-cts slice-groute slice-route slice-eco slice-gds slice-views slice-route-picture slice-final
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -107,8 +107,16 @@ slice-route: slice-groute
 	  env SLICE_ROUTE_ITERATIONS=$(SLICE_ROUTE_ITERATIONS) \
 	  $(SLICE_OPENROAD) $(SLICE_BUILD)/logs/detail_route.log flow/rqs_slice/detail_route.tcl
 
-slice-gds: slice-route
-	$(SLICE_STAGE) $(SLICE_BUILD)/gds.stamp $(SLICE_BUILD)/route.stamp flow/rqs_slice/gds.sh -- \
+# Faster threshold voltages on paths short of the setup margin, in place on
+# the final database; footprints, pins and wires stay as routed
+slice-eco: slice-route
+	$(SLICE_STAGE) $(SLICE_BUILD)/eco.stamp $(SLICE_BUILD)/route.stamp \
+	  flow/rqs_slice/eco.tcl flow/rqs_slice/corners.tcl flow/common/timing.tcl flow/common/extraction.tcl \
+	  constraints/rqs_slice_func.sdc $(SLICE_COMMON) -- \
+	  $(SLICE_OPENROAD) $(SLICE_BUILD)/logs/eco.log flow/rqs_slice/eco.tcl
+
+slice-gds: slice-eco
+	$(SLICE_STAGE) $(SLICE_BUILD)/gds.stamp $(SLICE_BUILD)/eco.stamp flow/rqs_slice/gds.sh -- \
 	  env SLICE_BUILD=$(SLICE_BUILD) flow/rqs_slice/gds.sh
 
 # ------------------------------------------------------------------------------
@@ -116,8 +124,8 @@ slice-gds: slice-route
 # ------------------------------------------------------------------------------
 # Abstract, parasitics, netlist and one timing view per corner, each corner in
 # a session of its own
-slice-views: slice-route
-	$(SLICE_STAGE) $(SLICE_BUILD)/views.stamp $(SLICE_BUILD)/route.stamp \
+slice-views: slice-eco
+	$(SLICE_STAGE) $(SLICE_BUILD)/views.stamp $(SLICE_BUILD)/eco.stamp \
 	  flow/rqs_slice/views.tcl flow/rqs_slice/corners.tcl flow/common/extraction.tcl constraints/rqs_slice_func.sdc $(SLICE_COMMON) -- \
 	  bash -c 'set -e; for corner in slow fast typical; do \
 	    env SLICE_CORNER=$$corner $(SLICE_OPENROAD) $(SLICE_BUILD)/logs/views_$$corner.log flow/rqs_slice/views.tcl; done'

@@ -1,0 +1,90 @@
+# ==============================================================================
+# eco.tcl  Threshold voltage swaps on the routed slice
+# ==============================================================================
+
+set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
+set build_dir $::env(SLICE_BUILD)
+set sdc_file  [file dirname $flow_dir]/constraints/rqs_slice_func.sdc
+
+set slice_corners {slow fast}
+source $flow_dir/rqs_slice/corners.tcl
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/timing.tcl
+source $flow_dir/common/extraction.tcl
+
+read_db $build_dir/final.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+setup_timing $sdc_file
+set_propagated_clock [all_clocks]
+extract_routed $build_dir/eco.spef
+
+# ------------------------------------------------------------------------------
+# Swap
+# ------------------------------------------------------------------------------
+# Run S7's sign-off missed setup by 2.0 ps on one path where the flow's own
+# extraction read +2.1 ps. Only faster threshold voltages of the same cell
+# are allowed: they keep footprint and pins, so every wire stays as routed.
+set setup_margin 10
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set cell_count [llength [$block getInsts]]
+set net_count  [llength [$block getNets]]
+set before_text [corner_slacks]
+puts "eco: before\n$before_text"
+
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap"
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+if {[llength [$block getInsts]] != $cell_count || [llength [$block getNets]] != $net_count} {
+  utl::error FLW 60 "eco: the repair added or removed cells or nets"
+}
+set swapped {}
+foreach inst [$block getInsts] {
+  set old_name [dict get $before [$inst getName]]
+  set master   [$inst getMaster]
+  if {$old_name eq [$master getName]} {
+    continue
+  }
+  set old_master [[ord::get_db] findMaster $old_name]
+  regsub {_(L|R|SL)$} $old_name {} old_base
+  regsub {_(L|R|SL)$} [$master getName] {} new_base
+  if {$old_base ne $new_base || [$old_master getWidth] != [$master getWidth]} {
+    utl::error FLW 61 "eco: [$inst getName] went from $old_name to [$master getName], not a threshold voltage swap"
+  }
+  lappend swapped [format "%-60s %-26s -> %s" [$inst getName] $old_name [$master getName]]
+}
+
+set after_text [corner_slacks]
+puts "eco: after, [llength $swapped] cells swapped\n$after_text"
+set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+if {$hold < 0} {
+  utl::error FLW 62 "eco: fast hold is $hold ps after the swaps"
+}
+
+set report [open $build_dir/reports/eco.rpt w]
+puts $report "before\n$before_text\nafter, [llength $swapped] cells swapped\n$after_text\n"
+puts $report [join $swapped \n]
+close $report
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+check_placement -verbose
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build_dir/final.v
