@@ -36,7 +36,12 @@ set net_count  [llength [$block getNets]]
 set before_text [corner_slacks]
 puts "eco: before\n$before_text"
 
+# The resizer's cell swap reports each change to the global router, which
+# crashes (signal 11 in addDirtyNet) unless an incremental session is open.
+# The session's reroute leaves the detailed wires as they are.
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap"
+global_route -end_incremental
 
 # ------------------------------------------------------------------------------
 # Checks
