@@ -48,24 +48,28 @@ foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -format end
 }
 
-global_route -start_incremental
+# The incremental sessions allow congestion: in run T8 the reroute inside
+# the hold repair stopped the stage (GRT-0232) where the first route had no
+# overflow. What overflow remains is left to the detailed router, whose
+# markers decide.
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 # Hold keeps 10 ps in hand for the step from this estimate to extraction
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # The reroute of the nets that the hold buffers touched can send long nets
 # round the crowded spine: a scan input to a row-2 slice came back with
 # 79 fF, 1.2 ns of slew and 199 ps of setup miss. A second round repairs
 # slew and setup on the new routes.
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
