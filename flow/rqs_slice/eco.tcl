@@ -10,15 +10,26 @@ set slice_corners {slow fast}
 source $flow_dir/rqs_slice/corners.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/timing.tcl
-source $flow_dir/common/extraction.tcl
 
+# Extraction drops the routed wires' patches (min-area and the like), so it
+# runs in a session of its own, and this one reads its parasitics back. A
+# first form that extracted here and then wrote the database lost 16,576
+# patches, which sign-off's routing check found as Min_Area markers.
 read_db $build_dir/final.odb
 set block [ord::get_db_block]
+
+if {$::env(SLICE_ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  exit 0
+}
 
 set ::clock_tree_built 1
 setup_timing $sdc_file
 set_propagated_clock [all_clocks]
-extract_routed $build_dir/eco.spef
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build_dir/eco.spef
+}
 
 # ------------------------------------------------------------------------------
 # Swap

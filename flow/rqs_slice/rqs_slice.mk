@@ -111,9 +111,10 @@ slice-route: slice-groute
 # the final database; footprints, pins and wires stay as routed
 slice-eco: slice-route
 	$(SLICE_STAGE) $(SLICE_BUILD)/eco.stamp $(SLICE_BUILD)/route.stamp \
-	  flow/rqs_slice/eco.tcl flow/rqs_slice/corners.tcl flow/common/timing.tcl flow/common/extraction.tcl \
+	  flow/rqs_slice/eco.tcl flow/rqs_slice/corners.tcl flow/common/timing.tcl \
 	  constraints/rqs_slice_func.sdc $(SLICE_COMMON) -- \
-	  $(SLICE_OPENROAD) $(SLICE_BUILD)/logs/eco.log flow/rqs_slice/eco.tcl
+	  bash -c 'set -e; for step in extract repair; do \
+	    env SLICE_ECO_STEP=$$step $(SLICE_OPENROAD) $(SLICE_BUILD)/logs/eco_$$step.log flow/rqs_slice/eco.tcl; done'
 
 slice-gds: slice-eco
 	$(SLICE_STAGE) $(SLICE_BUILD)/gds.stamp $(SLICE_BUILD)/eco.stamp flow/rqs_slice/gds.sh -- \
