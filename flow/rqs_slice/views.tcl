@@ -72,10 +72,31 @@ close $lib_file
 if {![regexp {time_unit\s*:\s*"1ps"} $lib_text]} {
   utl::error FLW 52 "views: the timing model's time unit is not 1ps"
 }
+# write_timing_model lists a pin's timing groups in no fixed order, so two
+# writes of one slice differed in bytes (run S7), and every top stage that
+# keys on the view ran again. The groups of each pin are sorted by their text.
 set lib_lines {}
 set pin ""
 set limited 0
+set groups {}
+set group {}
 foreach line [split $lib_text \n] {
+  if {[llength $group] > 0} {
+    lappend group $line
+    if {$line eq "      \}"} {
+      lappend groups [join $group \n]
+      set group {}
+    }
+    continue
+  }
+  if {$line eq "      timing() \{"} {
+    set group [list $line]
+    continue
+  }
+  if {[llength $groups] > 0} {
+    lappend lib_lines {*}[lsort $groups]
+    set groups {}
+  }
   lappend lib_lines $line
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     continue
@@ -84,6 +105,9 @@ foreach line [split $lib_text \n] {
     lappend lib_lines "${indent}max_transition : $max_input_slew;"
     incr limited
   }
+}
+if {[llength $group] > 0 || [llength $groups] > 0} {
+  utl::error FLW 56 "views: a timing group of the model did not close"
 }
 if {$limited < 200} {
   utl::error FLW 53 "views: only $limited input pins found for a slew limit"

@@ -26,7 +26,7 @@ set block [ord::get_db_block]
 
 source $::env(TOP_FLOW)/corners.tcl
 source $::env(TOP_FLOW)/route_setup.tcl
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 set reports $build/reports
 file mkdir $reports
