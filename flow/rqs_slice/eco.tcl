@@ -24,6 +24,66 @@ if {$::env(SLICE_ECO_STEP) eq "extract"} {
   exit 0
 }
 
+# ------------------------------------------------------------------------------
+# Apply
+# ------------------------------------------------------------------------------
+# In a session that has run no timing, a swap leaves every wire as it was;
+# the wires of each swapped cell's nets are compared all the same.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes [list [$wire length] [$wire count]]
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend shapes [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $shapes
+}
+if {$::env(SLICE_ECO_STEP) eq "apply"} {
+  set swap_file [open $build_dir/eco_swaps.txt]
+  set swaps [split [string trim [read $swap_file]] \n]
+  close $swap_file
+  foreach line $swaps {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 64 "eco: cannot apply '$line'"
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    set before [lmap net $nets {wire_shapes $net}]
+    $inst swapMaster $master
+    if {[lmap net $nets {wire_shapes $net}] ne $before} {
+      utl::error FLW 63 "eco: the swap of $name changed a wire"
+    }
+  }
+  puts "eco: [llength $swaps] swaps applied, wires unchanged"
+
+  check_placement -verbose
+  write_db $build_dir/final.odb
+  write_def $build_dir/final.def
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $build_dir/final.v
+  exit 0
+}
+
 set ::clock_tree_built 1
 setup_timing $sdc_file
 set_propagated_clock [all_clocks]
@@ -49,10 +109,11 @@ puts "eco: before\n$before_text"
 
 # The resizer's cell swap reports each change to the global router, which
 # crashes (signal 11 in addDirtyNet) unless an incremental session is open.
-# The session's reroute leaves the detailed wires as they are.
+# That session also rewrites the swapped cells' nets (two were left open in
+# run S7's sign-off), so this session only chooses the swaps, and a fresh
+# one applies them to the routed database.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap"
-global_route -end_incremental
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -88,19 +149,8 @@ puts $report "before\n$before_text\nafter, [llength $swapped] cells swapped\n$af
 puts $report [join $swapped \n]
 close $report
 
-# ------------------------------------------------------------------------------
-# Results
-# ------------------------------------------------------------------------------
-check_placement -verbose
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
+set swap_file [open $build_dir/eco_swaps.txt w]
+foreach line $swapped {
+  puts $swap_file "[lindex $line 0] [lindex $line end]"
 }
-write_verilog -remove_cells $physical_only $build_dir/final.v
+close $swap_file

@@ -113,7 +113,7 @@ slice-eco: slice-route
 	$(SLICE_STAGE) $(SLICE_BUILD)/eco.stamp $(SLICE_BUILD)/route.stamp \
 	  flow/rqs_slice/eco.tcl flow/rqs_slice/corners.tcl flow/common/timing.tcl \
 	  constraints/rqs_slice_func.sdc $(SLICE_COMMON) -- \
-	  bash -c 'set -e; for step in extract repair; do \
+	  bash -c 'set -e; for step in extract repair apply; do \
 	    env SLICE_ECO_STEP=$$step $(SLICE_OPENROAD) $(SLICE_BUILD)/logs/eco_$$step.log flow/rqs_slice/eco.tcl; done'
 
 slice-gds: slice-eco
