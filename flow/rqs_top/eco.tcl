@@ -1,18 +1,15 @@
 # ==============================================================================
 # eco.tcl : closing repair on the routed top
 # ==============================================================================
-# Repairs slew, setup and hold on the routed database, timed with extraction
-# on the routed slice's views. The cells that were there stay in place, new
-# and resized cells are legalised around them, and only the nets whose pins
-# changed are routed again, with the clock crossbars that the router left
-# too close to a supply strap. It writes eco.odb, eco.def, eco.v and
-# eco.spef.
+# Repairs slew, setup and hold on the routed database, timed on the routed
+# slice's views with the route stage's parasitics. The cells that were there
+# stay in place, new and resized cells are legalised around them, and only
+# the nets whose pins changed are routed again, with the two clock crossbars
+# that the router left too close to a supply strap. It writes eco.odb,
+# eco.def, eco.v and eco.spef, which the final stage reads.
 #
-# Not in the main chain. On run T7's routed database the repair added 26
-# cells and sent 53 nets and the two crossbars to be routed again. The
-# detailed router then worked over the whole design (375,312 markers at 30%
-# of its first iteration) and was stopped for time, so it needs about the
-# time of a full detailed route.
+# The detailed router works over the whole design here, so the stage takes
+# about the time of a full detailed route.
 
 set build $::env(TOP_BUILD)
 set views $::env(SLICE_VIEWS)
@@ -39,8 +36,12 @@ set hold_margin 5
 # ------------------------------------------------------------------------------
 # Fill goes first: removing cells after parasitics are set leaves the
 # estimator with stale nets, and repair then stops (EST-0104)
+# Extraction would drop the routed wires' patches from this database, so the
+# parasitics are those that the route stage extracted after writing it
 remove_fillers
-extract_routed $build/eco_start.spef
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $build/route.spef
+}
 
 proc eco_slacks {label} {
     foreach corner {slow fast} {
@@ -128,9 +129,14 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-# Crossbars with an M7 spacing marker against a supply strap in runs T6 and T7
+# The crossbars to slices 4 and 6 ended every route (runs T6, T7, T9, T10)
+# with an M7 jog 52 nm from the VSS strap over the slice's clk pin, also with
+# M5 open to clocks. They lose their double-spacing rule and are routed
+# again, so that the router can reach the pin from M5 or M6 at single
+# spacing.
 foreach name {clk_cross_0 clk_cross_2} {
     set net [$block findNet $name]
+    $net setNonDefaultRule NULL
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

@@ -1,8 +1,7 @@
 # ==============================================================================
 # final.tcl : final views of the routed top, timed on the routed slice's views
 # ==============================================================================
-# The tree and routing stages read slice views written from the slice's tree
-# database. This stage takes the routed top as it is, writes the final
+# This stage takes the repaired top of the ECO stage, writes the final
 # database, DEF, netlist and parasitics, and times it with extraction on the
 # views of the routed slice (SLICE_VIEWS), which sign-off reads too.
 
@@ -13,7 +12,7 @@ source $::env(TOP_FLOW)/../common/checks.tcl
 source $::env(TOP_FLOW)/../common/extraction.tcl
 source $::env(TOP_FLOW)/write_views.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 
 source $::env(TOP_FLOW)/corners.tcl
