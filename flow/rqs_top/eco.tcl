@@ -96,23 +96,42 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Cells that the repair resized or that moved, and new cells
+# Cells that the repair resized or that moved, and new cells. The nets of
+# their neighbours within 2 um are routed again too: with only the changed
+# nets rerouted, run T10's ECO stopped in the detailed router (DRT-1231) on
+# a neighbour's scan enable pin that had lost its access point.
 set changed_cells 0
 set new_cells 0
+set changed_boxes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_cells $name]} {
         incr new_cells
+        lappend changed_boxes [$inst getBBox]
     } elseif {[dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
         incr changed_cells
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL"} {
-                dict set before_nets [$net getName] {}
+        lappend changed_boxes [$inst getBBox]
+    }
+}
+set reach [ord::microns_to_dbu 2.0]
+set neighbours 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach changed $changed_boxes {
+        if {[$box xMin] < [$changed xMax] + $reach && [$changed xMin] - $reach < [$box xMax] &&
+            [$box yMin] < [$changed yMax] + $reach && [$changed yMin] - $reach < [$box yMax]} {
+            incr neighbours
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL"} {
+                    dict set before_nets [$net getName] {}
+                }
             }
+            break
         }
     }
 }
+puts "eco: $neighbours cells within 2 um of a changed cell"
 
 # Nets whose pins changed lose their wires, so that the router draws them again
 set rerouted 0
