@@ -2728,6 +2728,7 @@ module rqs_tb;
     set_enable(2, 16'hFFFF);
     preempt_every_core();
     preempt_room_by_class();
+    preempt_twice_by_class();
     preempt_bin_window();
     preempt_meets_completion();
     requeue_every_position();
@@ -3710,6 +3711,77 @@ module rqs_tb;
         end
       end
       end_phase("victim ring by class", 3000);
+    end
+    enable_all();
+  endtask
+
+  // A call that was preempted once and runs again is preempted into the
+  // ring of its own class. The victims are of classes 1 and 3, and the ring
+  // of class 0 or 2 in bin 7 is full, so a victim that came back from its
+  // ring with another class would find no room for its second preempt. Each
+  // half of the slices runs one victim per slice while the partners are off.
+  task automatic preempt_twice_by_class();
+    int methods [] = '{247, 248, 249, 250, 251};
+    int classes [] = '{1, 3, 0, 2, 0};
+    int costs   [] = '{100000, 100000, 100000, 100000, 20};
+    logic [15:0] masks [NUM_SLICES];
+    configure_batch(8'hFF, methods, classes, costs);
+    for (int m = 247; m <= 250; m++) begin
+      host_rule(m, -1, 2);
+    end
+    host_rule(251, 20, 2);
+    for (int half = 0; half < 2; half++) begin
+      int victim [NUM_SLICES];
+      int cheap  [NUM_SLICES][2];
+      int fill   [NUM_SLICES][$];
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        masks[k] = (k / 4 == half) ? 16'(1 << k) : 16'h0000;
+      end
+      set_enables(masks, 8'hFF);
+
+      // First preempt and the victim back from its ring
+      for (int k = 4 * half; k < 4 * half + 4; k++) begin
+        victim[k] = send(k, 247 + k % 2, 0);
+        expect_message(k, victim[k], 0);
+      end
+      for (int k = 4 * half; k < 4 * half + 4; k++) begin
+        wait_dispatched(victim[k], 200, "second preempt by class");
+      end
+      wait_cycles(10);
+      for (int k = 4 * half; k < 4 * half + 4; k++) begin
+        cheap[k][0] = send(k, 251, 0);
+        expect_message(k, cheap[k][0], 1);
+        expect_message(k, victim[k], 0);
+      end
+      for (int k = 4 * half; k < 4 * half + 4; k++) begin
+        wait_count(victim[k], 2, 300, "second preempt by class: victim back");
+      end
+
+      // Ring of class 0 or 2 in bin 7 full
+      for (int n = 0; n < ring_depth(); n++) begin
+        for (int k = 4 * half; k < 4 * half + 4; k++) begin
+          fill[k].push_back(send(k, 249 + k % 2, 0));
+        end
+      end
+      wait_ingress_empty(400, "second preempt by class");
+      wait_cycles(30);
+
+      // Second preempt, then the victim ahead of the full ring
+      for (int k = 4 * half; k < 4 * half + 4; k++) begin
+        cheap[k][1] = send(k, 251, 0);
+        expect_message(k, cheap[k][1], 1);
+        expect_message(k, victim[k], 0);
+        foreach (fill[k][n]) begin
+          expect_message(k, fill[k][n], 0);
+        end
+      end
+      for (int k = 4 * half; k < 4 * half + 4; k++) begin
+        wait_dispatched(cheap[k][1], 200, $sformatf("second preempt by class: slice %0d, victim of class %0d", k, 1 + 2 * (k % 2)));
+      end
+      for (int k = 4 * half; k < 4 * half + 4; k++) begin
+        wait_count(victim[k], 3, 300, "second preempt by class: victim back again");
+      end
+      end_phase("second preempt by class", 3000);
     end
     enable_all();
   endtask
