@@ -82,11 +82,15 @@ repair_design
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization 90 -verbose
 
-# Only the new buffers move: the cells that were there are locked while the
-# placer legalises them
+# Only the new and resized cells move: the cells that were there are locked
+# while the placer legalises them. Resized cells stay free, since a larger
+# cell locked in place overlaps its neighbour (run T10's ECO stopped in the
+# detailed router with DRT-1231 on a neighbour's pin).
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -95,6 +99,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
 # Cells that the repair resized or that moved, and new cells. The nets of
 # their neighbours within 2 um are routed again too: with only the changed
