@@ -216,3 +216,47 @@ this folder.
      - 4
      - 4,468.2
      - t7_top_row2_scan_south.rst
+   * - S7
+     - slice
+     - 258e1b5
+     - sign-off, whole run (extracted), SIGNOFF PASS, recorded
+     - +9.3
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 5,515.6
+     - s7_slice_flow_s6_eco.rst
+   * - T8
+     - top
+     - 258e1b5
+     - global route, stopped (GRT-0232 in the hold repair)
+     - \-
+     - \-
+     - \-
+     - 0 (first route)
+     - \-
+     - \-
+     - t10_top_gate_groups_capture_leaf.rst
+   * - T9
+     - top
+     - 258e1b5
+     - detailed route, stopped (slice views written again)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 4 (iteration 15)
+     - \-
+     - t10_top_gate_groups_capture_leaf.rst
+   * - T10
+     - top
+     - 258e1b5
+     - sign-off, whole run (extracted), recorded
+     - -75.0
+     - -131.0
+     - -9.0 (FF)
+     - 0
+     - 4
+     - 4,257.3
+     - t10_top_gate_groups_capture_leaf.rst
