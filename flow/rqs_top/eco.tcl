@@ -76,6 +76,26 @@ foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The scan enable tree stays as routed. Setup repair resized its buffers for
+# shift paths that the functional mode holds off, and the reroute of their
+# nets then found a flop's scan enable pin without an access point
+# (DRT-1231, three times on run T10).
+set scan_nets [list [[$block findBTerm scan_en] getNet]]
+set scan_cells 0
+for {set index 0} {$index < [llength $scan_nets]} {incr index} {
+    set net [lindex $scan_nets $index]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr scan_cells
+            lappend scan_nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "eco: scan enable tree held, $scan_cells buffers and [llength $scan_nets] nets"
+
 global_route -start_incremental
 
 repair_design
