@@ -162,7 +162,9 @@ puts "eco: $neighbours cells within 2 um of a changed cell"
 set rerouted 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} {
+    # Held nets (the scripted clock tree and the scan enable tree) keep their
+    # pins, so they keep their wires
+    if {[$net getSigType] in {POWER GROUND} || [$net getDoNotTouch]} {
         continue
     }
     if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
