@@ -164,7 +164,7 @@ foreach net [$block getNets] {
     set name [$net getName]
     # Held nets (the scripted clock tree and the scan enable tree) keep their
     # pins, so they keep their wires
-    if {[$net getSigType] in {POWER GROUND} || [$net getDoNotTouch]} {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
         continue
     }
     if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
