@@ -87,8 +87,11 @@ of the cell's two nets, which sign-off then found open (``routing``,
 ========
 
 The whole sign-off run on the repaired layout (``signoff run
-signoff/rqs_slice.toml -j 8 --record``, out folder ``rqs_slice``, after the
-pending rows of ``ir`` and ``rtl`` were removed) signed the slice off.
+signoff/rqs_slice.toml -j 8 --record``, out folder ``rqs_slice``, commit
+d049ca9, after the pending rows of ``ir`` and ``rtl`` were removed) signed
+the slice off. It was repeated with the bench of commit e1e21e6 (commit
+9753534, ``-j 12 --record``, out folder ``rqs_slice_final``), with the same
+verdict and figures; ``runs/signoff.csv`` holds that run's figures.
 
 .. code-block:: text
 

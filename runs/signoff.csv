@@ -5,35 +5,35 @@ rqs_slice,bench_ingress_per_kcycle,1000
 rqs_slice,bench_slice_enq_per_kcycle,1000
 rqs_slice,bench_workload_end_ns,6389
 rqs_slice,bench_workload_start_ns,3447
-rqs_slice,cell_area_um2,5496.06
+rqs_slice,cell_area_um2,5515.61
 rqs_slice,core_area_um2,11583.3
 rqs_slice,die_area_um2,11793
-rqs_slice,excepted_endpoints,1772
+rqs_slice,excepted_endpoints,1764
 rqs_slice,exceptions,9
-rqs_slice,hold_slack_ns,0.003132
+rqs_slice,hold_slack_ns,0.007674
 rqs_slice,max_delays_ns,11.176
 rqs_slice,period_ns,1.176
-rqs_slice,power_mw,40.6001
-rqs_slice,setup_slack_ns,0.009905
-rqs_slice,synth_cells,35597
-rqs_slice,timed_endpoints,32288
-rqs_slice,wire_length_um,208131
+rqs_slice,power_mw,40.6263
+rqs_slice,setup_slack_ns,0.009337
+rqs_slice,synth_cells,35765
+rqs_slice,timed_endpoints,32268
+rqs_slice,wire_length_um,209939
 rqs_top,bench_cycles,7311
 rqs_top,bench_idle_latency_cycles,14
 rqs_top,bench_ingress_per_kcycle,1000
 rqs_top,bench_slice_enq_per_kcycle,1000
 rqs_top,bench_workload_end_ns,6389
 rqs_top,bench_workload_start_ns,3447
-rqs_top,cell_area_um2,4468.22
+rqs_top,cell_area_um2,4257.27
 rqs_top,core_area_um2,122918
 rqs_top,die_area_um2,123430
 rqs_top,excepted_endpoints,636
 rqs_top,exceptions,14
-rqs_top,hold_slack_ns,-0.00196
+rqs_top,hold_slack_ns,-0.009048
 rqs_top,max_delays_ns,1.576
 rqs_top,period_ns,1.176
-rqs_top,power_mw,5.66566
-rqs_top,setup_slack_ns,-0.00053
+rqs_top,power_mw,330.721
+rqs_top,setup_slack_ns,-0.074993
 rqs_top,synth_cells,16139
 rqs_top,timed_endpoints,31206
-rqs_top,wire_length_um,386191
+rqs_top,wire_length_um,389289

@@ -164,12 +164,16 @@ out folder ``rqs_top``) read the final views of run S7.
 The ECO stage, now in the main chain, would repair the setup, hold and
 slew misses and route the two crossbars again without their spacing rule.
 On this database it added 34 cells and resized 12, and its detailed route
-stopped three times with DRT-1231 on the scan enable pin of
+stopped four times with DRT-1231 on the scan enable pin of
 ``gen_station[0].u_station/gen_slice[1].u_enq_fifo/storage[3][27]``: first
 with only the changed nets routed again, then with the nets of every cell
-within 2 um of a changed cell, then with resized cells legalized as well.
-The cause was not found. The worst setup path starts at the south pin of
+within 2 um of a changed cell, then with resized cells legalized as well,
+and last with the scan enable tree held and its wires kept. The pin's own
+net was not routed again in the last attempt, so the cause lies in the
+pin's surroundings after the new cells were legalized; it was not found. The worst setup path starts at the south pin of
 chain 142, whose band of flops lies at the north end of the spine and
 begins with an early-branch register; the chain's port side or its first
-flop should change. The tap spread rose from 5.8 to 19.4 ps and the VSS
-drop from 0.46% to 2.04%; neither was analysed.
+flop should change. The tap spread rose from 5.8 to 19.4 ps, not analysed. The VSS drop
+rose from 0.46% to 2.04%, with the top's sign-off power at 330.7 mW
+against 5.7 mW in run T7, about the eight slices' 40.6 mW more; why run
+T7's power left the slices out was not analysed.

@@ -8,7 +8,7 @@ Rockfowl-RQS is the preemptive shortest-remaining-first RPC scheduler of a 400G 
 
 ## Targets and results
 
-The table gives every target of the specification against its measured figure. Runs S1 to S7 and S5r (slice) and T1 to T10 (top) are recorded in `runs/`. "S7 sign-off" is the slice's whole sign-off run on the layout of run S7 after its ECO (`signoff run signoff/rqs_slice.toml --record`, SIGNOFF PASS); "T10 sign-off" is the top's whole sign-off run on the layout of run T10 (`signoff run signoff/rqs_top.toml --record`); both ran in a clean checkout whose build folder began empty (section "Use"). "T10 measure" is `make measure` on the final data of runs S7 and T10. "bench", "coverage" and "mutants" are the sign-off checks of that name, run inside those whole runs on the RTL of commit 258e1b5; the slice run had the bench of commit e1e21e6, the top run the one before it.
+The table gives every target of the specification against its measured figure. Runs S1 to S7 and S5r (slice) and T1 to T10 (top) are recorded in `runs/`. "S7 sign-off" is the slice's whole sign-off run on the layout of run S7 after its ECO (`signoff run signoff/rqs_slice.toml --record` at commit 9753534, SIGNOFF PASS); "T10 sign-off" is the top's whole sign-off run on the layout of run T10 (`signoff run signoff/rqs_top.toml --record`); both ran in a clean checkout whose build folder began empty (section "Use"). "T10 measure" is `make measure` on the final data of runs S7 and T10. "bench", "coverage" and "mutants" are the sign-off checks of that name, run inside those whole runs on the RTL of commit 258e1b5; the slice run had the bench of commit e1e21e6, the top run (commit ddc6904) the one before it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,7 +30,7 @@ The table gives every target of the specification against its measured figure. R
 | hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | slice to spine +15.1 ps at SS and +1.6 ps at FF over 5,714 paths; partner +170.4 / +68.5 ps; spine to slice +72.0 / +10.1 ps (`scripts/measure_cross_hold.sh`) | T10 measure |
 | hold buffers | under 10% of cell area | slice 5.61% (4,111 cells); top 5.56% (3,114 cells) | T10 measure |
 | SLVT cells | at most 28% | slice 11.66%, top 9.06% | T10 measure |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.33% VDD, 0.31% VSS at 40.6 mW with each regfile at 7.7 mW; top 0.89% VDD, 2.04% VSS, with the slices' power from their Liberty views (0.39% and 0.46% in run T7, not analysed) | S7 sign-off, T10 sign-off |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.33% VDD, 0.31% VSS at 40.6 mW with each regfile at 7.7 mW; top 0.89% VDD, 2.04% VSS at 330.7 mW, with the slices' power from their Liberty views (0.39% and 0.46% at 5.7 mW in run T7, whose power left the slices out; not analysed) | S7 sign-off, T10 sign-off |
 | slice outline | 2:3 at 52% starting utilization | 88.8 x 132.8 um | S3 |
 | plain channels | at most 10 um | slice macro channels 9.9 um, top row channels 8.0 um | S3, T2 |
 | scan chains | at most 500 flops, one clock each | slice 16 chains, longest 402; spine 16 chains, longest 429, each clock gate's flops kept together | S7, T10 |
@@ -48,7 +48,7 @@ The two slice-level survivors change no port behaviour that a test can observe: 
 - The flat-timing, insertion and cross-partition hold measurements ran on the final data of runs S7 and T10; their bad-input tests (`make measure-bad`) were last run on placed data. The hold-buffer and SLVT tests failed their doctored databases as they must. The hold-buffer count relies on the names that OpenROAD's hold repair gives.
 - The slice's stage summaries count fill cells among standard cells (`reports/route_summary.rpt`).
 - Before the commit that records run T5, the flow's own "extracted" timing (the slice views stage, whose Liberty views the top reads, the top's detailed-route and final stages, and the trial ECO) ran without wire parasitics: `extract_parasitics` does not annotate the timer, and no `read_spef` followed. Earlier findings that rest on it are withdrawn, among them that the top's estimate is about twice as slow as extraction, and the slice views stage's hold of -17.0 ps at SS. `flow/common/extraction.tcl` now reads the written SPEF back for every corner. Sign-off's own figures were not affected, since it extracts for itself. With it, the rebuilt slice (run S5r) reports setup +14.0 ps and hold +8.9 ps at SS and -1.0 ps at FF in its views stage, against sign-off's +9.9 ps and +3.1 ps at FF on run S5.
-- The closing repair on the routed top (`flow/rqs_top/eco.tcl`) is now a stage of the main chain, between detailed route and the final stage, and has not yet produced a layout. On run T10 it added 34 cells and resized 12, and its detailed route stopped three times with DRT-1231 on the scan enable pin of one station FIFO flop (`gen_station[0].u_station/gen_slice[1].u_enq_fifo/storage[3][27]`), also after the nets of every cell within 2 um of a changed cell were routed again and resized cells were legalized; the cause is not known. Run T10's final data were therefore written by the final stage of commit e5bbc04 from the routed database, before the ECO stage entered the chain.
+- The closing repair on the routed top (`flow/rqs_top/eco.tcl`) is now a stage of the main chain, between detailed route and the final stage, and has not yet produced a layout. On run T10 it added 34 cells and resized 12, and its detailed route stopped four times with DRT-1231 on the scan enable pin of one station FIFO flop (`gen_station[0].u_station/gen_slice[1].u_enq_fifo/storage[3][27]`), also after the nets of every cell within 2 um of a changed cell were routed again, resized cells were legalized and the scan enable tree was held with its wires; the cause is not known. Run T10's final data were therefore written by the final stage of commit e5bbc04 from the routed database, before the ECO stage entered the chain.
 - The top's sign-off times each slice by its Liberty view, whose setup arc at an input is one number that does not depend on the input's slew. Since run S7 each data input of the view carries a 60 ps max_transition, which the top's repair meets and sign-off checks; on the row-2 scan inputs flat timing now reads -43.1 ps where run T7 read -115.4 ps, against about -30 ps on the views. The flat figure is the one that stands.
 - A stage's key includes its command line, thread counts among them, so a `make` without the same `SLICE_THREADS` and `TOP_THREADS` builds the slice and the top again. Runs S7 and T10 used `SLICE_THREADS=8` and `TOP_THREADS=8`.
 - Run T10 was placed and routed on slice views written from the database of the slice ECO's second, faulty form, in which the swapped buffer's two nets were open. They equal the final views in abstract, netlist and parasitics but for those two nets, and their timing values differ by up to about 0.01 ps; the top's sign-off and measurements read the final views. Because the views' bytes differ, `make` would build the top again. `make signoff` was therefore not run as one invocation: the slice was built by `make slice-final`, its ECO, GDS and views again by `make slice-gds slice-views`, the top by `make top-gds` (commit e5bbc04), and the sign-off runs and `make measure` were started by hand, all in one clean checkout whose build folder began empty.
