@@ -56,30 +56,15 @@ eco_slacks "before repair"
 # ------------------------------------------------------------------------------
 # Hold repair on the routed database
 # ------------------------------------------------------------------------------
-# Pins of every net, and the place of every cell, before the repair
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-    dict set before_nets [$net getName] [net_signature $net]
-}
+# The place and master of every cell before the repair
 set before_cells [dict create]
 foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The scan enable tree stays as routed. Setup repair resized its buffers for
-# shift paths that the functional mode holds off, and the reroute of their
-# nets then found a flop's scan enable pin without an access point
-# (DRT-1231, three times on run T10).
+# The scan enable tree stays as built: the flow times shift paths with
+# scan_en free, and setup repair would resize the tree for paths that the
+# functional mode holds off
 set scan_nets [list [[$block findBTerm scan_en] getNet]]
 set scan_cells 0
 for {set index 0} {$index < [llength $scan_nets]} {incr index} {
@@ -121,59 +106,33 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Cells that the repair resized or that moved, and new cells. The nets of
-# their neighbours within 2 um are routed again too: with only the changed
-# nets rerouted, run T10's ECO stopped in the detailed router (DRT-1231) on
-# a neighbour's scan enable pin that had lost its access point.
+# Cells that the repair resized or that moved, and new cells
 set changed_cells 0
 set new_cells 0
-set changed_boxes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_cells $name]} {
         incr new_cells
-        lappend changed_boxes [$inst getBBox]
     } elseif {[dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
         incr changed_cells
-        lappend changed_boxes [$inst getBBox]
     }
 }
-set reach [ord::microns_to_dbu 2.0]
-set neighbours 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach changed $changed_boxes {
-        if {[$box xMin] < [$changed xMax] + $reach && [$changed xMin] - $reach < [$box xMax] &&
-            [$box yMin] < [$changed yMax] + $reach && [$changed yMin] - $reach < [$box yMax]} {
-            incr neighbours
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL"} {
-                    dict set before_nets [$net getName] {}
-                }
-            }
-            break
-        }
-    }
-}
-puts "eco: $neighbours cells within 2 um of a changed cell"
 
-# Nets whose pins changed lose their wires, so that the router draws them again
+# Every signal net loses its wire and is routed again on its guides. With
+# the other wires kept, the router found no access point for one flop's scan
+# enable pin (DRT-1231) in four tries on run T10, with no new or changed
+# cell within 1 um of it; the route stage had reached that pin with no wire
+# yet drawn.
 set rerouted 0
 foreach net [$block getNets] {
-    set name [$net getName]
-    # Held nets (the scripted clock tree and the scan enable tree) keep their
-    # pins, so they keep their wires
-    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+    if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
+    incr rerouted
 }
 # The crossbars to slices 4 and 6 ended every route (runs T6, T7, T9, T10)
 # with an M7 jog 52 nm from the VSS strap over the slice's clk pin, also with
