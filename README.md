@@ -16,7 +16,7 @@ The table gives every target of the specification against its measured figure. R
 | ingress throughput | at least 999 per 1000 cycles | 1000 | bench, workload |
 | slice enqueue throughput | at least 999 per 1000 cycles | 1000 | bench, burst |
 | idle latency, ingress to dispatch | at most 16 cycles | 14 | bench, latency |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20; top 27 of 30 and 17 of 20. The top's new survivor (a class bit of the requeued entry) is caught by a bench test added in commit e1e21e6, shown on a hand-made copy of the mutant; the top's mutant check was not run again with it | S7 sign-off, T10 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20; top 28 of 30 and 17 of 20 with the bench of commit e1e21e6 (`signoff run signoff/rqs_top.toml --only mutants` at commit 8111cb8), where the bench before it let one more survive (27 of 30 in run T10's whole run): a class bit of the requeued entry, which the new test catches | S7 sign-off, top mutant check, T10 sign-off |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, three unreachable items excluded with reasons | coverage |
 | slice size | planned 22,000 cells, limit 44,000 | 35,765 synthesized, 40,391 after the tree, routing and repair, `NUM_BINS` 8 | S7 sign-off, T10 measure |
 | spine size | planned 14,000 cells, limit 28,000 | 24,289 cells after the tree, routing and 3,114 hold buffers | T10 measure |
