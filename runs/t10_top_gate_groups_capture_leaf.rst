@@ -163,17 +163,40 @@ out folder ``rqs_top``) read the final views of run S7.
 
 The ECO stage, now in the main chain, would repair the setup, hold and
 slew misses and route the two crossbars again without their spacing rule.
-On this database it added 34 cells and resized 12, and its detailed route
-stopped four times with DRT-1231 on the scan enable pin of
-``gen_station[0].u_station/gen_slice[1].u_enq_fifo/storage[3][27]``: first
-with only the changed nets routed again, then with the nets of every cell
-within 2 um of a changed cell, then with resized cells legalized as well,
-and last with the scan enable tree held and its wires kept. The pin's own
-net was not routed again in the last attempt, so the cause lies in the
-pin's surroundings after the new cells were legalized; it was not found. The worst setup path starts at the south pin of
-chain 142, whose band of flops lies at the north end of the spine and
-begins with an early-branch register; the chain's port side or its first
-flop should change. The tap spread rose from 5.8 to 19.4 ps, not analysed. The VSS drop
-rose from 0.46% to 2.04%, with the top's sign-off power at 330.7 mW
-against 5.7 mW in run T7, about the eight slices' 40.6 mW more; why run
-T7's power left the slices out was not analysed.
+On this database it added 34 cells and resized 12, and with the other
+wires kept its detailed route stopped four times with DRT-1231 on the scan
+enable pin of ``gen_station[0].u_station/gen_slice[1].u_enq_fifo/storage[3][27]``:
+with only the changed nets routed again, with the nets of every cell
+within 2 um of a changed cell, with resized cells legalized as well, and
+with the scan enable tree held and its wires kept. A probe of the
+legalized repair found no new or changed cell within 1 um of that flop,
+and the cause was not found.
+
+The stage now destroys every signal wire and routes the whole top again
+on its guides (commit 7442f7f). On run T10's routed database that form ran
+to the end in 25 min at 10 threads:
+
+.. code-block:: text
+
+   eco: 34 new cells, 12 resized or moved cells, 26092 nets to route again
+   eco: after repair   slow setup -67.1 ps  hold 25.2 ps
+   eco: after repair   fast setup  99.9 ps  hold  6.0 ps
+   router markers: 2 (M7 at clk_cross_0, a short, and clk_cross_2, spacing,
+                   both against the VSS strap over the slice's clk pin)
+   max slew: u_spine_regs/ring_out_data[13]/D 405.2 ps (limit 320), and
+             u_slice2/ring_in_data[10] 61.5 ps, ring_in_valid 60.1 ps (limit 60)
+
+That database was not taken through the final stage and GDS, and sign-off
+did not run on it: with the setup misses on the scan inputs and the
+crossbar markers it could not have passed, and the session's remaining
+time was kept for landing. The crossbars end on M7 beside the strap also
+without their spacing rule, so the cause is the pin's place under the
+strap, which the M7 strap pattern over the slices must leave clear.
+
+The worst setup path starts at the south pin of chain 142, whose band of
+flops lies at the north end of the spine and begins with an early-branch
+register; the chain's port side or its first flop should change. The tap
+spread rose from 5.8 to 19.4 ps, not analysed. The VSS drop rose from
+0.46% to 2.04%, with the top's sign-off power at 330.7 mW against 5.7 mW
+in run T7, about the eight slices' 40.6 mW more; why run T7's power left
+the slices out was not analysed.

@@ -48,7 +48,7 @@ The two slice-level survivors change no port behaviour that a test can observe: 
 - The flat-timing, insertion and cross-partition hold measurements ran on the final data of runs S7 and T10; their bad-input tests (`make measure-bad`) were last run on placed data. The hold-buffer and SLVT tests failed their doctored databases as they must. The hold-buffer count relies on the names that OpenROAD's hold repair gives.
 - The slice's stage summaries count fill cells among standard cells (`reports/route_summary.rpt`).
 - Before the commit that records run T5, the flow's own "extracted" timing (the slice views stage, whose Liberty views the top reads, the top's detailed-route and final stages, and the trial ECO) ran without wire parasitics: `extract_parasitics` does not annotate the timer, and no `read_spef` followed. Earlier findings that rest on it are withdrawn, among them that the top's estimate is about twice as slow as extraction, and the slice views stage's hold of -17.0 ps at SS. `flow/common/extraction.tcl` now reads the written SPEF back for every corner. Sign-off's own figures were not affected, since it extracts for itself. With it, the rebuilt slice (run S5r) reports setup +14.0 ps and hold +8.9 ps at SS and -1.0 ps at FF in its views stage, against sign-off's +9.9 ps and +3.1 ps at FF on run S5.
-- The closing repair on the routed top (`flow/rqs_top/eco.tcl`) is now a stage of the main chain, between detailed route and the final stage, and has not yet produced a layout. On run T10 it added 34 cells and resized 12, and its detailed route stopped four times with DRT-1231 on the scan enable pin of one station FIFO flop (`gen_station[0].u_station/gen_slice[1].u_enq_fifo/storage[3][27]`), also after the nets of every cell within 2 um of a changed cell were routed again, resized cells were legalized and the scan enable tree was held with its wires; the cause is not known. Run T10's final data were therefore written by the final stage of commit e5bbc04 from the routed database, before the ECO stage entered the chain.
+- The closing repair on the routed top (`flow/rqs_top/eco.tcl`) is now a stage of the main chain, between detailed route and the final stage, and has not yet produced a signed-off layout. On run T10 it added 34 cells and resized 12, and with the other wires kept its detailed route stopped four times with DRT-1231 on the scan enable pin of one station FIFO flop (`gen_station[0].u_station/gen_slice[1].u_enq_fifo/storage[3][27]`), whose cause is not known. Routing every signal net again on its guides ran to the end (25 min): hold +6.0 ps at FF, setup -67.1 ps at SS on the scan inputs, slew over the limit on one ring node input, and two M7 markers at the crossbars; that database was not taken to GDS or sign-off. Run T10's final data were therefore written by the final stage of commit e5bbc04 from the routed database, before the ECO stage entered the chain.
 - The top's sign-off times each slice by its Liberty view, whose setup arc at an input is one number that does not depend on the input's slew. Since run S7 each data input of the view carries a 60 ps max_transition, which the top's repair meets and sign-off checks; on the row-2 scan inputs flat timing now reads -43.1 ps where run T7 read -115.4 ps, against about -30 ps on the views. The flat figure is the one that stands.
 - A stage's key includes its command line, thread counts among them, so a `make` without the same `SLICE_THREADS` and `TOP_THREADS` builds the slice and the top again. Runs S7 and T10 used `SLICE_THREADS=8` and `TOP_THREADS=8`.
 - Run T10 was placed and routed on slice views written from the database of the slice ECO's second, faulty form, in which the swapped buffer's two nets were open. They equal the final views in abstract, netlist and parasitics but for those two nets, and their timing values differ by up to about 0.01 ps; the top's sign-off and measurements read the final views. Because the views' bytes differ, `make` would build the top again. `make signoff` was therefore not run as one invocation: the slice was built by `make slice-final`, its ECO, GDS and views again by `make slice-gds slice-views`, the top by `make top-gds` (commit e5bbc04), and the sign-off runs and `make measure` were started by hand, all in one clean checkout whose build folder began empty.
