@@ -81,7 +81,7 @@ The test command, run by `.ci/run` on every landing, is:
 | `make signoff` | both levels to GDS, the whole sign-off run of each and the own measurements |
 | `make slice-scan-flush`, `make top-scan-flush` | scan flush simulation through every chain |
 
-CI runs the model, the four-state check, the bench and the coverage check first, then the slice flow through global placement with the floorplan and scan check, the tests of the project's own checks and the early sign-off checks, side by side with the mutant checks of both levels. It took 48 minutes at the last landing, longer than the 20 minutes aimed at, because each mutant check runs the twelve-run bench of the full 190,000-cell design once per mutant (about 35 minutes for the top-level draw with four jobs), and the coverage check adds about 7 minutes.
+CI runs the model, the four-state check, the bench and the coverage check first, then the slice flow through global placement with the floorplan and scan check, the tests of the project's own checks and the early sign-off checks, side by side with the mutant checks of both levels. It took 31 minutes at the last landing, longer than the 20 minutes aimed at, because each mutant check runs the twelve-run bench of the full 190,000-cell design once per mutant (about 35 minutes for the top-level draw with four jobs), and the coverage check adds about 7 minutes.
 
 Build results go to `build/`, which may be a link to a kept folder. A stage is redone when the content of its inputs changes (`scripts/run_stage.sh`), so a kept build folder is reused by a fresh checkout.
 
