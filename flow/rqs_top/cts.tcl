@@ -61,58 +61,10 @@ set die_top  [[$block getDieArea] yMax]
 # ------------------------------------------------------------------------------
 # Sinks of clk
 # ------------------------------------------------------------------------------
-# Register behind an output port, through buffers and the inverter after
-# the scan flop's QN
-proc port_register {bterm} {
-    set net [$bterm getNet]
-    for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            return NULL
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match BUF* $master] || [string match INV* $master]} {
-            set net [[$driver findITerm A] getNet]
-            continue
-        }
-        if {[string match SDF* $master] || [string match DFF* $master]} {
-            return $driver
-        }
-        return NULL
-    }
-    return NULL
-}
-
 # The dispatch output registers, ing_ready and cpl_ready take the early
 # branch, and so does the clock gate in front of any of them
-set early_sinks {}
-foreach bterm [$block getBTerms] {
-    if {![regexp {^(dsp[0-7]_valid|dsp[0-7]_msg\[|ing_ready$|cpl_ready$)} [$bterm getName]]} {
-        continue
-    }
-    set register [port_register $bterm]
-    if {$register eq "NULL"} {
-        continue
-    }
-    set clock_pin [$register findITerm CLK]
-    set driver NULL
-    foreach iterm [[$clock_pin getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        set clock_pin [[$driver getInst] findITerm CLK]
-    }
-    if {[$clock_pin getNet] eq $clock_net && $clock_pin ni $early_sinks} {
-        lappend early_sinks $clock_pin
-    }
-}
+source $::env(TOP_FLOW)/early_branch.tcl
+set early_sinks [early_clock_pins $block $clock_net]
 
 # The synthesized gates are RVT and take 110 ps at SS, more than the early
 # branch can spare, so the early ones become SLVT cells of four times the
@@ -409,6 +361,67 @@ clock_tree_synthesis \
     -apply_ndr none \
     -dont_use_dummy_load
 
+# In run T10 a leaf buffer under the clock gate of dispatch port 1's
+# message registers drove six registers beside it and one 80 um away, and
+# that register's clock pin saw 68.8 ps of slew at TT against 60. Sinks
+# more than 40 um from the median of their leaf's sinks move to a copy of
+# the leaf buffer, driven from the same net; the step below then moves the
+# copy to its registers.
+proc median {values} {
+    set values [lsort -integer $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+set split 0
+set far_limit [ord::microns_to_dbu 40]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set leaf_net [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$leaf_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match *BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set sinks {}
+            break
+        }
+        lappend sinks [list $iterm {*}[centre_of [[$iterm getInst] getBBox]]]
+    }
+    if {[llength $sinks] < 2} {
+        continue
+    }
+    set median_x [median [lmap sink $sinks {lindex $sink 1}]]
+    set median_y [median [lmap sink $sinks {lindex $sink 2}]]
+    set far {}
+    foreach sink $sinks {
+        lassign $sink iterm x y
+        if {abs($x - $median_x) + abs($y - $median_y) > $far_limit} {
+            lappend far $sink
+        }
+    }
+    if {[llength $far] == 0 || [llength $far] == [llength $sinks]} {
+        continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_far"]
+    set copy_net [odb::dbNet_create $block "[$leaf_net getName]_far"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach sink $far {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    lassign [centre_of [$inst getBBox]] x y
+    $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] [expr {$y - [[$copy getMaster] getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    incr split
+}
+global_connect
+puts "cts: $split leaf buffers split for sinks over 40 um from the rest"
+
 # In run T7 the tree builder left a ring_clk leaf buffer 50 um from its
 # twelve ring node registers at the south edge, and the routed leaf wire
 # gave 75 ps of clock slew at TT against 60. Leaf buffers further than
@@ -593,7 +606,10 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Repair, slow and fast corners
 # ------------------------------------------------------------------------------
-repair_design
+# Slew with 20% to spare: in run T10 sixteen ring_out_data nets from slice 7,
+# within the limit on the placement's wire estimate, came out of detailed
+# routing at up to 437 ps against 320
+repair_design -slew_margin 20
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin 5
 detailed_placement

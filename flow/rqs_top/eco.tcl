@@ -83,7 +83,11 @@ puts "eco: scan enable tree held, $scan_cells buffers and [llength $scan_nets] n
 
 global_route -start_incremental
 
-repair_design
+# The repaired nets are routed again, and in run T10's ECO one of the
+# sixteen ring_out_data nets from slice 7, repaired to 320 ps on the
+# extracted wires, came back at 405 ps on its new route: slew is repaired
+# with 20% to spare
+repair_design -slew_margin 20
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization 90 -verbose
 

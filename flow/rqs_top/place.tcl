@@ -8,6 +8,7 @@ source $build/synth/objects/vars.tcl
 source $::env(TOP_FLOW)/../common/checks.tcl
 source $::env(TOP_FLOW)/../common/scan.tcl
 source $::env(TOP_FLOW)/scan_order.tcl
+source $::env(TOP_FLOW)/early_branch.tcl
 
 read_db $build/power.odb
 set block [ord::get_db_block]
@@ -66,6 +67,10 @@ for {set chain 128} {$chain < 143} {incr chain} {
     lappend chains [list $chain clk]
 }
 lappend chains {143 ring_clk}
+
+# No chain starts on the early clock branch
+set scan_early_registers [early_registers $block [[$block findBTerm clk] getNet]]
+puts "place: [dict size $scan_early_registers] registers on the early branch kept off chain heads"
 
 file mkdir $build/reports
 scan_stitch $block $chains $build/reports/scan_chains.rpt

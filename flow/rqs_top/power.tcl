@@ -31,28 +31,48 @@ add_pdn_stripe -grid die -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # M7 straps come in pairs of VDD and VSS. Two pairs in the spine stand clear
 # of the clock trunk at the die centre. Over each slice, pairs stand at
-# 10.8 um with one centred on the slice, since sign-off's drop analysis
-# draws a slice's whole current at its centre line. The pattern repeats at
-# the column pitch, so both columns get the same straps.
+# 10.8 um with one near the slice centre, since sign-off's drop analysis
+# draws a slice's whole current at its centre line. The right column's
+# slices are mirrored, so their pairs are the left column's mirrored about
+# each slice's centre: with the left column's pattern repeated, a VSS strap
+# of runs T6 to T10 lay over the clk pins of slices 4 and 6 at their west
+# edge, and the crossbars met it in two M7 spacing markers. Mirrored, every
+# slice's clk pin keeps 0.42 um to the nearest strap.
 set block        [ord::get_db_block]
 set core_left    [[$block getCoreArea] xMin]
-set slice_left   [[$block findInst u_slice0] getBBox]
-set column_pitch [expr {[[[$block findInst u_slice4] getBBox] xMin] - [$slice_left xMin]}]
-set slice_width  [expr {[$slice_left xMax] - [$slice_left xMin]}]
+set die_width    [[$block getDieArea] dx]
 set pair_width   1600
 set pair_pitch   10800
-set slice_centre [expr {[$slice_left xMin] + $slice_width / 2}]
+set strap_width  544
+set strap_step   [expr {$strap_width + 512}]
 
+# pdngen's offset is the centre of a pair's first strap, so a pair spans
+# [offset - strap_width / 2, offset + strap_step + strap_width / 2]
 set m7_offsets {}
-for {set pair -4} {$pair <= 4} {incr pair} {
-    lappend m7_offsets [expr {$slice_centre - $pair_width / 2 + $pair * $pair_pitch - $core_left}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rqs_slice" || [[$inst getBBox] yMin] != [[[$block findInst u_slice0] getBBox] yMin]} {
+        continue
+    }
+    set box    [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    for {set pair -4} {$pair <= 4} {incr pair} {
+        set pair_centre [expr {$centre - $pair_width / 2 + $strap_step / 2 + $pair * $pair_pitch}]
+        if {[$inst getOrient] eq "MY"} {
+            set pair_centre [expr {2 * $centre - $pair_centre}]
+        }
+        lappend m7_offsets [expr {$pair_centre - $strap_step / 2 - $core_left}]
+    }
+}
+if {[llength $m7_offsets] != 18} {
+    utl::error FLW 65 "power: [llength $m7_offsets] M7 pairs over the bottom row's slices, not 18"
 }
 foreach spine_x {98000 119600} {
     lappend m7_offsets [expr {$spine_x - $core_left}]
 }
+# One pair for each offset, run the die's full height
 foreach offset $m7_offsets {
-    add_pdn_stripe -grid die -layer M7 -width 0.544 -spacing 0.512 \
-        -pitch [ord::dbu_to_microns $column_pitch] -offset [ord::dbu_to_microns $offset]
+    add_pdn_stripe -grid die -layer M7 -width [ord::dbu_to_microns $strap_width] -spacing 0.512 \
+        -pitch [ord::dbu_to_microns $die_width] -offset [ord::dbu_to_microns $offset] -number_of_straps 1
 }
 add_pdn_stripe -grid die -layer M8 -width 1.6   -spacing 2.0   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid die -layer M9 -width 1.6   -spacing 2.0   -pitch 10.8 -offset 2.0

@@ -98,7 +98,7 @@ top-floorplan: top-synth
 	$(call top_stage,power,$(TOP_BUILD)/floorplan.stamp $(TOP_FLOW)/power.tcl)
 
 top-place: top-floorplan
-	$(call top_stage,place,$(TOP_BUILD)/power.stamp $(TOP_FLOW)/place.tcl $(TOP_FLOW)/pins.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl flow/common/scan.tcl $(TOP_FLOW)/scan_order.tcl)
+	$(call top_stage,place,$(TOP_BUILD)/power.stamp $(TOP_FLOW)/place.tcl $(TOP_FLOW)/pins.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl flow/common/scan.tcl $(TOP_FLOW)/scan_order.tcl $(TOP_FLOW)/early_branch.tcl)
 	$(call top_stage,picture,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/picture.tcl $(TOP_FLOW)/picture_view.tcl)
 
 # Spine chains only: the slices are port-only models here
@@ -119,7 +119,7 @@ TOP_VIEW_LIBS := $(SLICE_VIEWS)/rqs_slice_slow.lib $(SLICE_VIEWS)/rqs_slice_fast
 
 .PHONY: top-cts top-route top-final top-eco top-gds
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/corners.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl $(TOP_VIEW_LIBS))
+	$(call top_stage,cts,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/early_branch.tcl $(TOP_FLOW)/corners.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl $(TOP_VIEW_LIBS))
 
 top-route: top-cts
 	$(call top_stage,global_route,$(TOP_BUILD)/cts.stamp $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl constraints/rqs_top_func.sdc $(TOP_FLOW)/congestion_picture.tcl $(TOP_VIEW_LIBS))
