@@ -99,8 +99,8 @@ own-tests: slice-stitch
 # measurements. Every step runs, so that one miss does not hide the others.
 signoff: slice-final top-gds
 	@status=0; \
-	$(SIGNOFF) run signoff/rqs_slice.toml -j $(THREADS) --out build/signoff/rqs_slice || status=1; \
-	$(SIGNOFF) run signoff/rqs_top.toml -j $(THREADS) --out build/signoff/rqs_top || status=1; \
+	$(SIGNOFF) run signoff/rqs_slice.toml -j $(THREADS) --record --out build/signoff/rqs_slice || status=1; \
+	$(SIGNOFF) run signoff/rqs_top.toml -j $(THREADS) --record --out build/signoff/rqs_top || status=1; \
 	$(MAKE) measure || status=1; \
 	exit $$status
 

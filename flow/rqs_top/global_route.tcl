@@ -30,7 +30,13 @@ source $::env(TOP_FLOW)/route_setup.tcl
 # obstruction over the pin, and the slice views stage now moves such stubs
 # into the pin. Clocks stay on M5 to M7, as in run T5.
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The layers keep 18% of their tracks in reserve. With 25%, the repair
+# rounds of run T11's first attempt ran three gcells at the north end of the
+# spine one track over, and the incremental route sent a 52 um scan net of
+# slice 7 round the die's east edge (70 fF, -441 ps at SS); the router
+# itself proposed 18% (GRT-0704). With 18%, the same tree ended its repairs
+# at -1.1 ps with no congestion.
+set_global_routing_layer_adjustment M2-M7 0.18
 
 set reports $build/reports
 file mkdir $reports
