@@ -361,6 +361,36 @@ clock_tree_synthesis \
     -apply_ndr none \
     -dont_use_dummy_load
 
+# The tree builder clones a root driver whose sinks lie far apart
+# (clone_N_NAME, on a net clonenet_N_NAME), and the clone takes its input
+# from the original's input net. The balance below puts delay in front of
+# the original only, so in run T11 clone_1_clk_spine_capture_2_driver
+# clocked four dispatch FIFO gates 87 ps ahead of the spine's mean arrival
+# (sign-off's port skew at SS). A scripted driver's clone is undone: its
+# loads go back to the original's net.
+set undone 0
+foreach inst [$block getInsts] {
+    if {![regexp {^clone_[0-9]+_(clk_.*_driver)$} [$inst getName] -> original_name]} {
+        continue
+    }
+    set original [$block findInst $original_name]
+    if {$original eq "NULL"} {
+        utl::error FLW 66 "cts: clone [$inst getName] has no original $original_name"
+    }
+    set clone_net    [[$inst findITerm Y] getNet]
+    set original_net [[$original findITerm Y] getNet]
+    foreach iterm [$clone_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $original_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
+    incr undone
+}
+puts "cts: $undone clones of scripted drivers undone"
+
 # In run T10 a leaf buffer under the clock gate of dispatch port 1's
 # message registers drove six registers beside it and one 80 um away, and
 # that register's clock pin saw 68.8 ps of slew at TT against 60. Sinks

@@ -28,8 +28,10 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set reports $build/reports
 file mkdir $reports
 
-# Hold is repaired to this margin, in ps
-set hold_margin 5
+# Hold is repaired to this margin, in ps. Sign-off read run T11's ECO
+# result 6 ps worse than the stage's own extraction on a scan input's hold
+# (-0.7 ps at FF against +5.3 ps), so the margin is 10 ps.
+set hold_margin 10
 
 # ------------------------------------------------------------------------------
 # Timing on the routed slice's views
