@@ -260,3 +260,14 @@ this folder.
      - 4
      - 4,257.3
      - t10_top_gate_groups_capture_leaf.rst
+   * - T11
+     - top
+     - 258e1b5
+     - sign-off, whole run (extracted), recorded by make signoff
+     - +0.4
+     - 0.0
+     - -0.7 (FF)
+     - 0
+     - 0
+     - 4,304.4
+     - t11_top_straps_chain_heads_gr_reserve.rst
