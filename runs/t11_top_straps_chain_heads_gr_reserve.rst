@@ -164,3 +164,18 @@ spine to slices 2 and 6), where the views read +0.4 ps.
 - ``flow/rqs_top/eco.tcl`` repairs hold to 10 ps (was 5 ps).
 
 Neither has run to GDS. The row-2 scan inputs' flat setup has no fix yet.
+
+7 After the record
+==================
+
+- Scan flush (``scripts/scan_flush.sh``) passed all 16 spine chains on run
+  T11's final netlist (30 s) and all 16 slice chains on run S7's
+  (``make slice-scan-flush-final``, 39 s).
+- ``make top-scan-flush-final`` was then started in the same checkout after
+  commit 04f9774 had been pulled, so it built the top's tree and global
+  route again with the clone undone before it stopped on a 20-minute
+  time-out in the detailed route. That tree stage undid 1 clone and gave a
+  tap spread of 0.4 ps; its global route ended its repairs at +5.7 ps of
+  setup at SS and -0.4 ps of hold at FF (``u_slice6/scan_in[15]``), to be
+  repaired by the ECO stage. This partial run is not a result: it was not
+  routed, and T11's final data, GDS and sign-off above are unchanged.

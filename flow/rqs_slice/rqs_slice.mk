@@ -145,6 +145,12 @@ slice-scan-flush: slice-place
 	scripts/scan_flush.sh rqs_slice $(SLICE_BUILD)/place.v $(SLICE_BUILD)/reports/scan_chains.rpt \
 	  tb/fakeregfile_128x64.sv tb/fakeram7_256x32.sv
 
+# The same flush on the routed slice's final netlist
+.PHONY: slice-scan-flush-final
+slice-scan-flush-final: slice-final
+	scripts/scan_flush.sh rqs_slice $(SLICE_BUILD)/final.v $(SLICE_BUILD)/reports/scan_chains.rpt \
+	  tb/fakeregfile_128x64.sv tb/fakeram7_256x32.sv
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

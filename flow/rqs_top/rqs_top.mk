@@ -106,6 +106,11 @@ top-place: top-floorplan
 top-scan-flush: top-place
 	scripts/scan_flush.sh --stub build/rqs_slice/place.v rqs_top $(TOP_BUILD)/place.v $(TOP_BUILD)/reports/scan_chains.rpt
 
+# The same flush on the top's final netlist, with the routed slice's ports
+.PHONY: top-scan-flush-final
+top-scan-flush-final: top-final
+	scripts/scan_flush.sh --stub build/rqs_slice/views/rqs_slice.v rqs_top $(TOP_BUILD)/final.v $(TOP_BUILD)/reports/scan_chains.rpt
+
 # First global route, for the congestion of the spine's vertical buses
 top-route-estimate: top-place
 	$(call top_stage,route_estimate,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/route_estimate.tcl $(TOP_FLOW)/congestion_picture.tcl)
