@@ -127,7 +127,7 @@ slice-gds: slice-eco
 # a session of its own
 slice-views: slice-eco
 	$(SLICE_STAGE) $(SLICE_BUILD)/views.stamp $(SLICE_BUILD)/eco.stamp \
-	  flow/rqs_slice/views.tcl flow/rqs_slice/corners.tcl flow/common/extraction.tcl constraints/rqs_slice_func.sdc $(SLICE_COMMON) -- \
+	  flow/rqs_slice/views.tcl flow/rqs_slice/view_derate.tcl flow/rqs_slice/corners.tcl flow/common/extraction.tcl constraints/rqs_slice_func.sdc $(SLICE_COMMON) -- \
 	  bash -c 'set -e; for corner in slow fast typical; do \
 	    env SLICE_CORNER=$$corner $(SLICE_OPENROAD) $(SLICE_BUILD)/logs/views_$$corner.log flow/rqs_slice/views.tcl; done'
 
@@ -146,6 +146,11 @@ slice-scan-flush: slice-place
 	  tb/fakeregfile_128x64.sv tb/fakeram7_256x32.sv
 
 # The same flush on the routed slice's final netlist
+# The view's derate step on a model with one arc moved (tests/view_derate_bad.sh)
+.PHONY: slice-views-bad
+slice-views-bad: slice-views
+	tests/view_derate_bad.sh
+
 .PHONY: slice-scan-flush-final
 slice-scan-flush-final: slice-final
 	scripts/scan_flush.sh rqs_slice $(SLICE_BUILD)/final.v $(SLICE_BUILD)/reports/scan_chains.rpt \

@@ -58,6 +58,16 @@ report_clock_latency -digits 1 > $build_dir/reports/final_${corner}_latency.rpt
 # ------------------------------------------------------------------------------
 write_timing_model -library_name rqs_slice_$corner -cell_name rqs_slice $views/rqs_slice_$corner.lib
 
+# The model leaves the derates out of its input checks: they are put back in
+# this session (view_derate.tcl), which leaves the derates unset after it
+source $flow_dir/rqs_slice/view_derate.tcl
+set lib_file [open $views/rqs_slice_$corner.lib]
+set lib_text [view_derate::derate_input_checks [read $lib_file] $build_dir/reports/view_derate_$corner.rpt]
+close $lib_file
+set lib_file [open $views/rqs_slice_$corner.lib w]
+puts -nonewline $lib_file $lib_text
+close $lib_file
+
 # The model's input arcs are scalars taken at an ideal input slew, so a slow
 # edge at a slice pin costs delay inside the slice that the top cannot see
 # (run T7: flat timing read -115.4 ps at SS on row-2 scan inputs that the
