@@ -21,6 +21,8 @@ help:
 	@echo "four-state       Icarus check that no control output is unknown after reset"
 	@echo "own-tests        the project's own checks, each on a bad input"
 	@echo "signoff          both levels to GDS, full sign-off runs and own measurements"
+	@echo "measure          own measurements on the final data, the scan input proof among them"
+	@echo "slice-views-bad prove-scan-inputs-bad   the views' derate step and the scan input proof on bad inputs"
 	@echo "ci               what CI runs"
 
 # ------------------------------------------------------------------------------

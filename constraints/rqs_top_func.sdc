@@ -105,6 +105,14 @@ set_input_delay  -min 0                {*}$ring_arrival [get_ports $ring_scan_in
 set_output_delay -max $scan_ring_delay {*}$ring_arrival [get_ports $ring_scan_outputs]
 set_output_delay -min 0                {*}$ring_arrival [get_ports $ring_scan_outputs]
 
+# In this mode scan_en is held at 0, and each scan input reaches, through
+# buffers only, the SI pin of a chain's first scan flop, whose next state at
+# SE = 0 does not depend on SI. No setup check from a scan input therefore
+# stands for data, and setup of these inputs is timed in the shift mode; their
+# hold checks stay. scripts/prove_scan_inputs.sh proves both conditions on
+# the final netlists of both levels (make prove-scan-inputs).
+set_false_path -setup -from [get_ports $core_scan_inputs]
+
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------

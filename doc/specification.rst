@@ -1026,6 +1026,16 @@ SDFHx1 has only a QN output, so the shift path inverts at every flop and a
 chain of odd length delivers its pattern inverted at ``scan_out``. The scan
 shift simulation allows for this inversion.
 
+The scan ports are timed in the ``shift`` mode (100 MHz), against a tester
+budget of 2 ns on each side. In the ``func`` mode ``scan_en`` is held at 0,
+so every scan flop takes D and the scan inputs carry no data: the top's func
+SDC keeps their hold checks and sets no setup check from the core-clock scan
+inputs (a setup false path). ``scripts/prove_scan_inputs.sh`` proves on the
+final netlists that each scan input reaches only the SI pin of a chain's
+first flop, through buffers, with SE held at 0, and that the flop's next
+state does not depend on SI there. The scan outputs keep a quarter of the
+period in ``func``.
+
 12 RTL status
 =============
 

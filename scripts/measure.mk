@@ -19,7 +19,17 @@ measure:
 	for item in hold_buffers slvt; do \
 	    scripts/measure_cells.sh $$item || status=1; \
 	done; \
+	scripts/prove_scan_inputs.sh || status=1; \
 	exit $$status
+
+# Proof for the func SDC's setup false path from the scan inputs, on the final
+# netlists of both levels, and its test on a bad netlist and flop function
+.PHONY: prove-scan-inputs prove-scan-inputs-bad
+prove-scan-inputs:
+	scripts/prove_scan_inputs.sh
+
+prove-scan-inputs-bad:
+	tests/prove_scan_inputs_bad.sh
 
 measure-bad:
 	@status=0; \

@@ -108,6 +108,13 @@ scheme = "synchroniser"
 from   = ["u_spine_regs.*", "u_reset_regs.stage[2]"]
 reason = "four-phase ring access request and acknowledge between ring_clk and clk; the spine's ring node takes its core-ready level from the core reset pipe's last stage through a two-flop synchronizer in ring_clk"
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs in the functional mode: scan_en holds every scan flop on D there, so a scan input carries no data; the func SDC keeps their hold checks and leaves their setup to the shift mode, whose SDC clocks them (proof: scripts/prove_scan_inputs.sh)"
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
