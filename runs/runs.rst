@@ -271,3 +271,25 @@ this folder.
      - 0
      - 4,304.4
      - t11_top_straps_chain_heads_gr_reserve.rst
+   * - T12
+     - top
+     - 258e1b5
+     - ECO (own extraction), sign-off not run
+     - -23.3
+     - \-
+     - +8.7 (FF)
+     - 0
+     - 0
+     - \-
+     - t13_top_derated_views_scan_inputs.rst
+   * - T13
+     - top
+     - 258e1b5
+     - sign-off, whole run (extracted), recorded
+     - +15.5
+     - 0.0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 4,242.1
+     - t13_top_derated_views_scan_inputs.rst

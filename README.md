@@ -4,37 +4,37 @@ Rockfowl-RQS is the preemptive shortest-remaining-first RPC scheduler of a 400G 
 
 ![Placed top level](doc/images/rqs_top_place.png)
 
-**Status: the slice is signed off; the top is not.** The RTL is frozen (specification, section 12; changes since are listed there with their reasons). Both levels were taken to GDS and through their whole sign-off runs and the own measurements by one `make signoff` in a clean checkout (commit 7f696db; run S7's slice stages and run T11's top stages were up to date in its kept build folder). The slice (run S7) ends in SIGNOFF PASS, with static drop of 0.33% and 0.31% and every register proved equal to the RTL. The top (run T11) is routed to GDS with no marker, passes setup (+0.4 ps at SS), slew, routing, DRC, LVS and drop, and misses hold by 0.7 ps at FF on one scan input and the port-register skew by 28 ps on one chain's first flop. The flat measurements miss hold across the slice-to-spine boundary by 16.3 ps, insertion, skew and the tap spread. The port-register skew and the flat misses of hold, insertion, skew and tap spread trace to one cause, a clone of a row's clock driver that the tree builder made and the balance did not see; the tree script now undoes it, and the closing repair keeps 10 ps of hold margin (commit 04f9774, checked at the tree stage, not yet run to GDS). The row-2 scan inputs' flat setup (-29.3 ps) has no fix yet. Every open item stands in `signoff/pending`.
+**Status: both levels are signed off (SIGNOFF PASS); own flat measurements leave hold and the early branch open.** The RTL is frozen (specification, section 12; changes since are listed there with their reasons). The slice (run S7, views rewritten by commit 56d2510) ends in SIGNOFF PASS, with static drop of 0.33% and 0.31% and every register proved equal to the RTL. The top (run T13) is routed to GDS with no marker and ends in SIGNOFF PASS (29 checks); setup +15.5 ps at SS, hold +3.1 ps at FF, port-register skew 35.9 ps against 58.8 ps, drop 2.00%. Run T13 carries two fixes: the tree script undoes the tree builder's clone of a row's clock driver (commit 04f9774; flat insertion 522.0 ps, skew 59.1 ps and tap spread 8.7 ps now meet their targets), and the slice's timing views carry the slice's 5% on-chip variation in their input checks, which `write_timing_model` had left out (about 19 ps optimistic in setup and hold; `flow/rqs_slice/view_derate.tcl`). The derated views showed at the top the setup misses of the scan inputs in the functional mode that flat timing had shown; since `scan_en` holds every scan flop on D there, the func SDC leaves the scan inputs' setup to the shift mode, with a proof (`scripts/prove_scan_inputs.sh`). Open: flat hold at the ring_clk outputs (-16.5 ps at FF, against the flat mean ring_clk arrival), flat hold inside slices 2 and 6's ring node (-2.6 ps at FF) and at one dispatch output (-1.1 ps at SS), and the early branch (257.6 to 406.2 ps against 360 ps). Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
-The table gives every target of the specification against its measured figure. Runs S1 to S7 and S5r (slice) and T1 to T11 (top) are recorded in `runs/`. "S7 sign-off" is the slice's whole sign-off run on the layout of run S7 after its ECO and "T11 sign-off" the top's on the layout of run T11, both run by `make signoff` (with `--record`) at commit 7f696db in a clean checkout: SIGNOFF PASS for the slice (as at commit 9753534), SIGNOFF FAIL for the top. "T11 measure" is the `make measure` step of the same invocation, on the final data of runs S7 and T11. "bench", "coverage" and "mutants" are the sign-off checks of that name, run inside those whole runs on the RTL of commit 258e1b5 and the bench of commit 7f696db.
+The table gives every target of the specification against its measured figure. Runs S1 to S7 and S5r (slice) and T1 to T13 (top) are recorded in `runs/`. "S7 sign-off" is the slice's whole sign-off run on the layout of run S7 after its ECO, run by `make signoff THREADS=12 TOP_THREADS=8 SLICE_THREADS=8` (with `--record`) at commit 56d2510 in a second checkout: SIGNOFF PASS (as at commits 9753534 and 7f696db). "T13 sign-off" is the top's whole sign-off run (`signoff run signoff/rqs_top.toml -j 12 --record`) on the layout of run T13 with the constraints and configuration of the commit that records it; run T13's layout was built with the func SDC before its scan input exception, which only removes checks ("T13a sign-off", the run of the same `make signoff`, timed them). "T13 measure" is the `make measure` step of that `make signoff`, on the final data of runs S7 (views of commit 56d2510) and T13, with flat timing run again after the exception. "bench", "coverage" and "mutants" are the sign-off checks of that name, run inside those whole runs on the RTL of commit 258e1b5.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function: testbench runs | all pass | 12 of 12 runs (16 bench items) pass at both levels; gatesim: every run passes on the synthesized and final netlists of both levels from random and all-ones starts | S7 sign-off, T11 sign-off |
+| function: testbench runs | all pass | 12 of 12 runs (16 bench items) pass at both levels; gatesim: every run passes on the synthesized and final netlists of both levels from random and all-ones starts | S7 sign-off, T13 sign-off |
 | ingress throughput | at least 999 per 1000 cycles | 1000 | bench, workload |
 | slice enqueue throughput | at least 999 per 1000 cycles | 1000 | bench, burst |
 | idle latency, ingress to dispatch | at most 16 cycles | 14 | bench, latency |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20; top 28 of 30 and 17 of 20 | S7 sign-off, T11 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20; top 28 of 30 and 17 of 20 | S7 sign-off, T13 sign-off |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, three unreachable items excluded with reasons | coverage |
-| slice size | planned 22,000 cells, limit 44,000 | 35,765 synthesized, 40,391 after the tree, routing and repair, `NUM_BINS` 8 | S7 sign-off, T11 measure |
-| spine size | planned 14,000 cells, limit 28,000 | 24,875 cells after the tree, routing and 3,571 hold buffers | T11 measure |
-| core clock 850 MHz at SS | no negative slack | slice +9.3 ps setup at SS in every mode (extracted); top +0.4 ps at SS (scan_in[36] into slice 2), on the slice's timing views; flat across both levels -29.3 ps at SS on 6 endpoints, the row-2 scan inputs into slices 2 and 6 (open) | S7 sign-off, T11 sign-off, T11 measure |
-| hold at FF and SS | no negative slack | slice +7.7 ps at FF, +20.4 ps at SS; top -0.7 ps at FF and -0.2 ps at SS on one scan input of a spine chain (open); flat -16.3 ps at SS on 54 endpoints and -16.2 ps at FF on 114, slice 6 into the row-2 capture leaf (open) | S7 sign-off, T11 sign-off, T11 measure |
-| port budgets (530, 470, 590 ps; ring 2.0 ns) | met, from the mean clock arrival | output setup and hold pass at every corner; the port registers' skew misses on one register, the first flop of a spine chain, 87.1 ps at SS against 58.8 ps (open) | T11 sign-off |
-| insertion delay | 595 ps across both levels | 658.6 ps at SS, flat from extracted parasitics of both levels (`scripts/measure_insertion.sh`), on the row-2 capture leaf (open; run T10: 519.5 ps) | T11 measure |
-| skew across both levels | 100 ps | 261.5 ps at SS, flat (same script and data), from 397.0 ps at the clone's registers to 658.6 ps (open; run T10: 68.1 ps) | T11 measure |
-| tap arrival spread | 20 ps at SS | 23.2 ps, flat (same script and data), rows 2 and 3 later (open; run T10: 19.4 ps) | T11 measure |
-| early output branch (review case S4) | at most 360 ps | dispatch registers 257.7 to 405.9 ps flat (T11 measure; 265.0 to 407.8 ps, mean 355.2 ps at the tree stage), open; `ing_ready` 321.3 ps (tree stage); clock slew passes, 21.1 ps worst at TT | T11, T11 measure, T11 sign-off |
-| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | slice to spine -16.3 ps at SS and -13.0 ps at FF over 5,714 paths (open); partner +167.6 / +67.3 ps; spine to slice +56.5 / -2.5 ps (open, a reset trunk register to slice 4) (`scripts/measure_cross_hold.sh`) | T11 measure |
-| hold buffers | under 10% of cell area | slice 5.61% (4,111 cells); top 6.27% (3,571 cells) | T11 measure |
-| SLVT cells | at most 28% | slice 11.66%, top 9.07% | T11 measure |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.33% VDD, 0.31% VSS at 40.6 mW with each regfile at 7.7 mW; top 2.00% VDD at slice 4, 1.77% VSS at slice 1, at 330.8 mW with the slices' power from their Liberty views (run T10: 0.89% and 2.04%, before the right column's M7 pairs were mirrored; not analysed) | S7 sign-off, T11 sign-off |
+| slice size | planned 22,000 cells, limit 44,000 | 35,765 synthesized, 40,391 after the tree, routing and repair, `NUM_BINS` 8 | S7 sign-off, T13 measure |
+| spine size | planned 14,000 cells, limit 28,000 | 24,033 cells after the tree, routing and 2,737 hold buffers | T13 measure |
+| core clock 850 MHz at SS | no negative slack | slice +9.3 ps setup at SS in every mode (extracted); top +15.5 ps at SS on the slice's derated timing views; flat across both levels +10.7 ps at SS in func, +353.8 ps in shift; the scan inputs' setup in func is left to the shift mode, with a proof (before that exception: top -22.3 ps, flat -31.3 ps, all scan inputs into the row-2 slices) | S7 sign-off, T13 sign-off, T13a sign-off, T13 measure |
+| hold at FF and SS | no negative slack | slice +7.7 ps at FF, +20.4 ps at SS; top +3.1 ps at FF, +8.3 ps at SS; flat -16.5 ps at FF on 10 endpoints: the ring_clk outputs `ring_out_valid` (-16.5 ps) and `scan_out[143]` (-5.5 ps), whose flat reference is the mean ring_clk arrival of both levels, and 8 ring node paths inside slices 2 and 6 (-2.6 ps); -1.1 ps at SS on `dsp7_msg[19]` (open) | S7 sign-off, T13 sign-off, T13 measure |
+| port budgets (530, 470, 590 ps; ring 2.0 ns) | met, from the mean clock arrival | output setup and hold pass at every corner; port registers' skew 35.9 ps against 58.8 ps | T13 sign-off |
+| insertion delay | 595 ps across both levels | 522.0 ps at SS, flat from extracted parasitics of both levels (`scripts/measure_insertion.sh`) (run T11: 658.6 ps, before the clone was undone) | T13 measure |
+| skew across both levels | 100 ps | 59.1 ps at SS, flat (same script and data), 462.9 to 522.0 ps (run T11: 261.5 ps) | T13 measure |
+| tap arrival spread | 20 ps at SS | 8.7 ps, flat (same script and data) (run T11: 23.2 ps) | T13 measure |
+| early output branch (review case S4) | at most 360 ps | dispatch registers 257.6 to 406.2 ps flat (T13 measure; 361.1 ps at the tree's balance point, target 320 ps), open; `ing_ready` 313.6 ps (tree stage); clock slew passes, 21.2 ps worst at TT | T13, T13 measure, T13 sign-off |
+| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | worst +19.3 ps at SS and +1.7 ps at FF over 5,714 paths: slice to spine +19.3 / +4.2 ps, partner +167.8 / +67.4 ps, spine to slice +64.8 / +1.7 ps (`scripts/measure_cross_hold.sh`) | T13 measure |
+| hold buffers | under 10% of cell area | slice 5.61% (4,111 cells); top 4.93% (2,737 cells) | T13 measure |
+| SLVT cells | at most 28% | slice 11.66%, top 9.35% | T13 measure |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.33% VDD, 0.31% VSS at 40.6 mW with each regfile at 7.7 mW; top 2.00% VDD at slice 4, 1.77% VSS at slice 1, at 330.7 mW with the slices' power from their Liberty views (run T10: 0.89% and 2.04%, before the right column's M7 pairs were mirrored; not analysed) | S7 sign-off, T13 sign-off |
 | slice outline | 2:3 at 52% starting utilization | 88.8 x 132.8 um | S3 |
 | plain channels | at most 10 um | slice macro channels 9.9 um, top row channels 8.0 um | S3, T2 |
-| scan chains | at most 500 flops, one clock each | slice 16 chains, longest 402; spine 16 chains, longest 429, each clock gate's flops kept together and no chain starting on the early branch; scan flush passes every chain on the final netlists of runs S7 and T11 (`make slice-scan-flush-final`; the top's flush command run by hand on run T11's final netlist) | S7, T11 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks pass (antenna, frozen, rebuilt, levels, faults and record not applicable); top: SIGNOFF FAIL, 25 checks pass, among them drc, lvs, ir, gatesim, mutants, levels and rtl; electrical and routing failed only on their pending rows (nothing under them failed; removed); open: slack (hold -0.7 ps at FF) and clocks (port skew on one register) | S7 sign-off, T11 sign-off |
+| scan chains | at most 500 flops, one clock each | slice 16 chains, longest 402; spine 16 chains, longest 429, each clock gate's flops kept together and no chain starting on the early branch; scan flush passes every chain on the final netlists of runs S7 and T13 (`make slice-scan-flush-final`; the top's flush command run by hand on run T13's final netlist, 16 chains) | S7, T13 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks pass (antenna, frozen, rebuilt, levels, faults and record not applicable); top: SIGNOFF PASS, 29 checks pass, among them slack, clocks, drc, lvs, ir, gatesim, mutants, crossings and levels (frozen, antenna, rebuilt, faults and record not applicable); the scan inputs into the slices stand as a static crossing in func, which sign-off prints as not verified | S7 sign-off, T13 sign-off |
 
 The timing figures are sign-off's or the flat measurement's, from extracted parasitics; the top's sign-off times each slice by its Liberty view. The SRAMs have typical-only timing views (derated 10%), so paths through them are estimates. The pictures in `doc/images/` are generated by `make pictures` from the flow's own picture stages.
 
@@ -45,13 +45,14 @@ The two slice-level survivors change no port behaviour that a test can observe: 
 - The bench's requeue sweep covers bins 1, 3, 5 and 7, and its per-core preempt tests run on slices 0 to 3 only; the idle latency check expects exactly the specification's 14 cycles. Coverage is measured on `u_slice0`, and only lines and branches are counted.
 - The refinement cancellation test is timed to the ring write's measured latency of about 25 cycles; a change of that latency leaves the check passing but may stop it from exercising the cancel.
 - `scripts/measure_insertion.tcl` reads clock arrivals through the arrival procedures of the sign-off command's SDC helper, which is not a published interface.
-- The flat-timing, insertion and cross-partition hold measurements ran on the final data of runs S7 and T11. Their bad-input tests (`make measure-bad`) last ran on the final data of runs S7 and T10, where each doctored input failed as it must; the hold-buffer and SLVT tests failed their doctored databases as they must. The hold-buffer count relies on the names that OpenROAD's hold repair gives.
+- The flat-timing, insertion and cross-partition hold measurements ran on the final data of runs S7 (views of commit 56d2510) and T13. Their bad-input tests (`make measure-bad`) last ran on the final data of runs S7 and T10, where each doctored input failed as it must; the hold-buffer and SLVT tests failed their doctored databases as they must. The hold-buffer count relies on the names that OpenROAD's hold repair gives.
 - The slice's stage summaries count fill cells among standard cells (`reports/route_summary.rpt`).
 - Before the commit that records run T5, the flow's own "extracted" timing (the slice views stage, whose Liberty views the top reads, the top's detailed-route and final stages, and the trial ECO) ran without wire parasitics: `extract_parasitics` does not annotate the timer, and no `read_spef` followed. Earlier findings that rest on it are withdrawn, among them that the top's estimate is about twice as slow as extraction, and the slice views stage's hold of -17.0 ps at SS. `flow/common/extraction.tcl` now reads the written SPEF back for every corner. Sign-off's own figures were not affected, since it extracts for itself. With it, the rebuilt slice (run S5r) reports setup +14.0 ps and hold +8.9 ps at SS and -1.0 ps at FF in its views stage, against sign-off's +9.9 ps and +3.1 ps at FF on run S5.
-- The closing repair on the routed top (`flow/rqs_top/eco.tcl`) routes every signal net again on its guides. On run T11 it added 43 cells and resized or moved 19, and its detailed route ended with no marker; its own extraction read setup -23.7 ps at SS (row-2 scan inputs into slice 2) and hold +5.3 ps at FF, where sign-off read +0.4 ps and -0.7 ps. Because the nets are routed again, the scan inputs' slack after the repair differs from the slack the repair saw (+1.7 ps). The DRT-1231 stop of run T10's first form, which kept the other wires, was not diagnosed.
-- The top's sign-off times each slice by its Liberty view, whose setup arc at an input is one number that does not depend on the input's slew. Since run S7 each data input of the view carries a 60 ps max_transition, which the top's repair meets and sign-off checks. On the row-2 scan inputs flat timing reads -29.3 ps in run T11 (run T10: -43.1 ps) where the views read +0.4 ps, and across the slice-to-spine boundary flat hold reads -16.3 ps where sign-off passes; the flat figures are the ones that stand.
-- A stage's key includes its command line, thread counts among them, so a `make` without the same `SLICE_THREADS` and `TOP_THREADS` builds the slice and the top again. Runs S7, T10 and T11 and the `make signoff` of commit 7f696db used `SLICE_THREADS=8` and `TOP_THREADS=8` (sign-off with `THREADS=12`).
-- `make signoff` ran as one invocation at commit 7f696db, but not from an empty build folder: its clean checkout kept the build folder of run S7, whose slice was built there from empty, and run T11's top stages, built there by `make top-gds` at commits a3d453b and 7f696db; every stage was up to date. The invocation ends in an error, since the top's sign-off and the measurements fail. Its sign-off runs and measurements took 1 h 45 min; with the slice's and the top's stages (about 1 h 45 min each on 8 threads in runs S7 and T11), one invocation from an empty folder would take about five hours, and has not been run.
+- The closing repair on the routed top (`flow/rqs_top/eco.tcl`) routes every signal net again on its guides. On run T13 it added 99 cells and resized or moved 13, and its detailed route ended with no marker; its own extraction read setup -7.4 ps at SS (a scan input into slice 6, with scan input setup still timed in func) and hold +6.4 ps at FF, where sign-off read -22.3 ps and +3.1 ps (T13a sign-off). On run T12 the same stage went from -14.5 ps to -23.3 ps: because the nets are routed again, the slack after the repair differs from the slack the repair saw. The DRT-1231 stop of run T10's first form, which kept the other wires, was not diagnosed.
+- The top's sign-off times each slice by its Liberty view, whose setup and hold arcs at an input are single numbers that do not depend on the input's slew. Since run S7 each data input of the view carries a 60 ps max_transition, which the top's repair meets and sign-off checks. Until commit 56d2510 those arcs also lacked the slice's 5% on-chip variation, which `write_timing_model` sets aside (about 19 ps optimistic on a scan input); `flow/rqs_slice/view_derate.tcl` now recomputes them, and stops where its own recomputation without derates differs from the model (`make slice-views-bad`). Two hold arcs of `scan_en` to `ring_clk`, which the SDC sets false, keep the model's value. The early views of the placed slice (`flow/rqs_top/slice_views.tcl`), which only CI's top synthesis and early checks read, are still written without that step. Where flat timing and the view-based sign-off differ, the flat figures are the ones that stand.
+- The func SDC's setup false path from the core-clock scan inputs rests on `scripts/prove_scan_inputs.sh`, which ran on run T13's final netlists (`make prove-scan-inputs-bad` shows it fail on a tied scan enable and on a flop function that takes SI). Sign-off lists the scan inputs into the slices as a static crossing in func, which it prints as not verified. Run T13's layout was built before the exception, so its repair also worked on those paths; the next top build, with the exception, will differ from it.
+- A stage's key includes its command line, thread counts and the checkout's absolute path among them, so a `make` without the same `SLICE_THREADS` and `TOP_THREADS`, or in a checkout at another path, builds the slice and the top again. Runs S7 and T10 to T13 used `SLICE_THREADS=8` and `TOP_THREADS=8` (sign-off with `THREADS=12`); run T13 was built in a second checkout bound onto the first one's path.
+- `make signoff` ran as one invocation at commit 56d2510, but not from an empty build folder: its build folder held run S7's slice, built from empty in an earlier session, whose views stage ran again, and run T13's top stages, built there by `make top-gds`; every stage was up to date. The top's sign-off was then run again by itself after the func SDC's scan input exception and the static crossing entry, and flat timing by `scripts/measure_flat_timing.sh`; the committed SDC would make `make signoff` build the top again from its tree. One invocation from an empty folder would take about five hours, and has not been run.
 - The scan enable tree of the slice (`flow/common/fanout.tcl`) is built by bisection of the loads' positions and is not balanced for delay. In a trial on the stitched database of run S5 (ideal clocks) its last pin was 0.42 ns from the port at the placement and global-route estimates; sign-off times every scan enable pin of run S5 without a miss.
 
 ## Tools
@@ -79,6 +80,8 @@ The test command, run by `.ci/run` on every landing, is:
 | `make coverage` | sign-off coverage check at both levels |
 | `make measure` | the project's own measurements: flat timing, insertion and skew, cross-partition hold, hold buffers, SLVT share |
 | `make signoff` | both levels to GDS, the whole sign-off run of each and the own measurements |
+| `make slice-views-bad` | the slice view's derate step on a model with one arc moved: it must stop |
+| `make prove-scan-inputs`, `make prove-scan-inputs-bad` | proof for the func SDC's setup false path from the scan inputs, on the final netlists; and its runs on a tied scan enable and a wrong flop function, which must fail |
 | `make slice-scan-flush`, `make top-scan-flush` | scan flush simulation through every chain of the placed netlist; `-final` targets do the same on the final netlist |
 
 CI runs the model, the four-state check, the bench and the coverage check first, then the slice flow through global placement with the floorplan and scan check, the tests of the project's own checks and the early sign-off checks, side by side with the mutant checks of both levels. It took 32 minutes (1,913 s) at the last landing, longer than the 20 minutes aimed at, because each mutant check runs the twelve-run bench of the full 190,000-cell design once per mutant (about 35 minutes for the top-level draw with four jobs), and the coverage check adds about 7 minutes.
