@@ -35,3 +35,9 @@ macro_mw.fakeram7_256x32 = 2.0
 [[goal]]
 figure = "bench_slice_enq_per_kcycle"
 min = 999
+
+# Slice outline at the RTL freeze: the 2:3 core at 52% starting utilization
+# of the synthesized cell and macro area, with its boundary margins
+[[goal]]
+figure = "die_area_um2"
+max = 11800

@@ -73,3 +73,9 @@ min = 999
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 16
+
+# Die at the RTL freeze: two columns of four slice outlines, the spine and
+# channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 123500
