@@ -32,6 +32,8 @@ help:
 -include flow/rqs_slice/rqs_slice.mk
 -include flow/rqs_top/rqs_top.mk
 -include scripts/measure.mk
+-include scripts/cross_report.mk
+-include scripts/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Simulation
