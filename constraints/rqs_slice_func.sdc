@@ -25,7 +25,15 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ------------------------------------------------------------------------------
 # Boundary electrical
 # ------------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# Clock pin transition budget. The top delivers 35 ps at SS on clk (run
+# T13), and with a ring_clk tap driven over a long leaf wire up to 296 ps,
+# which broke hold inside the ring node of slices 2 and 6 that the slice
+# alone passed. The top must deliver at most this on both clock pins, and
+# its own measurement checks that at every tap.
+set clock_pin_transition 45
+set_input_transition $clock_pin_transition [get_ports {clk ring_clk}]
 set_load 4.0 [all_outputs]
 
 # ------------------------------------------------------------------------------
