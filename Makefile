@@ -1,9 +1,15 @@
 # ==============================================================================
 # Makefile : Rockfowl-RQS build, simulation, flow and sign-off
 # ==============================================================================
-SHELL   := /bin/bash
-THREADS ?= 8
-SIGNOFF ?= signoff
+SHELL         := /bin/bash
+THREADS       ?= 8
+SIGNOFF       ?= signoff
+
+# Flow stage threads
+# Both counts are part of every stage key, so a build at other counts redoes
+# the layout. They are the counts of the recorded runs.
+SLICE_THREADS ?= 8
+TOP_THREADS   ?= 8
 
 .PHONY: all help model sim bench coverage mutants early four-state own-tests pictures ci ci-layout ci-mutants signoff clean
 

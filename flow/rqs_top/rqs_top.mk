@@ -4,7 +4,6 @@
 
 TOP_BUILD   := build/rqs_top
 TOP_FLOW    := flow/rqs_top
-TOP_THREADS ?= 4
 SLICE_VIEWS ?= build/rqs_slice/views
 
 # ------------------------------------------------------------------------------
