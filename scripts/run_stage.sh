@@ -22,6 +22,17 @@ if [ $# -eq 0 ]; then
 fi
 shift
 
+# Dry run of make
+# Make runs a recipe line that names $(MAKE) even under -n, as slice-synth
+# does. The stage is only shown then, because a stamp written after the dry
+# sub-make would mark a stage done that never ran.
+make_flags=${MAKEFLAGS:-}
+make_flags=${make_flags%% *}
+if [[ $make_flags != -* && $make_flags == *n* ]]; then
+    echo "run_stage: $stamp: $*"
+    exit 0
+fi
+
 for file in "${inputs[@]}"; do
     if [ ! -f "$file" ]; then
         echo "run_stage: missing input $file" >&2

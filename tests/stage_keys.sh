@@ -96,8 +96,10 @@ check "second checkout, build folder moved" ""
 grep -q "$work/two/constraints" "$work/two/build/keys/netlist.v" || fail "the netlist does not name the second checkout"
 check "second checkout, netlist rewritten" "synth"
 
-# One input's content changed
+# One input's content changed, seen first by a dry run of make
 echo "# changed" >> "$work/two/constraints/rqs_slice_func.sdc"
+(cd "$work/two-link" && MAKEFLAGS=n synth && MAKEFLAGS=n floorplan) >> "$work/runner.log" 2>&1 || fail "stage runner failed on the dry run"
+check "second checkout, input changed, make -n" ""
 (cd "$work/two-link" && synth && floorplan) >> "$work/runner.log" 2>&1 || fail "stage runner failed on the changed input"
 check "second checkout, input changed" "synth floorplan"
 
