@@ -18,8 +18,8 @@ The table gives every target of the specification against its measured figure. R
 | idle latency, ingress to dispatch | at most 16 cycles | 14 | bench, latency |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30 and 20 of 20; top 28 of 30 and 17 of 20 | S7 sign-off, T13 sign-off |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, three unreachable items excluded with reasons | coverage |
-| slice size | planned 22,000 cells, limit 44,000 | 35,765 synthesized, 40,391 after the tree, routing and repair, `NUM_BINS` 8 | S7 sign-off, T13 measure |
-| spine size | planned 14,000 cells, limit 28,000 | 24,033 cells after the tree, routing and 2,737 hold buffers | T13 measure |
+| slice size | planned about 35,800 cells, limit 44,000 | 35,765 synthesized at `NUM_BINS` 8, 40,391 after the tree, routing and repair | S7 sign-off |
+| spine size | planned about 16,100 cells, limit 28,000 | 16,139 synthesized, 24,033 after the tree, routing and 2,737 hold buffers | T13 sign-off, T13 measure |
 | core clock 850 MHz at SS | no negative slack | slice +9.3 ps setup at SS in every mode (extracted); top +15.5 ps at SS on the slice's derated timing views; flat across both levels +10.7 ps at SS in func, +353.8 ps in shift; the scan inputs' setup in func is left to the shift mode, with a proof (before that exception: top -22.3 ps, flat -31.3 ps, all scan inputs into the row-2 slices) | S7 sign-off, T13 sign-off, T13a sign-off, T13 measure |
 | hold at FF and SS | no negative slack | slice +7.7 ps at FF, +20.4 ps at SS; top +3.1 ps at FF, +8.3 ps at SS; flat -16.5 ps at FF on 10 endpoints: the ring_clk outputs `ring_out_valid` (-16.5 ps) and `scan_out[143]` (-5.5 ps), whose flat reference is the mean ring_clk arrival of both levels, and 8 ring node paths inside slices 2 and 6 (-2.6 ps); -1.1 ps at SS on `dsp7_msg[19]` (open) | S7 sign-off, T13 sign-off, T13 measure |
 | port budgets (530, 470, 590 ps; ring 2.0 ns) | met, from the mean clock arrival | output setup and hold pass at every corner; port registers' skew 35.9 ps against 58.8 ps | T13 sign-off |
@@ -31,8 +31,10 @@ The table gives every target of the specification against its measured figure. R
 | hold buffers | under 10% of cell area | slice 5.61% (4,111 cells); top 4.93% (2,737 cells) | T13 measure |
 | SLVT cells | at most 28% | slice 11.66%, top 9.35% | T13 measure |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.33% VDD, 0.31% VSS at 40.6 mW with each regfile at 7.7 mW; top 2.00% VDD at slice 4, 1.77% VSS at slice 1, at 330.7 mW with the slices' power from their Liberty views (run T10: 0.89% and 2.04%, before the right column's M7 pairs were mirrored; not analysed) | S7 sign-off, T13 sign-off |
-| slice outline | 2:3 at 52% starting utilization | 88.8 x 132.8 um | S3 |
-| plain channels | at most 10 um | slice macro channels 9.9 um, top row channels 8.0 um | S3, T2 |
+| slice outline | 2:3 at 52% starting utilization | core 87.912 x 131.76 um at 51.9% | S7 |
+| slice die | at most 11,800 um2 | 88.776 x 132.84 um, 11,793.0 um2 | S7 sign-off |
+| top die | at most 123,500 um2 | 217.552 x 567.36 um, 123,430.3 um2 | T13 sign-off |
+| plain channels | at most 10 um | slice macro channels 9.24 um and 9.14 um, top row channels 8.0 um | S7, T2 |
 | scan chains | at most 500 flops, one clock each | slice 16 chains, longest 402; spine 16 chains, longest 429, each clock gate's flops kept together and no chain starting on the early branch; scan flush passes every chain on the final netlists of runs S7 and T13 (`make slice-scan-flush-final`; the top's flush command run by hand on run T13's final netlist, 16 chains) | S7, T13 |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks pass (antenna, frozen, rebuilt, levels, faults and record not applicable); top: SIGNOFF PASS, 29 checks pass, among them slack, clocks, drc, lvs, ir, gatesim, mutants, crossings and levels (frozen, antenna, rebuilt, faults and record not applicable); the scan inputs into the slices stand as a static crossing in func, which sign-off prints as not verified | S7 sign-off, T13 sign-off |
 
@@ -84,7 +86,7 @@ The test command, run by `.ci/run` on every landing, is:
 | `make prove-scan-inputs`, `make prove-scan-inputs-bad` | proof for the func SDC's setup false path from the scan inputs, on the final netlists; and its runs on a tied scan enable and a wrong flop function, which must fail |
 | `make slice-scan-flush`, `make top-scan-flush` | scan flush simulation through every chain of the placed netlist; `-final` targets do the same on the final netlist |
 
-CI runs the model, the four-state check, the bench and the coverage check first, then the slice flow through global placement with the floorplan and scan check, the tests of the project's own checks and the early sign-off checks, side by side with the mutant checks of both levels. It took 32 minutes (1,913 s) at the last landing, longer than the 20 minutes aimed at, because each mutant check runs the twelve-run bench of the full 190,000-cell design once per mutant (about 35 minutes for the top-level draw with four jobs), and the coverage check adds about 7 minutes.
+CI runs the model, the four-state check, the bench and the coverage check first, then the slice flow through global placement with the floorplan and scan check, the tests of the project's own checks and the early sign-off checks, side by side with the mutant checks of both levels. It took 32 minutes (1,913 s) at the last landing, longer than the 20 minutes aimed at, because each mutant check runs the twelve-run bench of the full design of about 302,000 cells once per mutant (about 35 minutes for the top-level draw with four jobs), and the coverage check adds about 7 minutes.
 
 Build results go to `build/`, which may be a link to a kept folder. A stage is redone when the content of its inputs changes (`scripts/run_stage.sh`), so a kept build folder is reused by a fresh checkout.
 
