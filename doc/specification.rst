@@ -1302,3 +1302,162 @@ Changes after the freeze:
      - Bench 16 of 16 items and coverage 7 of 7 items at both levels; the
        rtl check proves the synthesized slice's 6,227 register next states,
        168 outputs and 627 macro inputs equal to the RTL
+
+13 Known limitations
+====================
+
+The limitations known after runs S7 and T13 are listed below with their
+reasons. The checks that are still open stand in the sign-off pending list
+and in the design review (section 1, findings C1 to C8 and H1 to H6).
+
+13.1 Testbench and coverage
+---------------------------
+
+The limits of the testbench and of its coverage are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Limitation
+     - Reason or effect
+   * - The requeue sweep covers bins 1, 3, 5 and 7, and the per-core
+       preempt tests run on slices 0 to 3 only
+     - A fault that shows only in the other bins or in slices 4 to 7 is not
+       aimed at by a directed test
+   * - The idle latency check expects exactly 14 cycles
+     - Section 5 allows 16, so a relay register added within that limit
+       fails the check
+   * - Coverage is measured on ``u_slice0``, and only lines and branches
+       are counted
+     - The other seven slices are the same RTL. No toggle or condition
+       coverage is collected
+   * - The refinement cancellation test is timed to the ring write's
+       measured latency of about 25 cycles
+     - A change of that latency leaves the check passing but may stop it
+       from exercising the cancel
+   * - Two slice mutants survive (28 of 30 caught, 20 of 20 in control, S7
+       sign-off)
+     - Neither changes port behaviour that a test can observe. One inverts
+       a bit of the ring access wait counter, which still reaches its limit
+       after 16 cycles. The other completes a local register write one core
+       cycle later, which the asynchronous ring crossing hides
+   * - Five top mutants survive (28 of 30 caught, 17 of 20 in control, T13
+       sign-off)
+     - An inverted clock at one clock gate of a run table record, an
+       inverted constant in a ring occupancy index, and three terms of the
+       scheduler's requeue and class order logic that no test reaches yet.
+       They are open weaknesses of the bench
+
+13.2 Timing views, constraints and measurements
+-----------------------------------------------
+
+The limits of the timing views, the constraints and the project's own
+measurements are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Limitation
+     - Reason or effect
+   * - Every path through an SRAM is an estimate
+     - The SRAMs have typical-only timing views, derated 10% (section 9.5)
+   * - The top's sign-off times each slice by its Liberty view, whose setup
+       and hold arcs at an input are single numbers that do not depend on
+       the input's slew
+     - ``write_timing_model`` writes scalar arcs. Each data input of the
+       view therefore carries a 60 ps max_transition (section 9.4), which
+       the top's repair meets and sign-off checks. Where flat timing and
+       the view-based sign-off differ, the flat figures stand
+   * - Two hold arcs of ``scan_en`` to ``ring_clk`` keep the model's value,
+       without the slice's 5% on-chip variation
+     - The SDC sets these paths false, so ``flow/rqs_slice/view_derate.tcl``
+       has no timed path to recompute them from. It lists them
+   * - The early views of the placed slice (``flow/rqs_top/slice_views.tcl``)
+       are written without the derate step
+     - Only CI's top synthesis and early checks read them
+   * - The func SDC's setup false path from the 135 core-clock scan inputs
+       rests on a proof (``scripts/prove_scan_inputs.sh``), not on timing
+     - In ``func`` ``scan_en`` holds every scan flop on D (section 11). The
+       proof ran on run T13's final netlists, and ``make
+       prove-scan-inputs-bad`` shows it fail on a tied scan enable and on a
+       flop function that takes SI. Sign-off lists the scan inputs into the
+       slices as a static crossing in ``func``, which it prints as not
+       verified
+   * - Run T13's layout was built before that false path
+     - Its repair also worked on the scan input paths, so the next top
+       build will differ from it
+   * - The slice's scan enable tree (``flow/common/fanout.tcl``) is built by
+       bisection of the loads' positions and is not balanced for delay
+     - In a trial on the stitched database of run S5 with ideal clocks its
+       last pin was 0.42 ns from the port, at the placement and global
+       route estimates. Sign-off times every scan enable pin of run S5
+       without a miss
+   * - ``scripts/measure_insertion.tcl`` reads clock arrivals through the
+       arrival procedures of the sign-off command's SDC helper
+     - Those procedures are not a published interface of the command
+   * - The own measurements ran on the final data of runs S7 (views of
+       commit 56d2510) and T13, but their bad-input tests (``make
+       measure-bad``) last ran on the data of runs S7 and T10
+     - There each doctored input failed as it must, and the hold-buffer
+       and SLVT tests failed their doctored databases. The tests were not
+       run again on run T13
+   * - The hold-buffer count relies on the names that OpenROAD's hold
+       repair gives (``hold<N>``)
+     - A buffer inserted under another name is counted only when
+       ``MEASURE_HOLD_PATTERNS`` names it
+   * - The slice's stage summaries count fill cells among standard cells
+       (``reports/route_summary.rpt``)
+     - Their cell counts are not the size of the logic. The sizes in this
+       document are those of synthesis and sign-off
+   * - Findings before run T5 that rest on the flow's own extracted timing
+       are withdrawn
+     - Until the commit that records run T5, ``extract_parasitics`` did not
+       annotate the timer and no ``read_spef`` followed, so the slice views
+       stage, the top's detailed-route and final stages and the trial ECO
+       timed without wire parasitics. ``flow/common/extraction.tcl`` now
+       reads the written SPEF back for every corner. Sign-off's figures
+       were not affected, because it extracts for itself
+
+13.3 Closing repair, builds and CI
+----------------------------------
+
+The limits of the closing repair, of the build and of CI are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Limitation
+     - Reason or effect
+   * - The closing repair on the routed top (``flow/rqs_top/eco.tcl``)
+       routes every signal net again on its guides, so the slack after the
+       repair differs from the slack that the repair saw (design review,
+       finding C4)
+     - On run T13 it added 99 cells and resized or moved 13, and its
+       detailed route ended with no marker. Its own extraction read setup
+       -7.4 ps at SS (a scan input into slice 6, timed in ``func`` at the
+       time) and hold +6.4 ps at FF, where sign-off read -22.3 ps and
+       +3.1 ps (T13a sign-off). On run T12 the same stage went from
+       -14.5 ps to -23.3 ps. The DRT-1231 stop of its first form in run
+       T10, which kept the other wires, was not diagnosed
+   * - A stage's key includes its command line, with the thread counts and
+       the checkout's absolute path (design review, finding C5)
+     - A ``make`` without the same ``SLICE_THREADS`` and ``TOP_THREADS``,
+       or in a checkout at another path, builds the slice and the top
+       again. Runs S7 and T10 to T13 used ``SLICE_THREADS=8`` and
+       ``TOP_THREADS=8``, with ``THREADS=12`` for sign-off, and run T13
+       was built in a second checkout bound onto the first one's path
+   * - No ``make signoff`` has run from an empty build folder (design
+       review, finding C7)
+     - The one at commit 56d2510 found every stage up to date. The top's
+       sign-off and flat timing were then run again by themselves after the
+       scan input false path, and with the committed SDC ``make signoff``
+       would build the top again from its tree. A run from an empty folder
+       would take about five hours
+   * - CI took 32 minutes (1,913 s) at the last landing, over the 20
+       minutes aimed at
+     - Each mutant check runs the twelve-run bench of the full design once
+       per mutant (about 35 minutes for the top-level draw with four jobs),
+       and the coverage check adds about 7 minutes
