@@ -49,6 +49,15 @@ puts $report [format "mean flop arrival clk      %.1f ps" [mean_clock_arrival cl
 puts $report [format "mean flop arrival ring_clk %.1f ps" [mean_clock_arrival ring_clk]]
 close $report
 puts [read [open $build_dir/reports/final_$corner.rpt]]
+
+# Register count and mean clock latency by clock, from which the top finds
+# the mean clock arrival over both levels
+set clock_file [open $views/rqs_slice_${corner}_clocks.txt w]
+foreach clock {clk ring_clk} {
+  set registers [dict size [lindex [::clock_arrival::measure $clock] 1]]
+  puts $clock_file [format "%-8s %6d %8.2f" $clock $registers [mean_clock_arrival $clock]]
+}
+close $clock_file
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/reports/final_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/final_${corner}_hold.rpt
 report_clock_latency -digits 1 > $build_dir/reports/final_${corner}_latency.rpt
