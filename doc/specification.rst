@@ -1073,6 +1073,18 @@ at SS passes with these hops routed (run T13).
 so in ``func`` it keeps only 0.10 T outside the slice and leaves the rest to
 its buffer tree.
 
+The clock pins carry a transition budget of 45 ps on both ``clk`` and
+``ring_clk``, which the slice is built and its views are written at, and
+which the top must deliver at every tap at SS. The figure is the worst that
+the top's H-tree delivered on ``clk`` in run T13 (35 ps at SS) with 10 ps
+of margin. Run T13's ``ring_clk`` tree, built by CTS, reached the row-2 taps
+over long leaf wires with up to 296 ps of transition, and 7 hold paths
+inside the ring node of slices 2 and 6 then missed by up to 2.6 ps at FF in
+flat timing, where the slice alone, driven at its pin by a BUFx4, passed
+them. The own insertion measurement reports the transition at the loads of
+each tap's net inside the slice, so its figure includes the slice's own
+wire from the pin, and fails above the budget.
+
 Minimum input and output delays are 0 at the slice, and hold across the
 boundary is checked in the flat timing of both levels. Hold must be met at
 SS and FF with 5% OCV on every slice-to-spine and partner path.
