@@ -2,7 +2,7 @@
 # handoff.mk : hand-off views of both levels and their tests
 # ==============================================================================
 
-.PHONY: handoff
+.PHONY: handoff handoff-test
 
 # Runs of the final data in build/, named in the manifest
 SLICE_RUN ?=
@@ -15,3 +15,7 @@ export HANDOFF_DIR HANDOFF_CONSTRAINTS
 
 handoff:
 	HANDOFF_SLICE_RUN=$(SLICE_RUN) HANDOFF_TOP_RUN=$(TOP_RUN) scripts/handoff_views.sh
+
+# Slack of the final stages from the views alone, abstracts, ports and GDS
+handoff-test:
+	scripts/handoff_test.sh
