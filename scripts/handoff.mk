@@ -2,7 +2,7 @@
 # handoff.mk : hand-off views of both levels and their tests
 # ==============================================================================
 
-.PHONY: handoff handoff-test
+.PHONY: handoff handoff-test handoff-bad
 
 # Runs of the final data in build/, named in the manifest
 SLICE_RUN ?=
@@ -19,3 +19,7 @@ handoff:
 # Slack of the final stages from the views alone, abstracts, ports and GDS
 handoff-test:
 	scripts/handoff_test.sh
+
+# The same test on views with one Liberty arc or one SPEF value moved
+handoff-bad:
+	tests/handoff_bad.sh
