@@ -84,7 +84,7 @@ def main():
     if missing:
         sys.exit("handoff_manifest: recorded but not written: " + ", ".join(missing))
     with open(manifest, "w") as handle:
-        handle.write("\n".join(out))
+        handle.write("\n".join(out).rstrip("\n") + "\n")
 
 
 if __name__ == "__main__":
