@@ -53,7 +53,22 @@ set view [open $out_dir/rqs_slice_${mode}_$corner.sdc w]
 puts $view "# rqs_slice_${mode}_$corner.sdc: hand-off constraints of the slice, $mode mode, $corner corner"
 puts $view "# Written by flow/handoff/slice_constraints.tcl from $sdc_dir/rqs_slice_$mode.sdc"
 puts $view "# on the final database; the reasons for the exceptions are given there."
+# write_sdc lists the SRAM derates in no fixed order, so they are sorted to
+# keep the view's checksum from one regeneration to the next
 set text [open $written]
-puts -nonewline $view [read $text]
+set lines {}
+set derates {}
+foreach line [split [read $text] \n] {
+  if {[string match {set_timing_derate -cell_delay * \[get_lib_cells *} $line]} {
+    lappend derates $line
+    continue
+  }
+  if {[llength $derates] > 0} {
+    lappend lines {*}[lsort $derates]
+    set derates {}
+  }
+  lappend lines $line
+}
 close $text
+puts -nonewline $view [join $lines \n]
 close $view
