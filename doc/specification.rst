@@ -880,10 +880,29 @@ registers hang off the row branch points and are balanced to the slices'
 internal insertion. The clock gates of the dispatch FIFOs' storage have a
 leaf of their own at each row, branched ahead of the row driver and
 balanced 25 ps earlier, because they capture from the slices' dispatch
-registers, which run ahead of the slice's latest flops. The slice's own tree is built by CTS from its tap, with
-the SRAM clock pins on a planned early branch of about 50 ps. That early
-arrival meets the SRAMs' 50 ps hold without buffer chains, and the read path
-gains the same amount. ``ring_clk`` gets an ordinary CTS tree.
+registers, which run ahead of the slice's latest flops. The slice's own
+tree is built by CTS from its tap, with the SRAM clock pins on a planned
+early branch of about 50 ps. That early arrival meets the SRAMs' 50 ps hold
+without buffer chains, and the read path gains the same amount.
+
+The H-tree stands in ``flow/rqs_top/htree.tcl``, with its layers, cells and
+root offset at the head of the script. The branch points are found from the
+taps: the rows are the taps' y coordinates, the bars sit midway between rows
+0 and 1 and rows 2 and 3, and the centre midway between the bars.
+``make top-htree`` builds the core tree alone on the placed top and prints
+each tap's arrival at SS and their spread.
+
+``ring_clk`` gets the same H-tree from its own pin, 2 um west of the ``clk``
+pin, with BUFx16f crossbars to the slices' ``ring_clk`` taps at the south
+edge of each row. The spine's ring registers hang off the ring tree's bars
+at the row nearest each, with one leaf for clock gates and one for
+registers, and are balanced to the middle of the slices' ring registers,
+the mean of the earliest and latest ``ring_clk`` clock tree path of the
+slice view. The ordinary CTS tree of run T13 reached the row-2 taps over
+long leaf wires (up to 296 ps of transition at SS, 124 ps of tap spread) and
+clocked the spine's ring registers about 90 ps ahead of the slices', so the
+ring outputs missed hold in flat timing by 16.5 ps at FF. The ``ring_clk``
+figures take the core clock's limits below.
 
 The insertion and skew budget at SS is the following. The SRAM early branch
 and the early output branch of section 9.2 are planned offsets and are not
@@ -968,13 +987,33 @@ It arrives 590 ps after the edge and drives the load of the early output
 register and the pop of the egress FIFO. With the planned 300 ps branch this
 leaves about 780 ps before derate for its input buffer and fanout.
 
-The first top tree (run T3, on interim slice views with placement
-parasitics) put the ``ing_ready`` flop at 320.6 ps and the dispatch registers
-and ``cpl_ready`` at up to 397.1 ps, over the 360 ps budget, because their
-clock gates and the gates' own trees follow the last early buffer. Sign-off
-counts the port budgets from the mean clock arrival at the registers, not
-from the ``clk`` pin, and against that reference the early registers miss
-output hold. Whether the branch stays is open.
+The branch is a line of BUFx24 SLVT buffers up the spine on M7 at double
+width and spacing, about 123 um apart, with BUFx12f SLVT leaf drivers of at
+most four sinks each. In run T13 the dispatch output registers were placed
+freely and spread up to 270 um down the spine towards the dispatch FIFOs, so
+the gates' own trees grew long (406.2 ps at SS at the latest register,
+flat) and the outputs ran long wires (``dsp1_msg[0]`` arrived 723.5 ps after
+the edge at the ``clk`` pin, against 551 ps). The dispatch output registers,
+``cpl_ready`` and their clock gates are therefore fenced at the north end
+of the spine for global placement, in a band of the spine's width sized at
+45% density, 3 um inside the pin row. The branch is balanced to 330 ps at
+the tree stage, with delay added.
+
+Sign-off counts the port budgets from the mean clock arrival at the
+registers, not from the ``clk`` pin. Against that reference the early
+outputs must also meet hold: at SS the data must reach the pin no earlier
+than the mean clock arrival plus the 8 ps hold uncertainty, and no later
+than the required time of the table above, a window of about 40 ps after
+derates. The repair adds the missing delay on the output paths. The top
+alone sees only the spine's registers, and the flat timing of both levels
+takes the mean over the slices' registers too, so the repair stages raise
+the minimum output delay of the core clock outputs by the offset of the
+mean over both levels from the top's reference register
+(``flow/rqs_top/port_hold.tcl``), computed from the register count and mean
+latency that the slice views stage writes for each corner. The own insertion
+measurement checks the latest early register against 360 ps, every early
+output's setup counted from the ``clk`` pin, and its hold against the mean
+clock arrival.
 
 9.3 Top port budgets
 --------------------
