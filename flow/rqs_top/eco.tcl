@@ -72,7 +72,11 @@ if {$step eq "repair"} {
 
     # Pins of each net
     # A net whose pins were moved, resized, swapped or reconnected is routed
-    # again, held nets included, and every other wire stays.
+    # again, held nets included, and every other wire stays. The form of run
+    # T10 compared pin names only and kept the wires of every dont-touch net,
+    # so a flop that the repair moved or resized could keep a scan enable
+    # wire ending where its pin had been, which fits that run's DRT-1231
+    # stop on a flop's SE pin.
     proc net_pins {net} {
         set pins {}
         foreach iterm [$net getITerms] {
@@ -120,16 +124,13 @@ if {$step eq "repair"} {
     repair_design
     repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 
-    # Hold is repaired to this margin, in ps. Sign-off read run T11's ECO
-    # result 6 ps worse than the stage's own extraction on a scan input's
-    # hold (-0.7 ps at FF against +5.3 ps), so the margin is 10 ps.
-    set hold_margin 10
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization 90 -verbose
-
-    # Only the new and resized cells move: the cells that were there are
-    # locked while the placer legalises them. Resized cells stay free, since
-    # a larger cell locked in place overlaps its neighbour (run T10's ECO
-    # stopped in the router with DRT-1231 on a neighbour's pin).
+    # Hold buffers only: cells of the routed top stay where they are
+    # The hold repair legalises its own buffers, and on run T13's top it
+    # moved nine routed cells to make room. Every cell that the setup repair
+    # left as it was is locked until the buffers are legalised; resized
+    # cells stay free, since a larger cell locked in place overlaps its
+    # neighbour (run T10's ECO stopped in the router with DRT-1231 on a
+    # neighbour's pin).
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -139,6 +140,12 @@ if {$step eq "repair"} {
             lappend locked $inst
         }
     }
+
+    # Hold is repaired to this margin, in ps. Sign-off read run T11's ECO
+    # result 6 ps worse than the stage's own extraction on a scan input's
+    # hold (-0.7 ps at FF against +5.3 ps), so the margin is 10 ps.
+    set hold_margin 10
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization 90 -verbose
 
     detailed_placement
     foreach inst $locked {
@@ -158,6 +165,10 @@ if {$step eq "repair"} {
     }
 
     # Nets to route again
+    # Kept nets that merely pass over a new cell keep their wires too. With
+    # those on M1 and M2 within 54 nm of a new cell routed again as well (170
+    # more nets on run T13's top), the first routing pass, which moves no
+    # kept wire, ended with 976 markers instead of 294.
     set rerouted {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
