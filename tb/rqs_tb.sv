@@ -3966,6 +3966,16 @@ module rqs_tb;
   // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
+  // Two mutants of the top-level draw (seed 0) cannot be told apart at the
+  // ports, so no run catches them:
+  //   - The clock of a run table record gate inverted. The record payload
+  //     then loads at the falling edge of the preempt cycle instead of the
+  //     next rising edge. It loads the same register outputs, and the
+  //     completion match and the requeue read it only while record_valid is
+  //     set, which rises at that rising edge.
+  //   - The push to the front of ring 16 (class 2, bin 0) stuck at 0. A
+  //     victim is always in a higher bin than the request that preempts it,
+  //     so no requeue ever goes to bin 0.
   task automatic run_test(input string name);
     string cases_a [$] = '{"class_order_one_bin", "equal_bin_no_preempt", "preempt_youngest_victim",
                            "preempt_victim_finishes", "enable_mask_narrowing", "full_ring_holds_enqueue",
