@@ -18,12 +18,25 @@ setup_timing [file dirname $flow_dir]/constraints/rqs_slice_func.sdc
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Every switching input gets a buffer at its pin. enq_valid and scan_en
-# reached logic straight from the port in the first sign-off run (electrical
-# check); the other inputs had a repair buffer or a register there.
-foreach port {enq_valid scan_en} {
-  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L \
-    -buffer_name ${port}_input_buffer -net_name ${port}_buffered
+# Every switching input that reaches logic gets a buffer at its pin. A fixed
+# list (enq_valid and scan_en) left ring_in_valid on an AND gate in run S8,
+# where no hold buffer happened to stand at the pin (electrical check).
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $port in {clk ring_clk} || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    regsub -all {[^A-Za-z0-9_]} $port _ stem
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name ${stem}_input_buffer -net_name ${stem}_buffered
+  }
 }
 
 # The scan enable reaches about 6,400 pins. Global placement's timing mode

@@ -25,7 +25,8 @@ set die   [$block getDieArea]
 # Constraints and parasitics
 # ------------------------------------------------------------------------------
 # write_timing_model folds the input driver into every arc, so the view is
-# written from the slice constraints without their set_driving_cell
+# written from the slice constraints without their set_driving_cell, and the
+# clock pins take the budget's transition instead
 set source_sdc [open $root_dir/constraints/rqs_slice_func.sdc]
 set view_sdc   [open $views/rqs_slice_$corner.sdc w]
 foreach line [split [read $source_sdc] \n] {
@@ -33,6 +34,7 @@ foreach line [split [read $source_sdc] \n] {
     puts $view_sdc $line
   }
 }
+puts $view_sdc {set_input_transition $clock_pin_transition [get_ports {clk ring_clk}]}
 close $source_sdc
 close $view_sdc
 

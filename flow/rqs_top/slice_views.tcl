@@ -106,6 +106,7 @@ foreach line [split [read $source_sdc] \n] {
         puts $view_sdc $line
     }
 }
+puts $view_sdc {set_input_transition $clock_pin_transition [get_ports {clk ring_clk}]}
 close $source_sdc
 close $view_sdc
 
