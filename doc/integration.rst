@@ -484,8 +484,31 @@ The views handed over for each level are listed below.
 7.2 Reading the views
 ---------------------
 
-This subsection is completed from the hand-off build. It is not yet
-written.
+``make handoff`` writes the views of both levels into ``build/handoff/``
+from each level's final data, without running the flow, and generates a
+manifest of every file with its size and SHA-256 (``runs/handoff_manifest.rst``
+for the last one written). The slice's SDC files are written per corner,
+because the port budgets count from the register nearest the mean clock
+arrival at that corner, and each Liberty file goes with the SDC of its
+corner. They leave out ``set_driving_cell``, since the top's repeaters drive
+the slice pins. The abstract keeps every third M6 track open for the top's
+clock branches and gives the pins in the slice's R0 frame. The top's views
+are the GDS with the eight slice layouts placed in it (four mirrored), an
+abstract of the whole block, the netlist, SPEF at the slow and fast corners
+and SDC for the ``func`` and ``shift`` modes. The kit has no layout for the
+SRAM macros, so the 40 SRAM cells stay empty black boxes in both GDS files.
+The ASAP7 extraction rules hold one process corner, so the SPEF of every
+corner contains the same values. Every SDC is plain SDC with numbers and
+reads in a fresh session with the views and the kit's libraries alone.
+``make handoff-test`` checks that such a session reproduces the final
+stages' worst setup and hold slack within 1 ps, and ``make handoff-bad``
+shows it fail on a moved Liberty arc and on a changed SPEF value.
+
+On the data of runs S7 and T13 the slice's six figures and the top's hold
+figures agreed within 0.04 ps, and the top's setup did not: run T13's
+final stage was timed with the func SDC before the scan inputs' setup
+exception, which the views carry. The views of the slice written before
+commit 2a20300 do not carry the clock pin transition of the budget.
 
 7.3 Limits of the views
 -----------------------
