@@ -34,11 +34,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 # T13), and with a ring_clk tap driven over a long leaf wire up to 296 ps,
 # which broke hold inside the ring node of slices 2 and 6 that the slice
 # alone passed. The top must deliver at most this on both clock pins, and
-# its own measurement checks that at every tap. A BUFx2 drives the clock
-# pins, which gives about this transition into their 6 fF at SS, and the
-# timing views take the figure itself as the pins' input transition.
+# its own measurement checks that at every tap. A BUFx4 drives the clock
+# pins, as every input, with its input edge slowed to 320 ps, which gives
+# about this transition into their 6 fF at SS. The timing views take the
+# figure itself as the pins' input transition.
 set clock_pin_transition 45
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y -input_transition_rise 320 -input_transition_fall 320 \
+  [get_ports {clk ring_clk}]
 set_load 4.0 [all_outputs]
 
 # ------------------------------------------------------------------------------

@@ -1113,8 +1113,11 @@ so in ``func`` it keeps only 0.10 T outside the slice and leaves the rest to
 its buffer tree.
 
 The clock pins carry a transition budget of 45 ps on both ``clk`` and
-``ring_clk``, which the slice is built and its views are written at, and
-which the top must deliver at every tap at SS. The figure is the worst that
+``ring_clk``, which the top must deliver at every tap at SS. The slice is
+built with the BUFx4 drive of every input on its clock pins too, as
+sign-off requires, but with the driver's input edge slowed to 320 ps, which
+gives about 45 ps into the pins' 6 fF at SS. The slice's timing views take
+the 45 ps itself as the clock pins' input transition. The figure is the worst that
 the top's H-tree delivered on ``clk`` in run T13 (35 ps at SS) with 10 ps
 of margin. Run T13's ``ring_clk`` tree, built by CTS, reached the row-2 taps
 over long leaf wires with up to 296 ps of transition, and 7 hold paths

@@ -296,6 +296,39 @@ this folder.
      - 0
      - 4,242.1
      - t13_top_derated_views_scan_inputs.rst
+   * - S8
+     - slice
+     - 258e1b5
+     - views (extracted); sign-off failed sdc and electrical
+     - +10.5
+     - 0.0
+     - +1.4 (FF)
+     - 0
+     - 0
+     - \-
+     - s8_t14_t15_clock_trees.rst
+   * - T14
+     - top
+     - 258e1b5
+     - TREE_STAGE_T14
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - s8_t14_t15_clock_trees.rst
+   * - T15
+     - top
+     - 258e1b5
+     - global route, stopped unconverged
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - s8_t14_t15_clock_trees.rst
 
 2 Sign-off and measurement runs
 ===============================

@@ -345,8 +345,13 @@ lappend cts_nets {*}[gated_nets $sinks]
 # ------------------------------------------------------------------------------
 # Legalization of the tree buffers
 # ------------------------------------------------------------------------------
+# The leaf drivers are held at their branch points too. Left free, the tree
+# builder took the driver of a leaf without buffers to its registers (run
+# T14: clk_ring_spine_flops_3 from the row at 429 um to 523 um), and the
+# delay put in front of it then hung a 94 um stub on the ring's bar, which
+# made the row-3 ring taps 17 ps late.
 detailed_placement
-foreach net $tree_nets {
+foreach net [concat $tree_nets $leaf_nets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             [$iterm getInst] setPlacementStatus FIRM
