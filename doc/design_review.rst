@@ -275,10 +275,15 @@ results and from the hand-off list, not from a review of the plan.
        187 ps), and flat timing takes the mean ``ring_clk`` arrival over
        both levels as the outputs' reference.
      - high
-     - ``ring_clk`` balanced across both levels. Not done yet, the spine's
-       ring tree is not balanced against the slices'.
-     - flat timing, ``scripts/measure_flat_timing.sh``
-     - open (T13 measure)
+     - ``ring_clk`` gets the core clock's H-tree from its own pin, and the
+       spine's ring registers hang off its bars by row, balanced to the
+       middle of the slices' ring registers (specification, section 9.1).
+       The own insertion measurement now checks ``ring_clk`` insertion,
+       skew and tap spread over both levels.
+     - flat timing and ``scripts/measure_insertion.sh``
+     - open: at the tree stage of run T14 the ring taps spread 3.2 ps and
+       the spine's ring leaves sit at 384.9 to 396.4 ps against 392.2 ps;
+       no top with the tree is routed yet
    * - C2
      - Flat hold at FF misses on seven paths inside the ring node of slices
        2 and 6 (-2.6 ps at worst), which the slice alone passes (+7.7 ps at
@@ -286,10 +291,15 @@ results and from the hand-off list, not from a review of the plan.
        ``clk`` and ``ring_clk`` pins, so its own check does not see the
        top's tree there.
      - medium
-     - The slice's clock pin budgets. Not done yet, and the cause of the
-       difference is not analysed.
-     - flat timing, ``scripts/measure_flat_timing.sh``
-     - open (T13 measure)
+     - Cause: run T13's CTS ring tree put up to 296 ps of transition on the
+       row-2 ``ring_clk`` taps, where the slice alone is driven by a BUFx4.
+       The slice SDC now sets a 45 ps clock pin budget on both clocks
+       (specification, section 9.4), the views are written at it, and the
+       own insertion measurement checks each tap against it
+       (``make measure-bad`` item ``clock_pins``).
+     - flat timing and ``scripts/measure_insertion.sh``
+     - open: run S8 built the slice at the budget; its sign-off failed two
+       checks since fixed in the flow, and no top on it is routed
    * - C3
      - The 466 registers behind the early output ports are clocked at 257.6
        to 406.2 ps at SS against 360 ps, and two of them miss flat hold by
@@ -297,27 +307,39 @@ results and from the hand-off list, not from a review of the plan.
        stage the branch's north registers balance at 361.1 ps before any
        delay is added.
      - high
-     - The early output branch. Not done yet.
-     - insertion at the port registers, ``scripts/measure_insertion.sh``
-     - open (T13 measure)
+     - The output registers and their gates are fenced beside their pins,
+       the early line is at double width, and the repair stages time port
+       hold against the mean over both levels (specification, section 9.2).
+       The own measurement checks the branch, setup from the ``clk`` pin
+       and hold against the mean.
+     - ``scripts/measure_insertion.sh``
+     - open: 329.8 ps (max 334.1 ps) at the tree stage of run T14; the
+       global route after it did not finish in the session
    * - C4
      - The closing repair of the routed top routes every signal net again,
        so the slack after it differs from the slack it saw. Run T12 went
        from -14.5 ps to -23.3 ps at SS, and on run T13 the repair's own
        extraction read -7.4 ps where sign-off read -22.3 ps.
      - medium
-     - A closing ECO that converges. Not done yet.
-     - runs T12 and T13, own extraction against sign-off
-     - open (T13a sign-off)
+     - The ECO routes only the nets whose pins changed, keeps every other
+       wire, locks routed cells through the hold repair, and times its own
+       extraction. On run T13's routed top: 81 hold buffers, 160 nets
+       routed again, 0 markers, own extraction against sign-off within
+       1.2 ps. The DRT-1231 stop did not recur; its likely cause (kept
+       scan enable wires of moved flops) is fixed, not proven.
+     - sign-off ``--only slack`` on the ECO's result
+     - done on run T13's data; not yet on a release run
    * - C5
      - A stage's key includes its command line, with the thread counts and
        the checkout's absolute path, so a ``make`` with other thread counts
        or in another checkout builds both levels again. Run T13 had to be
        built in a checkout bound onto the first one's path.
      - medium
-     - Stage keys from content. Not done yet.
-     - none yet
-     - open
+     - The key writes the checkout and build/'s target as one token and
+       hashes netlists without their source attributes; thread counts
+       default to 8 at both levels.
+     - ``tests/stage_keys.sh`` (CI), fails on the previous runner
+     - done
    * - C6
      - The specification planned 22,000 cells per slice and 14,000 for the
        spine, about 190,000 in all, while synthesis at ``NUM_BINS`` 8 gives
@@ -336,8 +358,8 @@ results and from the hand-off list, not from a review of the plan.
        commit 56d2510 found every stage up to date, and with the committed
        SDC it would build the top again from its tree.
      - high
-     - One clean build. Not done yet, a run from an empty folder takes
-       about five hours.
+     - One clean build. Not run: the closure changes of this work were
+       tried in runs S8, T14 and T15 and changed again after them.
      - ``make signoff`` from an empty build folder
      - open (not run)
    * - C8
@@ -355,49 +377,65 @@ results and from the hand-off list, not from a review of the plan.
      - No ``make`` target gathers the hand-off views of both levels (GDS,
        LEF, Liberty, netlist, SPEF, SDC) as one set.
      - medium
-     - ``make handoff``. Not done yet.
-     - none yet
-     - open
+     - ``make handoff`` writes both levels' views and a manifest;
+       ``make handoff-test`` reproduces the final stages' slack from the
+       views within 1 ps, ``make handoff-bad`` fails on a moved arc and a
+       changed SPEF value.
+     - runs S7 and T13
+     - open: the top's setup differs on run T13, whose final stage predates
+       the scan input exception; not yet run on a release build
    * - H2
      - The slice's port budgets exist only in the slice SDC, which sources
        the sign-off command's SDC helper for the mean clock arrival, and in
        the specification (section 9.4). No budget set is written to hand
        over with the slice abstract.
      - medium
-     - Slice budgets. Not done yet.
-     - none yet
-     - open
+     - Budget SDCs by mode, section 5 of the integration notes, and
+       ``make measure-budgets`` (part of ``make measure``) with its bad-input
+       test.
+     - ``scripts/measure_budgets.sh`` on runs S7 and T13
+     - open: on T13 the ``ring_clk`` pin transition and the 4 fF output
+       load fail; the budget SDCs' two latency lines are typed from run S7
    * - H3
      - The H-tree is built inside the top's clock tree stage
        (``flow/rqs_top/cts.tcl``), together with the spine and ring trees
        and their repair, so it cannot be handed over as a script of its
        own.
      - medium
-     - The H-tree script. Not done yet.
-     - none yet
-     - open
+     - ``flow/rqs_top/htree.tcl`` with its parameters at the head, used for
+       both clocks; ``make top-htree`` prints each tap's arrival at SS.
+     - tree stage of run T14 (spread 0.4 ps)
+     - done in the flow; ``make top-htree`` not yet run on a clean build
    * - H4
      - The cross-partition report (``scripts/measure_cross_hold.sh``) gives
        the hold slack of the worst path to each endpoint at SS and FF, but
        not the insertion at its launch and capture registers or their skew.
      - medium
-     - Report per cross-partition path. Not done yet.
-     - T13 measure
-     - open
+     - ``make cross-report``: every path through a slice pin with its
+       launch and capture clocks, skew, hold at SS and FF and setup at SS,
+       summaries by class and slice, taps and levels; committed under
+       ``runs/cross_partition/``; ``make cross-report-bad`` fails on a
+       dropped net and a missing corner.
+     - runs S7 and T13
+     - open: not yet from a release build
    * - H5
      - No integration notes are written. How the top places, clocks,
        powers and checks the slice abstract stands only in the flow
        scripts and the specification.
      - medium
-     - Integration notes. Not done yet.
-     - none yet
-     - open
+     - ``doc/integration.rst``.
+     - none, a document
+     - done for runs S7 and T13
    * - H6
      - The testbench items of the specification's known limitations
        (section 13.1) are open, among them the untested requeue bins, the
        preempt tests on slices 0 to 3 only and the five top mutant
        survivors.
      - medium
-     - Test work left open. Not done yet.
+     - Two of the five top survivors are equivalent at the ports, with the
+       reasons beside the run list. Tests for the other three, the cancel
+       count, preempt on all eight slices and the requeue sweep were drafted
+       and not committed. The coverage check counts every slice instance
+       together.
      - bench, coverage and mutants
      - open

@@ -310,7 +310,7 @@ this folder.
    * - T14
      - top
      - 258e1b5
-     - TREE_STAGE_T14
+     - global route, stopped; tree stage run again
      - \-
      - \-
      - \-

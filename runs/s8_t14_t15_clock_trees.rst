@@ -95,7 +95,7 @@ The tree stage reported (estimates at SS):
    spine ring leaves  397.7 to 413.2 ps, target 398.4 ps
    early branch       465 registers at 329.4 ps (max 334.1), target 330 ps, delay added
 
-Three first attempts failed and were fixed:
+Four first attempts failed and were fixed:
 
 - One ``ring_clk`` leaf for every spine ring register spread them over
   145 ps (337 to 482 ps), since the ring runs up and down the spine: the
@@ -107,8 +107,68 @@ Three first attempts failed and were fixed:
 - The global route stopped in legalization (DPL-0036) on five repeaters
   over the slices, which found no row within the default reach of 27 um.
   Legalization after repair now reaches 150 um.
+- The row-3 ring taps were 17 ps late (spread 21.6 ps). The tree builder
+  had taken the row-3 ring leaf driver, whose leaf needed no buffer, from
+  its branch point at 429 um to its registers at 523 um, and the delay put
+  in front of it then hung a 94 um stub on the ring's bar
+  (``clk_ring_half_1``: 37.3 fF of wire, 75.9 ps of transition at
+  ``clk_ring_cross_3_driver``). The leaf drivers are now held at their
+  branch points. The tree stage run again:
 
-4 Run T15: the top on run S8's views
+.. code-block:: text
+
+   ring_clk taps      263.5 to 266.7 ps, spread 3.2 ps, transition 41.9 to 45.4 ps
+   spine ring leaves  384.9 to 396.4 ps, target 392.2 ps
+   early branch       465 registers at 329.8 ps, target 330 ps
+   clk taps           spread 0.4 ps
+
+The right column's ring taps read up to 45.4 ps of transition on the
+placement estimate, at the budget. Run T13's core taps read 36.7 ps there
+and 29.4 to 34.6 ps routed.
+
+The global route of the first tree (before the last fix) ran 86 minutes
+and was stopped: the first route ended without overflow after extra
+iterations, the hold repair (292 buffers after the tree stage's 2,673) took
+about 30 minutes, and the incremental route that follows it had not ended
+after 18 more. Run T13's whole global route stage took 13 minutes. The
+tree stage's 2,673 hold buffers (1,727 in run T13) are mostly on the early
+outputs: fenced beside their pins, they reach the pin about 80 ps before
+the mean clock arrival that their hold counts from, where run T13's long
+output wires gave that delay. Not analysed further in this session: the
+route's congestion map and a repair with delay cells.
+
+An own insertion measurement on the tree stage's database (top parasitics
+estimated by ``scripts/measure_parasitics.tcl`` with the platform's wire
+RC, not the tree's M7 figure) read 753.4 ps of insertion and is not
+comparable with routed figures. It confirmed the late row-3 ring taps
+(ring tap spread 57.2 ps) before the fix.
+
+4 Run S8's sign-off
+===================
+
+``signoff run signoff/rqs_slice.toml -j 6`` on run S8 (no ``--record``)
+gave SIGNOFF FAIL, 27 checks passed, two failed:
+
+.. code-block:: text
+
+   FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_in_valid
+   FAIL  sdc          fail driver/func: clk, ring_clk: no set_driving_cell for both edges, min and max
+
+- The budget had replaced the clock pins' driving cell with an input
+  transition, and sign-off requires the specification's BUFx4 on every
+  input. A BUFx2 there failed the early check too (driver BUFx2 against
+  BUFx4). The clock pins now keep the BUFx4 with its input edge slowed to
+  320 ps, about 45 ps into 6 fF at SS, and the views take 45 ps as the
+  pins' input transition (commit 92570ba). The early checks of both levels
+  pass with it in a fresh checkout.
+- The slice flow buffered only ``enq_valid`` and ``scan_en`` at their pins.
+  In run S7 a hold buffer stood at ``ring_in_valid`` by chance, in run S8
+  none did. Every input that reaches logic now gets a buffer (nine ports,
+  commit 2a20300).
+
+Both need the slice built again, which this session did not do.
+
+5 Run T15: the top on run S8's views
 ====================================
 
 Run T15 is ``make top-gds`` in the checkout of run S8 (commit 3ee1827,
