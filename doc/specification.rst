@@ -1473,6 +1473,31 @@ measurements are given below.
        timed without wire parasitics. ``flow/common/extraction.tcl`` now
        reads the written SPEF back for every corner. Sign-off's figures
        were not affected, because it extracts for itself
+   * - The clock pin transition is read at the loads of each tap's net
+       inside the slice
+     - A tap is a hierarchical pin in flat timing, so the figure includes
+       the slice's own wire from its pin and is higher than at the pin
+   * - The top's GDS of ``make handoff`` holds 178 standard cells twice
+     - The GDS merge reads the platform's cells and the slice GDS, which
+       already holds them. The slice cell itself is the same
+   * - The top's abstract blocks every layer over the whole block
+     - Written with ``-bloat_occupied_layers``, so no chip-level routing can
+       pass over the block
+   * - The SPEF views carry a date, and the slice's SDC views leave out
+       the clock pins' transition budget
+     - Their checksums change on every regeneration. The slice views stage
+       writes the budget into its own view SDCs since commit 2a20300
+   * - The budget SDCs hold the slice's mean register latency as two typed
+       figures from run S7 (209.9 ps and 124.7 ps)
+     - They must be set again after each slice build, from the views
+       stage's ``rqs_slice_<corner>_clocks.txt``
+   * - The budget and cross-partition measurements run in ``func`` at SS
+       (hold at FF too for the cross-partition report)
+     - Scan shift, ``scan_en`` and the scan chains are not measured there.
+       The cross-partition report's bad-input test catches incomplete
+       annotation, not a changed value on an annotated net
+   * - The coverage check counts every slice instance together
+     - A point missed on one mirrored slice only cannot be seen
 
 13.3 Closing repair, builds and CI
 ----------------------------------
@@ -1486,30 +1511,43 @@ The limits of the closing repair, of the build and of CI are given below.
    * - Limitation
      - Reason or effect
    * - The closing repair on the routed top (``flow/rqs_top/eco.tcl``)
-       routes every signal net again on its guides, so the slack after the
-       repair differs from the slack that the repair saw (design review,
-       finding C4)
-     - On run T13 it added 99 cells and resized or moved 13, and its
-       detailed route ended with no marker. Its own extraction read setup
-       -7.4 ps at SS (a scan input into slice 6, timed in ``func`` at the
-       time) and hold +6.4 ps at FF, where sign-off read -22.3 ps and
-       +3.1 ps (T13a sign-off). On run T12 the same stage went from
-       -14.5 ps to -23.3 ps. The DRT-1231 stop of its first form in run
-       T10, which kept the other wires, was not diagnosed
-   * - A stage's key includes its command line, with the thread counts and
-       the checkout's absolute path (design review, finding C5)
-     - A ``make`` without the same ``SLICE_THREADS`` and ``TOP_THREADS``,
-       or in a checkout at another path, builds the slice and the top
-       again. Runs S7 and T10 to T13 used ``SLICE_THREADS=8`` and
-       ``TOP_THREADS=8``, with ``THREADS=12`` for sign-off, and run T13
-       was built in a second checkout bound onto the first one's path
+       routes only the nets whose pins changed, and is no faster than a
+       full detailed route
+     - On run T13's data it took 38.6 minutes at four threads (the router's
+       first two passes sweep the whole die) and peaked at 11.4 GB. It reads
+       both corners in one session, so it picks one reference register for
+       both, and its FF hold read 1.2 ps above sign-off's. It stops on a
+       negative result instead of repairing again. The DRT-1231 stop of run
+       T10 did not recur, and its cause is inferred from that form's code
+   * - The global route and detailed route stages read the constraints
+       before their parasitics, so the port budgets pick their reference
+       register on estimates without wires
+     - The final stage now reads them after its extraction, as sign-off
+       does, and the repair stages set the core clock outputs' minimum delay
+       again against a reference picked with parasitics. Read the old way,
+       run T13's final database gave setup at SS 12 ps above sign-off's
+   * - The top's global route after the egress fence and the new trees did
+       not finish in runs T14 and T15
+     - Run T14's ran 86 minutes (run T13's whole stage 13), mostly in the
+       hold repair of the early outputs and the incremental route after it,
+       and run T15's first route was still removing overflow after 62
+       minutes. Fenced beside their pins, the early outputs need about
+       80 ps of delay each for hold against the mean clock arrival (2,673
+       hold buffers at run T14's tree stage, 1,727 in run T13). Not analysed
+       further: the congestion map and a repair with delay cells
+   * - The right column's ``ring_clk`` taps read 45.4 ps of transition at
+       the tree stage of run T14, at the 45 ps budget
+     - Placement estimates. Run T13's core taps read 36.7 ps there and
+       29.4 to 34.6 ps routed
    * - No ``make signoff`` has run from an empty build folder (design
        review, finding C7)
-     - The one at commit 56d2510 found every stage up to date. The top's
-       sign-off and flat timing were then run again by themselves after the
-       scan input false path, and with the committed SDC ``make signoff``
-       would build the top again from its tree. A run from an empty folder
-       would take about five hours
+     - The closure changes of runs S8, T14 and T15 change every stage of
+       both levels, and were changed again after those runs. A run from an
+       empty folder would take about five hours
+   * - The slice of run S8 failed sign-off (sdc and electrical)
+     - Both causes are fixed in the flow (clock pins' BUFx4 drive with a
+       320 ps input edge, a buffer on every input that reaches logic), and
+       the slice has not been built again
    * - CI took 32 minutes (1,913 s) at the last landing, over the 20
        minutes aimed at
      - Each mutant check runs the twelve-run bench of the full design once

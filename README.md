@@ -24,7 +24,10 @@ The table gives each target of the specification against its latest figure and t
 | insertion delay | at most 595 ps | 522.0 ps | T13 measure |
 | skew across both levels | at most 100 ps | 59.1 ps | T13 measure |
 | tap arrival spread | at most 20 ps at SS | 8.7 ps | T13 measure |
-| early output branch | at most 360 ps | 257.6 to 406.2 ps (open) | T13 measure |
+| early output branch | at most 360 ps | 257.6 to 406.2 ps (open); 329.8 ps at the tree stage of T14 | T13 measure, T14 |
+| early outputs, setup from the `clk` pin | met | -479.8 ps at `dsp1_msg[0]` (open) | T13 measure |
+| `ring_clk` skew and tap spread over both levels | 100 ps, 20 ps (the core clock's) | 202.7 ps, 123.8 ps (open); taps 3.2 ps apart at the tree stage of T14 | T13 measure, T14 |
+| clock pin transition at the slice taps | at most 45 ps at SS | 29.4 to 34.6 ps on `clk`, up to 295.8 ps on `ring_clk` (open) | T13 measure |
 | hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | +19.3 ps at SS, +1.7 ps at FF | T13 measure |
 | hold buffers | under 10% of cell area | slice 5.61%, top 4.93% | T13 measure |
 | SLVT cells | at most 28% | slice 11.66%, top 9.35% | T13 measure |
@@ -38,7 +41,7 @@ The table gives each target of the specification against its latest figure and t
 
 ## Status
 
-Both levels end in SIGNOFF PASS, but the project's own flat measurements still fail and no `make signoff` has run from an empty build folder, so the design is not signed off. The RTL is frozen (specification, section 12).
+Both levels end in SIGNOFF PASS on runs S7 and T13, but the project's own flat measurements still fail there and no `make signoff` has run from an empty build folder, so the design is not signed off. The causes of the flat misses are found and fixed in the flow (runs S8, T14 and T15 in `runs/`), and no top with the fixes has been routed yet. The RTL is frozen (specification, section 12).
 
 Closed:
 
@@ -46,14 +49,16 @@ Closed:
 - Flat setup, insertion, skew, tap spread, cross-partition hold, hold buffers and SLVT share (T13 measure).
 - Scan flush through every chain of the final netlists (S7, T13).
 - The planned size and the built outline and die in the specification (design review, finding C6).
+- Stage keys from content, the README, the H-tree script and the integration notes (findings C5, C8, H3, H5).
+- A closing ECO that routes only the changed nets and agrees with sign-off within 1.2 ps on run T13's data (finding C4).
 
 Open, each in `signoff/pending` or the design review:
 
-- Flat hold at FF at the `ring_clk` outputs, -16.5 ps (finding C1).
-- Flat hold at FF inside the ring node of slices 2 and 6, -2.6 ps (finding C2).
-- The early output branch, and flat hold of -1.1 ps at two dispatch outputs (finding C3).
-- A closing ECO that converges, stage keys from content and one clean build (findings C4, C5 and C7).
-- The hand-off set, slice budgets, H-tree script, per-path report and integration notes, and the bench's open items (findings H1 to H6).
+- Flat hold at FF at the `ring_clk` outputs (-16.5 ps) and inside the ring node of slices 2 and 6 (-2.6 ps), fixed in the flow by a `ring_clk` H-tree and a 45 ps clock pin budget, not yet routed (findings C1, C2).
+- The early output branch, its outputs' setup from the `clk` pin and flat hold of -1.1 ps at two dispatch outputs, fixed in the flow by an egress fence and port hold against the mean over both levels, not yet routed (finding C3).
+- The slice outputs' load against the 4 fF budget (the views now carry it as a limit), and the top's global route after the new trees, which ran 86 minutes without finishing (run T14).
+- One clean build (finding C7), and the hand-off set, budgets and per-path report from it (findings H1, H2, H4).
+- The bench's open items: three top mutant survivors, the cancel count, preempt on all slices (finding H6).
 
 The known limitations of the design, the bench and the flow are listed in the specification (section 13).
 
@@ -80,7 +85,12 @@ The test command, run by `.ci/run` on every landing, is:
 | `make top-gds` | top H-tree, clock trees, routing and closing repair on the routed slice's views, final views, GDS |
 | `make top-eco` | closing repair of slew, setup and hold on the routed top (part of `make top-gds`) |
 | `make coverage` | sign-off coverage check at both levels |
-| `make measure` | the project's own measurements: flat timing, insertion and skew, cross-partition hold, hold buffers, SLVT share |
+| `make measure` | the project's own measurements: flat timing, insertion and skew of both clocks, tap transitions, early branch, cross-partition hold, slice budgets, hold buffers, SLVT share |
+| `make top-htree` | the core clock's H-tree alone on the placed top, with each tap's arrival at SS |
+| `make handoff`, `make handoff-test`, `make handoff-bad` | the hand-off views of both levels and their manifest; the test that reproduces the final slack from them, and its bad inputs |
+| `make cross-report`, `make cross-report-bad` | the report of every cross-partition path, and its bad inputs |
+| `make measure-budgets`, `make measure-budgets-bad` | the slice budgets against what the top delivers, and its bad inputs |
+| `make stage-keys-test` | the stage runner keeps a stage in a second checkout and redoes it when an input changes |
 | `make signoff` | both levels to GDS, the whole sign-off run of each and the own measurements |
 | `make slice-views-bad` | the slice view's derate step on a model with one arc moved: it must stop |
 | `make prove-scan-inputs`, `make prove-scan-inputs-bad` | proof for the func SDC's setup false path from the scan inputs, on the final netlists; and its runs on a tied scan enable and a wrong flop function, which must fail |
@@ -88,7 +98,7 @@ The test command, run by `.ci/run` on every landing, is:
 
 CI runs the model, the four-state check, the bench and coverage, then the slice flow through global placement with the floorplan and scan check, the tests of the project's own checks and the early sign-off checks, beside the mutant checks of both levels. It took 32 minutes at the last landing, over the 20 minutes aimed at (specification, section 13.3).
 
-Build results go to `build/`, which may be a link to a kept folder. A stage is redone when the content of its inputs or its command line changes (`scripts/run_stage.sh`). The command line holds the thread counts and the checkout's path, so a kept build folder is reused only with the same settings at the same path (specification, section 13.3). The pictures in `doc/images/` are made by `make pictures`.
+Build results go to `build/`, which may be a link to a kept folder. A flow stage is redone only when the content of one of its inputs or its command line changes, never because of a file's date or the checkout's location (`scripts/run_stage.sh`). The key is a SHA-256 over the input files and the command line, in which the checkout's path and the target of a linked `build/` are written as one token, and netlists are hashed without their source attributes, so a checkout at another path reuses a kept `build/`. Thread counts are part of the key and default to `SLICE_THREADS=8` and `TOP_THREADS=8`. The pictures in `doc/images/` are made by `make pictures`.
 
 ## Repository
 
@@ -103,5 +113,5 @@ Build results go to `build/`, which may be a link to a kept folder. A stage is r
 | `scripts/` | stage runner, floorplan and scan check, scan flush simulation |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
-| `doc/` | specification, interface specification and design review |
+| `doc/` | specification, interface specification, integration notes and design review |
 | `runs/` | table of runs, a record of each run that decided something, and the result history |
