@@ -30,6 +30,11 @@ help:
 	@echo "signoff          both levels to GDS, full sign-off runs and own measurements"
 	@echo "measure          own measurements on the final data, the scan input proof among them"
 	@echo "slice-views-bad prove-scan-inputs-bad   the views' derate step and the scan input proof on bad inputs"
+	@echo "top-htree        the core clock's H-tree alone on the placed top, tap arrivals at SS"
+	@echo "handoff handoff-test handoff-bad     hand-off views, their slack test and its bad inputs"
+	@echo "cross-report cross-report-bad        report of every cross-partition path, and its bad inputs"
+	@echo "measure-budgets measure-budgets-bad  slice budgets against the top, and its bad inputs"
+	@echo "stage-keys-test  stage runner across two checkouts"
 	@echo "ci               what CI runs"
 
 # ------------------------------------------------------------------------------
