@@ -1,11 +1,17 @@
 # ==============================================================================
 # Makefile : Rockfowl-RQS build, simulation, flow and sign-off
 # ==============================================================================
-SHELL   := /bin/bash
-THREADS ?= 8
-SIGNOFF ?= signoff
+SHELL         := /bin/bash
+THREADS       ?= 8
+SIGNOFF       ?= signoff
 
-.PHONY: all help model sim bench coverage mutants early four-state own-tests pictures ci ci-layout ci-mutants signoff clean
+# Flow stage threads
+# Both counts are part of every stage key, so a build at other counts redoes
+# the layout. They are the counts of the recorded runs.
+SLICE_THREADS ?= 8
+TOP_THREADS   ?= 8
+
+.PHONY: all help model sim bench coverage mutants early four-state own-tests stage-keys-test pictures ci ci-layout ci-mutants signoff clean
 
 all: slice-place top-place
 
@@ -20,6 +26,7 @@ help:
 	@echo "early            sign-off early checks at both levels"
 	@echo "four-state       Icarus check that no control output is unknown after reset"
 	@echo "own-tests        the project's own checks, each on a bad input"
+	@echo "stage-keys-test  stage keys hold neither the checkout's path nor build/'s target"
 	@echo "signoff          both levels to GDS, full sign-off runs and own measurements"
 	@echo "measure          own measurements on the final data, the scan input proof among them"
 	@echo "slice-views-bad prove-scan-inputs-bad   the views' derate step and the scan input proof on bad inputs"
@@ -92,7 +99,10 @@ pictures: slice-place slice-route-picture top-place top-final
 four-state:
 	scripts/four_state_reset.sh
 
-own-tests: slice-stitch
+stage-keys-test:
+	tests/stage_keys.sh
+
+own-tests: stage-keys-test slice-stitch
 	tests/four_state_bad.sh
 	tests/check_floorplan_bad.sh
 

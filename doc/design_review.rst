@@ -20,6 +20,10 @@ Bench runs are named by their test, and flow runs by their run name (S1 for
 the first synthesis, S2 for the trial placement of the slice and T1 for the
 placement and first global route of the top).
 
+Rows C1 to C8 are faults that the results of runs S7 and T13 show, and rows
+H1 to H6 are parts of the hand-off that are not done. They come from those
+results and from the hand-off list, not from a review of the plan.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 24 7 24 20 20
@@ -142,7 +146,8 @@ placement and first global route of the top).
      - The split is 0.5% in the slice and 2.5% at the top.
      - static IR drop in sign-off at both levels
      - slice sign-off of run S4: 1.51% on VDD and 1.33% on VSS at the class
-       SRAMs, over the slice's 0.5%. Open. Top not analysed.
+       SRAMs, over the slice's 0.5%. S7 sign-off: 0.33% and 0.31%. T13
+       sign-off: 2.00% and 1.77% against 2.5%. Passed.
    * - L2
      - Hold buffers on the SRAM inputs and scan paths approach the 10% cap.
      - low
@@ -210,8 +215,9 @@ placement and first global route of the top).
        directly, budgeted from its 590 ps arrival.
      - bench run test=backpressure, top timing of the ready path in run T1
        and after the top clock tree
-     - passed (bench at commit 0bd536f). T1 timing with ideal clocks under
-       R10. Clock tree not run yet.
+     - passed (bench at commit 0bd536f). T13 sign-off: the top's worst
+       setup path runs from ``dsp4_ready`` into its dispatch FIFO, +15.5 ps
+       at SS.
    * - S2
      - Two back-to-back requests to a ring with one free slot both pass E2,
        and the second overwrites the oldest entry.
@@ -242,7 +248,8 @@ placement and first global route of the top).
      - T3 on interim slice views: ``ing_ready`` at 320.6 ps meets; the
        dispatch registers and ``cpl_ready`` reach 397.1 ps and miss. The
        sign-off budgets count from the mean clock arrival, against which
-       the early registers miss output hold. Open.
+       the early registers miss output hold. Still open after run T13
+       (finding C3).
    * - S5
      - A refinement writes back the word it read over a ring write made in
        between, and the configured class and cost are lost.
@@ -259,3 +266,138 @@ placement and first global route of the top).
        first stalled cycle.
      - bench run test=full
      - passed (bench at commit 0bd536f)
+
+   * - C1
+     - Flat hold at FF misses at the ``ring_clk`` outputs, -16.5 ps at
+       ``ring_out_valid`` and -5.5 ps at ``scan_out[143]``. The slices' ring
+       registers are clocked later than the spine's (``u_slice4``'s ring
+       node at about 240 ps, the spine's ``ring_out_valid`` register at
+       187 ps), and flat timing takes the mean ``ring_clk`` arrival over
+       both levels as the outputs' reference.
+     - high
+     - ``ring_clk`` balanced across both levels. Not done yet, the spine's
+       ring tree is not balanced against the slices'.
+     - flat timing, ``scripts/measure_flat_timing.sh``
+     - open (T13 measure)
+   * - C2
+     - Flat hold at FF misses on seven paths inside the ring node of slices
+       2 and 6 (-2.6 ps at worst), which the slice alone passes (+7.7 ps at
+       FF). The slice's constraints set no clock arrival or slew at its
+       ``clk`` and ``ring_clk`` pins, so its own check does not see the
+       top's tree there.
+     - medium
+     - The slice's clock pin budgets. Not done yet, and the cause of the
+       difference is not analysed.
+     - flat timing, ``scripts/measure_flat_timing.sh``
+     - open (T13 measure)
+   * - C3
+     - The 466 registers behind the early output ports are clocked at 257.6
+       to 406.2 ps at SS against 360 ps, and two of them miss flat hold by
+       1.1 ps (``dsp5_msg[32]`` at FF, ``dsp7_msg[19]`` at SS). At the tree
+       stage the branch's north registers balance at 361.1 ps before any
+       delay is added.
+     - high
+     - The early output branch. Not done yet.
+     - insertion at the port registers, ``scripts/measure_insertion.sh``
+     - open (T13 measure)
+   * - C4
+     - The closing repair of the routed top routes every signal net again,
+       so the slack after it differs from the slack it saw. Run T12 went
+       from -14.5 ps to -23.3 ps at SS, and on run T13 the repair's own
+       extraction read -7.4 ps where sign-off read -22.3 ps.
+     - medium
+     - A closing ECO that converges. Not done yet.
+     - runs T12 and T13, own extraction against sign-off
+     - open (T13a sign-off)
+   * - C5
+     - A stage's key includes its command line, with the thread counts and
+       the checkout's absolute path, so a ``make`` with other thread counts
+       or in another checkout builds both levels again. Run T13 had to be
+       built in a checkout bound onto the first one's path.
+     - medium
+     - Stage keys from content. Not done yet.
+     - none yet
+     - open
+   * - C6
+     - The specification planned 22,000 cells per slice and 14,000 for the
+       spine, about 190,000 in all, while synthesis at ``NUM_BINS`` 8 gives
+       35,765 and 16,139, and its outline and die tables still gave the
+       planned 75 x 112.5 um slice and 190 x 484 um die.
+     - low
+     - The planned size corrected. The specification gives the synthesized
+       counts as the plan, with the cells of every unit from the synthesis
+       reports, and its outline and die tables carry the built figures
+       (specification, section 8).
+     - synthesis reports of runs S7 and T13, sign-off die area
+     - done (slice die 11,793.0 um\ :sup:`2` against 11,800, top
+       123,430.3 um\ :sup:`2` against 123,500, S7 and T13 sign-off)
+   * - C7
+     - No ``make signoff`` has run from an empty build folder. The one at
+       commit 56d2510 found every stage up to date, and with the committed
+       SDC it would build the top again from its tree.
+     - high
+     - One clean build. Not done yet, a run from an empty folder takes
+       about five hours.
+     - ``make signoff`` from an empty build folder
+     - open (not run)
+   * - C8
+     - The README's status paragraph, table notes and list of weaknesses
+       had grown into a run log, so the table of targets was no longer
+       what a reader found first.
+     - low
+     - A short README. It holds the design, one picture, the table of
+       targets, the closed and open items, tools and use. The history moved
+       to the runs, and each weakness to the specification's known
+       limitations (section 13).
+     - none, a document change
+     - done
+   * - H1
+     - No ``make`` target gathers the hand-off views of both levels (GDS,
+       LEF, Liberty, netlist, SPEF, SDC) as one set.
+     - medium
+     - ``make handoff``. Not done yet.
+     - none yet
+     - open
+   * - H2
+     - The slice's port budgets exist only in the slice SDC, which sources
+       the sign-off command's SDC helper for the mean clock arrival, and in
+       the specification (section 9.4). No budget set is written to hand
+       over with the slice abstract.
+     - medium
+     - Slice budgets. Not done yet.
+     - none yet
+     - open
+   * - H3
+     - The H-tree is built inside the top's clock tree stage
+       (``flow/rqs_top/cts.tcl``), together with the spine and ring trees
+       and their repair, so it cannot be handed over as a script of its
+       own.
+     - medium
+     - The H-tree script. Not done yet.
+     - none yet
+     - open
+   * - H4
+     - The cross-partition report (``scripts/measure_cross_hold.sh``) gives
+       the hold slack of the worst path to each endpoint at SS and FF, but
+       not the insertion at its launch and capture registers or their skew.
+     - medium
+     - Report per cross-partition path. Not done yet.
+     - T13 measure
+     - open
+   * - H5
+     - No integration notes are written. How the top places, clocks,
+       powers and checks the slice abstract stands only in the flow
+       scripts and the specification.
+     - medium
+     - Integration notes. Not done yet.
+     - none yet
+     - open
+   * - H6
+     - The testbench items of the specification's known limitations
+       (section 13.1) are open, among them the untested requeue bins, the
+       preempt tests on slices 0 to 3 only and the five top mutant
+       survivors.
+     - medium
+     - Test work left open. Not done yet.
+     - bench, coverage and mutants
+     - open

@@ -8,6 +8,9 @@
 Implementation runs
 ######################
 
+1 Table of runs
+===============
+
 The table lists every run that decided something. Timing is setup and hold
 at SS with ideal clocks, 5% derates and 35 ps setup uncertainty, as the
 placement stage reports it; hold after placement is before any hold repair.
@@ -293,3 +296,41 @@ this folder.
      - 0
      - 4,242.1
      - t13_top_derated_views_scan_inputs.rst
+
+2 Sign-off and measurement runs
+===============================
+
+The figures of the table of targets and of the specification name the
+sign-off and measurement runs below. The detail behind those figures and
+the status of the design after each run are kept in Result history.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Name
+     - What ran
+     - Data
+   * - S7 sign-off
+     - The slice's whole sign-off run, by ``make signoff THREADS=12
+       TOP_THREADS=8 SLICE_THREADS=8`` with ``--record`` at commit 56d2510
+       in a second checkout. SIGNOFF PASS, as at commits 9753534 and
+       7f696db
+     - Layout of run S7 after its ECO
+   * - T13a sign-off
+     - The top's sign-off inside the same ``make signoff``, with the scan
+       inputs' setup still timed in ``func``
+     - Layout of run T13
+   * - T13 sign-off
+     - The top's whole sign-off run, by ``signoff run signoff/rqs_top.toml
+       -j 12 --record``, with the constraints and configuration of the
+       commit that records run T13. Run T13's layout was built with the
+       func SDC before its scan input false path, which only removes checks
+     - Layout of run T13
+   * - T13 measure
+     - The ``make measure`` step of that ``make signoff``, with flat timing
+       run again after the scan input false path
+     - Final data of runs S7 (views of commit 56d2510) and T13
+   * - bench, coverage, mutants
+     - The sign-off checks of those names, run inside the whole runs above
+     - RTL of commit 258e1b5

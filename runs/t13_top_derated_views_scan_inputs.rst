@@ -218,9 +218,10 @@ T13's final netlist (50 s).
   about 240 ps, the spine's ``ring_out_valid`` register at 187 ps); sign-off,
   which sees the slices as views, takes the spine's mean. The spine's ring
   tree is not balanced against the slices'.
-- Flat hold at FF inside slices 2 and 6's ring node (8 paths, -2.6 ps),
-  which the slice alone passes (+7.7 ps at FF), and -1.1 ps at SS at
-  ``dsp7_msg[19]`` from an early-branch register.
+- Flat hold at FF inside slices 2 and 6's ring node (7 paths, -2.6 ps),
+  which the slice alone passes (+7.7 ps at FF), and -1.1 ps from
+  early-branch registers at ``dsp5_msg[32]`` at FF and ``dsp7_msg[19]`` at
+  SS. The same endpoints miss in the ``shift`` mode.
 - The early branch: 257.6 to 406.2 ps flat against 360 ps; its north
   registers balance at 361.1 ps before any delay is added.
 - A ``make signoff`` with the committed SDC builds the top again from its

@@ -33,7 +33,7 @@ prove-scan-inputs-bad:
 
 measure-bad:
 	@status=0; \
-	for item in flat_timing insertion cross_hold; do \
+	for item in flat_timing insertion cross_hold clock_pins; do \
 	    tests/measure_flat_bad.sh $$item || status=1; \
 	done; \
 	tests/measure_cells_bad.sh || status=1; \

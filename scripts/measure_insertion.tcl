@@ -88,51 +88,135 @@ foreach group {early_output sram} {
   puts [format "FIGURE %s_latency_most_ps %.1f" $group [tcl::mathfunc::max {*}$values]]
   puts [format "FIGURE %s_offset_ps %.1f" $group [expr {[mean $balanced] - [mean $values]}]]
 }
-if {[dict exists $latencies ring_clk]} {
-  set ring {}
-  dict for {pin corners} [dict get $latencies ring_clk] {
-    lappend ring [sta::time_sta_ui [lindex [dict values $corners] 0]]
-  }
-  puts [format "FIGURE ring_clk_insertion_ps %.1f" [tcl::mathfunc::max {*}$ring]]
-  puts [format "FIGURE ring_clk_skew_ps %.1f" [spread $ring]]
-}
 
 # ------------------------------------------------------------------------------
-# Tap arrivals
+# Ring clock over both levels
 # ------------------------------------------------------------------------------
-# A tap is a hierarchical pin and has no arrival of its own. It takes the
-# earliest arrival at the loads of the slice's clk net, next to the pin.
-set taps {}
-foreach instance $instances {
+if {![dict exists $latencies ring_clk]} {
+  fail "insertion $mode $corner: ring_clk reaches no register, or clocks are ideal"
+}
+set ring_groups [dict create]
+dict for {pin corners} [dict get $latencies ring_clk] {
+  set instance [get_full_name [$pin instance]]
+  if {![regexp {^(u_slice\d+)/} $instance -> group]} {
+    set group spine
+  }
+  dict lappend ring_groups $group [sta::time_sta_ui [lindex [dict values $corners] 0]]
+}
+set ring {}
+set ring_slices {}
+foreach group [concat $instances spine] {
+  if {![dict exists $ring_groups $group]} {
+    fail "insertion $mode $corner: no register of $group on ring_clk"
+  }
+  set values [dict get $ring_groups $group]
+  lappend ring {*}$values
+  if {$group ne "spine"} {
+    lappend ring_slices {*}$values
+  }
+  puts [format "FIGURE ring_clk_registers_%s %d" $group [llength $values]]
+  puts [format "FIGURE ring_clk_mean_%s_ps %.1f" $group [mean $values]]
+}
+set ring_insertion [tcl::mathfunc::max {*}$ring]
+set ring_skew [spread $ring]
+puts [format "FIGURE ring_clk_insertion_ps %.1f" $ring_insertion]
+puts [format "FIGURE ring_clk_skew_ps %.1f" $ring_skew]
+puts [format "FIGURE ring_clk_spine_offset_ps %.1f" [expr {[mean $ring_slices] - [mean [dict get $ring_groups spine]]}]]
+
+# ------------------------------------------------------------------------------
+# Tap arrivals and transitions
+# ------------------------------------------------------------------------------
+# A tap is a hierarchical pin and has neither arrival nor slew of its own. It
+# takes the earliest arrival and the slowest transition at the loads of the
+# slice's clock net, next to the pin, so the transition includes the slice's
+# own wire from its pin to those loads.
+proc tap_figures {instance clock} {
+  global mode corner
   set arrivals {}
-  foreach pin [get_pins -quiet -of_objects [get_nets $instance/clk]] {
+  set slews {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $instance/$clock]] {
     if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} {
       continue
     }
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {[dict exists $found clk]} {
-      lappend arrivals [sta::time_sta_ui [lindex [dict values [dict get $found clk]] 0]]
+    if {[dict exists $found $clock]} {
+      lappend arrivals [sta::time_sta_ui [lindex [dict values [dict get $found $clock]] 0]]
+      lappend slews [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
     }
   }
   if {[llength $arrivals] == 0} {
-    fail "insertion $mode $corner: no clock arrival at the loads of $instance/clk"
+    fail "insertion $mode $corner: no $clock arrival at the loads of $instance/$clock"
   }
-  set tap [tcl::mathfunc::min {*}$arrivals]
-  lappend taps $tap
-  puts [format "FIGURE tap_arrival_%s_ps %.1f" $instance $tap]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$slews]]
 }
-set tap_spread [spread $taps]
-puts [format "FIGURE tap_spread_ps %.1f" $tap_spread]
+
+# The slice's clock pin transition budget, from its constraints
+set budget_file constraints/rqs_slice_func.sdc
+if {![regexp {\nset clock_pin_transition\s+([0-9.]+)} [read [open $budget_file]] -> clock_pin_budget]} {
+  fail "insertion $mode $corner: no clock_pin_transition in $budget_file"
+}
+
+set tap_spreads [dict create]
+set transitions {}
+foreach clock {clk ring_clk} {
+  set taps {}
+  set prefix [expr {$clock eq "clk" ? "" : "${clock}_"}]
+  foreach instance $instances {
+    lassign [tap_figures $instance $clock] tap slew
+    lappend taps $tap
+    lappend transitions $slew
+    puts [format "FIGURE %stap_arrival_%s_ps %.1f" $prefix $instance $tap]
+    puts [format "FIGURE clock_pin_transition_%s_%s_ps %.1f" $instance $clock $slew]
+  }
+  dict set tap_spreads $clock [spread $taps]
+  puts [format "FIGURE %stap_spread_ps %.1f" $prefix [spread $taps]]
+}
+set tap_spread [dict get $tap_spreads clk]
+set clock_pin_worst [tcl::mathfunc::max {*}$transitions]
+puts [format "FIGURE clock_pin_transition_worst_ps %.1f" $clock_pin_worst]
+puts [format "FIGURE clock_pin_transition_budget_ps %.1f" $clock_pin_budget]
+
+# ------------------------------------------------------------------------------
+# Early output branch
+# ------------------------------------------------------------------------------
+# Hold of the early outputs counts from the mean clock arrival, as the SDC
+# sets it. Their setup counts from the edge at the clk pin: the maximum
+# output delays are set again here without a reference pin, so that the
+# capture edge carries no clock latency.
+set early_latency [tcl::mathfunc::max {*}[dict get $groups early_output]]
+set early_hold [tcl::mathfunc::min {*}[lmap port $early_ports {get_property $port slack_min}]]
+set_output_delay -max 590 -clock clk [get_ports {dsp*_valid dsp*_msg*}]
+set_output_delay -max 470 -clock clk [get_ports cpl_ready]
+set_output_delay -max 530 -clock clk [get_ports ing_ready]
+set early_setup [tcl::mathfunc::min {*}[lmap port $early_ports {get_property $port slack_max}]]
+puts [format "FIGURE early_output_hold_slack_ps %.1f" $early_hold]
+puts [format "FIGURE early_output_setup_from_pin_slack_ps %.1f" $early_setup]
 
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
+# ring_clk takes the core clock's limits. The verdicts end with the core
+# clock's tap spread, which the shell script looks for.
 set failed $::annotation_failed
-foreach {item value limit} [list insertion $insertion 595 skew $skew 100 "tap spread" $tap_spread 20] {
+foreach {item value limit} [list \
+    "ring_clk insertion" $ring_insertion 595 \
+    "ring_clk skew" $ring_skew 100 \
+    "ring_clk tap spread" [dict get $tap_spreads ring_clk] 20 \
+    "clock pin transition" $clock_pin_worst $clock_pin_budget \
+    "early branch latency" $early_latency 360 \
+    "early output setup from the clk pin" [expr {-$early_setup}] 0 \
+    "early output hold" [expr {-$early_hold}] 0 \
+    insertion $insertion 595 \
+    skew $skew 100 \
+    "tap spread" $tap_spread 20] {
   set ok [expr {$value <= $limit}]
   if {!$ok} {
     set failed 1
   }
-  puts [format "%s  %s %s: %.1f ps (limit %d ps)" [expr {$ok ? "PASS" : "FAIL"}] $item $corner $value $limit]
+  if {[string match "early output *" $item]} {
+    puts [format "%s  %s %s: slack %.1f ps" [expr {$ok ? "PASS" : "FAIL"}] $item $corner [expr {-$value}]]
+  } else {
+    puts [format "%s  %s %s: %.1f ps (limit %g ps)" [expr {$ok ? "PASS" : "FAIL"}] $item $corner $value $limit]
+  }
 }
 exit $failed

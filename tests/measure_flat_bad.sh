@@ -2,18 +2,21 @@
 # ------------------------------------------------------------------------------
 # measure_flat_bad.sh : a flat measurement rejects doctored parasitics
 # ------------------------------------------------------------------------------
-# Usage: tests/measure_flat_bad.sh flat_timing|insertion|cross_hold
+# Usage: tests/measure_flat_bad.sh flat_timing|insertion|cross_hold|clock_pins
 # Runs at SS in func only. MEASURE_GOOD_REPORT names a report of the same
 # inputs to stand for the unchanged run, which is then skipped.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 item=${1:-}
+script=$item
 case $item in
     flat_timing) fault="slow_net u_slice0 stl_out_entry"; figure=setup_slack_func_SS_ps; worse=lower ;;
     insertion)   fault="late_tap u_slice5";               figure=tap_spread_ps;          worse=higher ;;
     cross_hold)  fault="late_tap u_slice4";               figure=cross_hold_worst_SS_ps; worse=lower ;;
-    *) echo "usage: $0 flat_timing|insertion|cross_hold"; exit 2 ;;
+    clock_pins)  fault="late_tap u_slice2";               figure=clock_pin_transition_worst_ps; worse=higher
+                 script=insertion ;;
+    *) echo "usage: $0 flat_timing|insertion|cross_hold|clock_pins"; exit 2 ;;
 esac
 
 work=${MEASURE_OUT:-build/measure}/bad/$item
@@ -33,7 +36,7 @@ figure_of() {
 # Unchanged inputs
 good_report=${MEASURE_GOOD_REPORT:-$work/good.log}
 if [ -z "${MEASURE_GOOD_REPORT:-}" ]; then
-    scripts/measure_$item.sh > "$good_report" 2>&1
+    scripts/measure_$script.sh > "$good_report" 2>&1
 fi
 good=$(figure_of "$good_report")
 if [ -z "$good" ]; then
@@ -41,7 +44,7 @@ if [ -z "$good" ]; then
     echo "$passed passed, 1 failed"
     exit 1
 fi
-if grep -q "^measure_$item: PASS" "$good_report"; then
+if grep -q "^measure_$script: PASS" "$good_report"; then
     echo "unchanged inputs: pass, $figure $good"
 else
     echo "unchanged inputs: fail too ($figure $good), so the test shows the fault moving the figure past the limit"
@@ -59,7 +62,7 @@ if ! python3 tests/measure_doctor_spef.py "$spef" "$work/top_doctored.spef" $fau
     exit 1
 fi
 MEASURE_OUT=$work/bad MEASURE_TOP_SPEF_SS=$work/top_doctored.spef MEASURE_TOP_NETLIST=$netlist \
-    scripts/measure_$item.sh > "$work/bad.log" 2>&1
+    scripts/measure_$script.sh > "$work/bad.log" 2>&1
 status=$?
 bad=$(figure_of "$work/bad.log")
 moved=$(python3 -c "import sys; good, bad = float('$good'), float('${bad:-nan}'); print(int(bad < good - 100 if '$worse' == 'lower' else bad > good + 100))")
@@ -77,7 +80,7 @@ if ! python3 tests/measure_doctor_spef.py "$spef" "$work/top_dropped.spef" drop_
     failed=$((failed + 1))
 else
     MEASURE_OUT=$work/dropped MEASURE_TOP_SPEF_SS=$work/top_dropped.spef MEASURE_TOP_NETLIST=$netlist \
-        scripts/measure_$item.sh > "$work/dropped.log" 2>&1
+        scripts/measure_$script.sh > "$work/dropped.log" 2>&1
     status=$?
     unannotated=$(sed -n 's/^FIGURE unannotated_drivers_func_SS \([0-9]*\).*/\1/p' "$work/dropped.log" | head -1)
     if [ "$status" -ne 0 ] && [ "${unannotated:-0}" -ge 1 ] && grep -q '^FAIL  parasitics func SS' "$work/dropped.log"; then
@@ -90,7 +93,7 @@ else
 fi
 
 # Missing parasitics
-if MEASURE_OUT=$work/missing MEASURE_TOP_SPEF_SS=$work/none.spef scripts/measure_$item.sh > "$work/missing.log" 2>&1; then
+if MEASURE_OUT=$work/missing MEASURE_TOP_SPEF_SS=$work/none.spef scripts/measure_$script.sh > "$work/missing.log" 2>&1; then
     echo "missing parasitics: passes, but must fail"
     failed=$((failed + 1))
 else

@@ -6,7 +6,6 @@ SLICE_BUILD    := build/rqs_slice
 SLICE_CONFIG   := flow/rqs_slice/config.mk
 SLICE_ORFS     := $(SLICE_BUILD)/orfs
 SLICE_NETLIST  := $(SLICE_ORFS)/results/asap7/rqs_slice/base/1_2_yosys.v
-SLICE_THREADS  := 8
 SLICE_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rqs_slice.json"))["files"]))')
 SLICE_COMMON   := flow/common/libraries.tcl flow/common/checks.tcl flow/common/reports.tcl
 SLICE_SDC      := constraints/rqs_slice_func.sdc constraints/rqs_slice_shift.sdc

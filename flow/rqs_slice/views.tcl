@@ -49,6 +49,15 @@ puts $report [format "mean flop arrival clk      %.1f ps" [mean_clock_arrival cl
 puts $report [format "mean flop arrival ring_clk %.1f ps" [mean_clock_arrival ring_clk]]
 close $report
 puts [read [open $build_dir/reports/final_$corner.rpt]]
+
+# Register count and mean clock latency by clock, from which the top finds
+# the mean clock arrival over both levels
+set clock_file [open $views/rqs_slice_${corner}_clocks.txt w]
+foreach clock {clk ring_clk} {
+  set registers [dict size [lindex [::clock_arrival::measure $clock] 1]]
+  puts $clock_file [format "%-8s %6d %8.2f" $clock $registers [mean_clock_arrival $clock]]
+}
+close $clock_file
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/reports/final_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/final_${corner}_hold.rpt
 report_clock_latency -digits 1 > $build_dir/reports/final_${corner}_latency.rpt
@@ -76,6 +85,14 @@ close $lib_file
 # repeaters and which sign-off checks at the slice pins. Clock pins keep the
 # library default; the clock slew limit covers them.
 set max_input_slew 60.0
+
+# The slice drives its outputs as sized for the SDC's load, while the top's
+# nets on them reached 23.7 fF (scan_out) in run T13. Each output of the
+# view carries that load as its max_capacitance, so the top's repair
+# buffers the longer nets next to the pin.
+if {![regexp {\nset_load\s+([0-9.]+)\s+\[all_outputs\]} [read [open $root_dir/constraints/rqs_slice_func.sdc]] -> max_output_load]} {
+  utl::error FLW 74 "views: no set_load on all outputs in the slice constraints"
+}
 set lib_file [open $views/rqs_slice_$corner.lib]
 set lib_text [read $lib_file]
 close $lib_file
@@ -88,6 +105,7 @@ if {![regexp {time_unit\s*:\s*"1ps"} $lib_text]} {
 set lib_lines {}
 set pin ""
 set limited 0
+set loaded 0
 set groups {}
 set group {}
 foreach line [split $lib_text \n] {
@@ -115,6 +133,10 @@ foreach line [split $lib_text \n] {
     lappend lib_lines "${indent}max_transition : $max_input_slew;"
     incr limited
   }
+  if {[regexp {^(\s*)direction : output;} $line -> indent]} {
+    lappend lib_lines "${indent}max_capacitance : $max_output_load;"
+    incr loaded
+  }
 }
 if {[llength $group] > 0 || [llength $groups] > 0} {
   utl::error FLW 56 "views: a timing group of the model did not close"
@@ -125,7 +147,10 @@ if {$limited < 200} {
 set lib_file [open $views/rqs_slice_$corner.lib w]
 puts -nonewline $lib_file [join $lib_lines \n]
 close $lib_file
-puts "Timing view: max_transition $max_input_slew ps on $limited data inputs"
+if {$loaded < 100} {
+  utl::error FLW 75 "views: only $loaded output pins found for a load limit"
+}
+puts "Timing view: max_transition $max_input_slew ps on $limited data inputs, max_capacitance $max_output_load fF on $loaded outputs"
 
 # Parasitics, netlist and abstract come from the slow session only
 if {$corner ne "slow"} {

@@ -26,37 +26,15 @@ set_wire_rc -clock -layer M7
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ------------------------------------------------------------------------------
-# Taps, rows and tree points
+# Clock ports
 # ------------------------------------------------------------------------------
-proc centre_of {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source $::env(TOP_FLOW)/htree.tcl
 
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
-lassign [centre_of [$clock_port getBBox]] tree_x pin_y
-
-# Slice taps by row, partners sharing a row
-set taps [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "rqs_slice"} {
-        continue
-    }
-    set tap [$inst findITerm clk]
-    lassign [centre_of [$tap getBBox]] x y
-    dict lappend taps $y $tap
-}
-set row_ys [lsort -integer [dict keys $taps]]
-if {[llength $row_ys] != 4 || [lsort -unique [lmap y $row_ys {llength [dict get $taps $y]}]] ne "2"} {
-    utl::error FLW 40 "cts: expected four rows of two slice taps, found [dict size $taps] rows"
-}
-
-# Branch points of the folded H-tree on the spine centre line
-set half_ys [list \
-    [expr {([lindex $row_ys 0] + [lindex $row_ys 1]) / 2}] \
-    [expr {([lindex $row_ys 2] + [lindex $row_ys 3]) / 2}]]
-set centre_y [expr {([lindex $half_ys 0] + [lindex $half_ys 1]) / 2}]
-set die_top  [[$block getDieArea] yMax]
+set ring_port  [$block findBTerm ring_clk]
+set ring_net   [$ring_port getNet]
+set die_top    [[$block getDieArea] yMax]
 
 # ------------------------------------------------------------------------------
 # Sinks of clk
@@ -90,6 +68,15 @@ proc capture_gate {inst} {
     return 0
 }
 
+# Rows of the clk taps, for the spine sinks
+set tap_rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rqs_slice"} {
+        dict set tap_rows [lindex [centre_of [[$inst findITerm clk] getBBox]] 1] 1
+    }
+}
+set row_ys [lsort -integer [dict keys $tap_rows]]
+
 set row_sinks [dict create]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -111,74 +98,83 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # ------------------------------------------------------------------------------
-# H-tree
+# H-tree of clk
 # ------------------------------------------------------------------------------
-# A buffer at a point of the tree, NAME_driver, driving a new net NAME.
-# Verilog keeps instances and nets in one name space, so the two differ.
-proc tree_buffer {name master x y input_net} {
-    set block [ord::get_db_block]
-    set cell  [[ord::get_db] findMaster $master]
-    set inst  [odb::dbInst_create $block $cell ${name}_driver]
-    set x_low [expr {$x - [$cell getWidth] / 2}]
-    set y_low [expr {$y - [$cell getHeight] / 2}]
-    $inst setLocation $x_low $y_low
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input_net
-    set output_net [odb::dbNet_create $block $name]
-    $output_net setSigType CLOCK
-    [$inst findITerm Y] connect $output_net
-    return $output_net
-}
-
-proc move_sinks {iterms net} {
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-
-set trunk_cell BUFx24_ASAP7_75t_L
-set leaf_cell  BUFx12f_ASAP7_75t_L
-set root_y     [expr {$pin_y + 2000}]
-
-# Trunk on M7 from the pin to the die centre, with one repeater halfway
-set trunk  [tree_buffer clk_trunk_0 $trunk_cell $tree_x $root_y $clock_net]
-set trunk  [tree_buffer clk_trunk_1 $trunk_cell $tree_x [expr {($root_y + $centre_y) / 2}] $trunk]
-set centre [tree_buffer clk_centre $trunk_cell $tree_x $centre_y $trunk]
-
-# Two levels of vertical bars to the row centres. Each row end drives the
-# crossbar to the partner taps and the spine's row driver, which feeds one
-# leaf driver for the clock gates and one for the other registers. The
-# delay that balances the spine to the slices goes mostly in front of the
-# row driver, on the path that both leaves share, so that the 5% derate
-# on their separate paths stays small for hold.
-set tree_nets [list $clock_net [$block findNet clk_trunk_0] [$block findNet clk_trunk_1] $centre]
+# Each row end drives the crossbar to the partner taps and the spine's row
+# driver, which feeds one leaf driver for the clock gates and one for the
+# other registers. The delay that balances the spine to the slices goes
+# mostly in front of the row driver, on the path that both leaves share, so
+# that the 5% derate on their separate paths stays small for hold.
+set core_tree [htree_build clk clk clk]
+set tree_nets [dict get $core_tree nets]
+set tree_x    [dict get $core_tree tree_x]
+set root_y    [dict get $core_tree root_y]
+set centre_y  [dict get $core_tree centre_y]
+set row_ys    [dict get $core_tree row_ys]
+set leaf_cell $htree_cross_cell
 set leaf_nets {}
-foreach half {0 1} {
-    set half_net [tree_buffer clk_half_$half $trunk_cell $tree_x [lindex $half_ys $half] $centre]
-    lappend tree_nets $half_net
-    foreach row [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
-        set y [lindex $row_ys $row]
-        set cross_net [tree_buffer clk_cross_$row $leaf_cell $tree_x $y $half_net]
-        move_sinks [dict get $taps $y] $cross_net
-        lappend tree_nets $cross_net
+dict for {row half_net} [dict get $core_tree row_halves] {
+    set y [lindex $row_ys $row]
+    set spine_net [tree_buffer clk_spine_$row $leaf_cell $tree_x $y $half_net]
+    lappend tree_nets $spine_net
+    foreach kind {gates flops} {
+        set leaf_net [tree_buffer clk_spine_${kind}_$row $leaf_cell $tree_x $y $spine_net]
+        move_sinks [dict get $row_sinks "$row $kind"] $leaf_net
+        lappend leaf_nets $leaf_net
+    }
 
-        set spine_net [tree_buffer clk_spine_$row $leaf_cell $tree_x $y $half_net]
-        lappend tree_nets $spine_net
-        foreach kind {gates flops} {
-            set leaf_net [tree_buffer clk_spine_${kind}_$row $leaf_cell $tree_x $y $spine_net]
-            move_sinks [dict get $row_sinks "$row $kind"] $leaf_net
-            lappend leaf_nets $leaf_net
-        }
+    # The capture leaf branches off before the row driver, so that the
+    # delay added there for the other spine registers does not reach it
+    if {[dict exists $row_sinks "$row capture"]} {
+        set leaf_net [tree_buffer clk_spine_capture_$row $leaf_cell $tree_x $y $half_net]
+        move_sinks [dict get $row_sinks "$row capture"] $leaf_net
+        lappend leaf_nets $leaf_net
+    }
+}
 
-        # The capture leaf branches off before the row driver, so that the
-        # delay added there for the other spine registers does not reach it
-        if {[dict exists $row_sinks "$row capture"]} {
-            set leaf_net [tree_buffer clk_spine_capture_$row $leaf_cell $tree_x $y $half_net]
-            move_sinks [dict get $row_sinks "$row capture"] $leaf_net
-            lappend leaf_nets $leaf_net
+# ------------------------------------------------------------------------------
+# H-tree of ring_clk
+# ------------------------------------------------------------------------------
+# The ring taps get the same tree from the ring_clk pin beside clk. The CTS
+# tree of run T13 reached them over leaf wires of up to 280 ps of transition
+# at SS, 133 ps apart, and clocked the spine's ring registers 90 ps ahead of
+# the slices' ring registers. The ring runs up and down the spine, so the
+# spine's ring registers take a leaf at the row nearest each, gates and
+# registers apart as on clk, and are balanced to the slices' ring registers
+# below. The sinks are taken before the tree's trunk joins the pin's net.
+set ring_row_ys {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rqs_slice"} {
+        lappend ring_row_ys [lindex [centre_of [[$inst findITerm ring_clk] getBBox]] 1]
+    }
+}
+set ring_row_ys [lsort -integer -unique $ring_row_ys]
+
+set ring_sinks [dict create]
+foreach iterm [$ring_net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "rqs_slice"} {
+        continue
+    }
+    set y [lindex [centre_of [[$iterm getInst] getBBox]] 1]
+    set row 0
+    for {set index 1} {$index < 4} {incr index} {
+        if {abs($y - [lindex $ring_row_ys $index]) < abs($y - [lindex $ring_row_ys $row])} {
+            set row $index
         }
     }
+    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "flops"}]
+    dict lappend ring_sinks "$row $kind" $iterm
+}
+set ring_tree [htree_build clk_ring ring_clk ring_clk BUFx16f_ASAP7_75t_L]
+lappend tree_nets {*}[dict get $ring_tree nets]
+set ring_row_ys [dict get $ring_tree row_ys]
+
+dict for {key iterms} $ring_sinks {
+    lassign $key row kind
+    set leaf_net [tree_buffer clk_ring_spine_${kind}_$row $leaf_cell [dict get $ring_tree tree_x] \
+        [lindex $ring_row_ys $row] [dict get [dict get $ring_tree row_halves] $row]]
+    move_sinks $iterms $leaf_net
+    lappend leaf_nets $leaf_net
 }
 
 # ------------------------------------------------------------------------------
@@ -266,11 +262,21 @@ dict for {key iterms} $row_sinks {
 # crossbars keep single spacing on M7: where they drop to a slice tap next
 # to an M7 supply strap, the router left two spacing markers against the
 # doubled rule in runs T6 and T7 (52 nm, which the deck allows).
+# The early line takes double width as well: at single width its 123 um
+# stages took 50 ps each at SS in run T13, mostly in the wire.
 create_ndr -name clock_tree -spacing {*2}
 create_ndr -name clock_cross -spacing {M2:M6 *2}
+create_ndr -name clock_early -spacing {*2} -width {*2}
 foreach net $tree_nets {
-    set rule [expr {[string match clk_cross_* [$net getName]] ? "clock_cross" : "clock_tree"}]
-    assign_ndr -ndr $rule -net [$net getName]
+    set name [$net getName]
+    if {[string match clk*_cross_* $name]} {
+        set rule clock_cross
+    } elseif {[regexp {^clk_early_[0-9]+$} $name]} {
+        set rule clock_early
+    } else {
+        set rule clock_tree
+    }
+    assign_ndr -ndr $rule -net $name
 }
 
 # ------------------------------------------------------------------------------
@@ -320,20 +326,21 @@ proc net_sinks {nets} {
     return $sinks
 }
 
+set ring_cts_nets {}
 foreach net $leaf_nets {
     set sinks [net_sinks [list $net]]
     dict set groups [$net getName] [register_pins $sinks]
-    lappend cts_nets $net {*}[gated_nets $sinks]
+    if {[string match clk_ring_* [$net getName]]} {
+        lappend ring_cts_nets $net {*}[gated_nets $sinks]
+    } else {
+        lappend cts_nets $net {*}[gated_nets $sinks]
+    }
 }
 
 # The early north group is balanced in front of its last chain buffer
 set sinks [net_sinks $north_nets]
 dict set groups [$north_net getName] [register_pins $sinks]
 lappend cts_nets {*}[gated_nets $sinks]
-
-# ring_clk gets an ordinary tree from its pin
-set ring_net [[$block findBTerm ring_clk] getNet]
-lappend cts_nets $ring_net {*}[gated_nets [$ring_net getITerms]]
 
 # ------------------------------------------------------------------------------
 # Legalization of the tree buffers
@@ -354,7 +361,7 @@ foreach net $tree_nets {
 # and leaves the scripted tree as it is
 estimate_parasitics -placement
 clock_tree_synthesis \
-    -clk_nets [join [lmap net $cts_nets {$net getName}] " "] \
+    -clk_nets [join [lmap net [concat $cts_nets $ring_cts_nets] {$net getName}] " "] \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable \
@@ -498,12 +505,13 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Balance
 # ------------------------------------------------------------------------------
-# The slice's own insertion is the max_clock_tree_path of its clk pin in the
-# slow view
-proc slice_insertion {lib_file} {
+# The slice's own insertion is the max_clock_tree_path (latest register) or
+# min_clock_tree_path (earliest) of a clock pin in the slow view
+proc slice_insertion {lib_file pin kind} {
     set text [read [open $lib_file]]
-    if {![regexp {pin\("clk"\).*?max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-        utl::error FLW 41 "cts: no max_clock_tree_path on clk in $lib_file"
+    set pattern [format {pin\("%s"\).*?%s_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $pin $kind]
+    if {![regexp $pattern $text -> value]} {
+        utl::error FLW 41 "cts: no ${kind}_clock_tree_path on $pin in $lib_file"
     }
     return $value
 }
@@ -520,13 +528,20 @@ proc mean_arrival {names} {
     return [expr {$total / [llength $names]}]
 }
 
-set insertion [slice_insertion $views/rqs_slice_slow.lib]
-set tap_pins  [lmap iterm [concat {*}[dict values $taps]] {string cat [[$iterm getInst] getName] /clk}]
+set insertion [slice_insertion $views/rqs_slice_slow.lib clk max]
+set tap_pins  [htree_tap_names $core_tree]
 set tap_mean  [mean_arrival $tap_pins]
 
-# Spine registers land where the slices' flops do; the early branch stays
-# under 360 ps with room for repair
-set early_target 320.0
+# The spine's ring registers go to the middle of the slices' ring registers
+set ring_insertion [expr {([slice_insertion $views/rqs_slice_slow.lib ring_clk max] +
+    [slice_insertion $views/rqs_slice_slow.lib ring_clk min]) / 2}]
+set ring_tap_pins [htree_tap_names $ring_tree]
+set ring_tap_mean [mean_arrival $ring_tap_pins]
+
+# Spine registers land where the slices' flops do. The early branch stays
+# under 360 ps with room for repair, and as late as that allows, because
+# its output ports must also meet hold against the mean clock arrival.
+set early_target 330.0
 
 # The slice's max_clock_tree_path is its latest flop, and its dispatch
 # registers are clocked about 30 ps (SS) before that: in run T7 the slice to
@@ -539,6 +554,8 @@ set targets [dict create]
 foreach name [dict keys $groups] {
     if {[string match clk_early_* $name]} {
         dict set targets $name $early_target
+    } elseif {[string match clk_ring_spine_* $name]} {
+        dict set targets $name [expr {$ring_tap_mean + $ring_insertion}]
     } elseif {[string match clk_spine_capture_* $name]} {
         dict set targets $name [expr {$tap_mean + $insertion - $capture_offset}]
     } else {
@@ -546,6 +563,8 @@ foreach name [dict keys $groups] {
     }
 }
 puts [format "cts: taps at %.1f ps, slice insertion %.1f ps, spine target %.1f ps" $tap_mean $insertion [expr {$tap_mean + $insertion}]]
+puts [format "cts: ring taps at %.1f ps, slice ring insertion %.1f ps, spine ring target %.1f ps" \
+    $ring_tap_mean $ring_insertion [expr {$ring_tap_mean + $ring_insertion}]]
 
 # Delay buffers go in front of a leaf driver, in rounds, each buffer
 # counted at 25 ps so that no group overshoots its target
@@ -576,7 +595,7 @@ proc balance {names} {
                 set count 1
             }
             if {$count > 0} {
-                regsub {_gates_} $name {_} driver
+                regsub {^clk_spine_gates_} $name {clk_spine_} driver
                 add_delay [$block findInst ${driver}_driver] $count
                 incr added $count
             }
@@ -632,6 +651,8 @@ read_constraints constraints/rqs_top_func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+source $::env(TOP_FLOW)/port_hold.tcl
+tighten_port_hold $views
 
 # ------------------------------------------------------------------------------
 # Repair, slow and fast corners
@@ -670,14 +691,18 @@ dict for {name pins} $groups {
     puts $tree_report [format "%-24s %9d %9.1f %9.1f %9.1f" $name [llength $values] \
         [lindex $values 0] [mean_arrival $pins] [lindex $values end]]
 }
-set tap_values [lsort -real [lmap pin $tap_pins {get_property [sta::find_pin $pin] arrival_max_rise}]]
-puts $tree_report ""
-foreach pin $tap_pins {
-    puts $tree_report [format "tap %-20s %9.1f" $pin [get_property [sta::find_pin $pin] arrival_max_rise]]
+foreach {label pins view_insertion} [list clk $tap_pins $insertion ring_clk $ring_tap_pins $ring_insertion] {
+    set tap_values [lsort -real [lmap pin $pins {get_property [sta::find_pin $pin] arrival_max_rise}]]
+    puts $tree_report ""
+    foreach pin $pins {
+        set tap [sta::find_pin $pin]
+        puts $tree_report [format "tap %-20s %9.1f ps, transition %5.1f ps" $pin \
+            [get_property $tap arrival_max_rise] [get_property $tap slew_max_rise]]
+    }
+    puts $tree_report [format "%-28s %9.1f ps" "$label tap spread" [expr {[lindex $tap_values end] - [lindex $tap_values 0]}]]
+    puts $tree_report [format "%-28s %9.1f ps" "$label slice insertion (view)" $view_insertion]
+    puts $tree_report [format "%-28s %9.1f ps" "$label pin to slice register" [expr {[lindex $tap_values end] + $view_insertion}]]
 }
-puts $tree_report [format "%-28s %9.1f ps" "tap spread" [expr {[lindex $tap_values end] - [lindex $tap_values 0]}]]
-puts $tree_report [format "%-28s %9.1f ps" "slice insertion (view)" $insertion]
-puts $tree_report [format "%-28s %9.1f ps" "pin to slice flop" [expr {[lindex $tap_values end] + $insertion}]]
 close $tree_report
 puts [read [open $reports/cts_tree.rpt]]
 

@@ -44,6 +44,8 @@ remove_fillers
 foreach corner [sta::scenes] {
     read_spef -corner $corner $build/route.spef
 }
+source $::env(TOP_FLOW)/port_hold.tcl
+tighten_port_hold $views
 
 proc eco_slacks {label} {
     foreach corner {slow fast} {

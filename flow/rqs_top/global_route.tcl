@@ -48,6 +48,8 @@ global_route \
 # Repair on the global route
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
+source $::env(TOP_FLOW)/port_hold.tcl
+tighten_port_hold $views
 foreach corner {slow fast} {
     puts "route: $corner corner, global route"
     report_checks -path_delay max -corner $corner -format end

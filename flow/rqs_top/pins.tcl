@@ -15,7 +15,7 @@ proc edge_window {edge from to} {
 }
 
 # ------------------------------------------------------------------------------
-# Clock root
+# Clock roots
 # ------------------------------------------------------------------------------
 # The clock trunk climbs the spine centre on M7 from this pin. The location
 # is the pin's centre, so it stands half its length inside the die edge.
@@ -23,12 +23,19 @@ set track_pitch 0.064
 set clock_x [expr {round(($centre - 0.016) / $track_pitch) * $track_pitch + 0.016}]
 place_pin -pin_name clk -layer M7 -location [list $clock_x 0.2] -pin_size {0.032 0.4}
 
+# The ring_clk tree climbs beside it, 2 um to the west. Fixed there by
+# place_pin, the pin made the pin placer put cpl_msg[0] outside its window
+# (PPL-0107), so it gets a window of its own.
+set ring_clock_x [expr {$clock_x - 2.0}]
+set_io_pin_constraint -region [edge_window bottom [expr {$ring_clock_x - 0.5}] [expr {$ring_clock_x + 0.5}]] \
+    -pin_names ring_clk
+
 # ------------------------------------------------------------------------------
 # South edge
 # ------------------------------------------------------------------------------
 set south_spine [edge_window bottom [expr {$spine_left + 1}] [expr {$spine_right - 1}]]
 
-set_io_pin_constraint -region $south_spine -pin_names {ring_clk rst_n ring_rst_n scan_en}
+set_io_pin_constraint -region $south_spine -pin_names {rst_n ring_rst_n scan_en}
 set_io_pin_constraint -region $south_spine -pin_names [get_ports {ing_valid ing_ready ing_desc[*]}]
 set_io_pin_constraint -region $south_spine -pin_names [get_ports {ring_in_* ring_out_*}]
 

@@ -56,6 +56,42 @@ global_placement -skip_io -density 0.6
 source $::env(TOP_FLOW)/pins.tcl
 check_pins_placed $block
 
+# ------------------------------------------------------------------------------
+# Egress output fence
+# ------------------------------------------------------------------------------
+# The dispatch output registers, cpl_ready and their clock gates are fenced
+# at the north end of the spine, next to their pins, for global placement.
+# Placed freely in run T13 they spread 270 um down the spine towards the
+# dispatch FIFOs, so the early branch reached them through long gated trees
+# (406 ps at SS against 360) and their outputs through long wires
+# (dsp1_msg[0] 723 ps after the clk edge against 551). A band of 3 um stays
+# free for the port buffers. The pins are placed before the fence, since
+# with it the pin placer broke its own window for cpl_msg[0] (PPL-0107). The
+# fence is removed once the cells are legal, so that the clock and repair
+# buffers of these registers can join them.
+set die_box     [$block getDieArea]
+set spine_left  [[[$block findInst u_slice0] getBBox] xMax]
+set spine_right [[[$block findInst u_slice4] getBBox] xMin]
+set fence_cells [early_port_cells $block {^(dsp[0-7]_valid|dsp[0-7]_msg\[|cpl_ready$)}]
+set fence_area  0.0
+foreach inst $fence_cells {
+    set master [$inst getMaster]
+    set fence_area [expr {$fence_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set fence_width  [expr {$spine_right - $spine_left - [ord::microns_to_dbu 2]}]
+set fence_height [expr {max([ord::microns_to_dbu 10], int($fence_area / 0.45 / $fence_width))}]
+set fence_top    [expr {[$die_box yMax] - [ord::microns_to_dbu [expr {1.08 + 3.0}]]}]
+set fence_region [odb::dbRegion_create $block egress_outputs]
+$fence_region setRegionType EXCLUSIVE
+odb::dbBox_create $fence_region [expr {$spine_left + [ord::microns_to_dbu 1]}] [expr {$fence_top - $fence_height}] \
+    [expr {$spine_right - [ord::microns_to_dbu 1]}] $fence_top
+set fence_group [odb::dbGroup_create $fence_region egress_outputs]
+foreach inst $fence_cells {
+    $fence_group addInst $inst
+}
+puts [format "place: %d egress output cells fenced in %.1f x %.1f um" [llength $fence_cells] \
+    [ord::dbu_to_microns $fence_width] [ord::dbu_to_microns $fence_height]]
+
 global_placement -timing_driven -density 0.6
 
 # ------------------------------------------------------------------------------
@@ -99,6 +135,9 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+odb::dbGroup_destroy $fence_group
+odb::dbRegion_destroy $fence_region
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -4,7 +4,6 @@
 
 TOP_BUILD   := build/rqs_top
 TOP_FLOW    := flow/rqs_top
-TOP_THREADS ?= 4
 SLICE_VIEWS ?= build/rqs_slice/views
 
 # ------------------------------------------------------------------------------
@@ -111,6 +110,14 @@ top-scan-flush: top-place
 top-scan-flush-final: top-final
 	scripts/scan_flush.sh --stub build/rqs_slice/views/rqs_slice.v rqs_top $(TOP_BUILD)/final.v $(TOP_BUILD)/reports/scan_chains.rpt
 
+# The core clock's H-tree alone on the placed top: each tap's arrival at SS
+# and their spread, in reports/htree.rpt. The database is not written.
+.PHONY: top-htree
+top-htree: top-place
+	mkdir -p $(TOP_LOGS)
+	bash -c 'set -o pipefail; TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) SLICE_VIEWS=$(SLICE_VIEWS) \
+	    openroad -threads $(TOP_THREADS) -no_init -exit $(TOP_FLOW)/htree_alone.tcl 2>&1 | tee $(TOP_LOGS)/htree.log'
+
 # First global route, for the congestion of the spine's vertical buses
 top-route-estimate: top-place
 	$(call top_stage,route_estimate,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/route_estimate.tcl $(TOP_FLOW)/congestion_picture.tcl)
@@ -120,14 +127,15 @@ top-route-estimate: top-place
 # ------------------------------------------------------------------------------
 export SLICE_VIEWS
 
-TOP_VIEW_LIBS := $(SLICE_VIEWS)/rqs_slice_slow.lib $(SLICE_VIEWS)/rqs_slice_fast.lib
+TOP_VIEW_LIBS := $(SLICE_VIEWS)/rqs_slice_slow.lib $(SLICE_VIEWS)/rqs_slice_fast.lib \
+    $(SLICE_VIEWS)/rqs_slice_slow_clocks.txt $(SLICE_VIEWS)/rqs_slice_fast_clocks.txt
 
 .PHONY: top-cts top-route top-final top-eco top-gds
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/early_branch.tcl $(TOP_FLOW)/corners.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl $(TOP_VIEW_LIBS))
+	$(call top_stage,cts,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/early_branch.tcl $(TOP_FLOW)/corners.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl $(TOP_VIEW_LIBS))
 
 top-route: top-cts
-	$(call top_stage,global_route,$(TOP_BUILD)/cts.stamp $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl constraints/rqs_top_func.sdc $(TOP_FLOW)/congestion_picture.tcl $(TOP_VIEW_LIBS))
+	$(call top_stage,global_route,$(TOP_BUILD)/cts.stamp $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl constraints/rqs_top_func.sdc $(TOP_FLOW)/congestion_picture.tcl $(TOP_VIEW_LIBS))
 	$(call top_stage,detail_route,$(TOP_BUILD)/global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
 
 top-final: top-eco
@@ -136,7 +144,7 @@ top-final: top-eco
 
 # Closing repair of slew, setup and hold on the routed top (eco.tcl)
 top-eco: top-route
-	$(call top_stage,eco,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
+	$(call top_stage,eco,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
 
 # The slice's GDS is merged in. The SRAM views have no layout, so their
 # cells stay empty.

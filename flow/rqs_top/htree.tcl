@@ -1,0 +1,124 @@
+# ==============================================================================
+# htree.tcl : folded H-tree from a south clock pin to the slice taps
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Parameters
+# ------------------------------------------------------------------------------
+# The trunk and the vertical bars run on M7 up the spine centre line, the row
+# crossbars on M6 to the two partner taps. The branch points are found from
+# the taps: four rows of two, the bars at the midpoints between rows 0 and 1
+# and rows 2 and 3, and the centre between those.
+set htree_trunk_cell   BUFx24_ASAP7_75t_L
+set htree_cross_cell   BUFx12f_ASAP7_75t_L
+set htree_root_offset  2.0
+set htree_trunk_layers {M6 M7}
+set htree_rows         4
+
+# ------------------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------------------
+proc centre_of {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A buffer at a point of the tree, NAME_driver, driving a new net NAME.
+# Verilog keeps instances and nets in one name space, so the two differ.
+proc tree_buffer {name master x y input_net} {
+    set block [ord::get_db_block]
+    set cell  [[ord::get_db] findMaster $master]
+    set inst  [odb::dbInst_create $block $cell ${name}_driver]
+    set x_low [expr {$x - [$cell getWidth] / 2}]
+    set y_low [expr {$y - [$cell getHeight] / 2}]
+    $inst setLocation $x_low $y_low
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block $name]
+    $output_net setSigType CLOCK
+    [$inst findITerm Y] connect $output_net
+    return $output_net
+}
+
+proc move_sinks {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+# Builds the tree of one clock port to the slices' pins named tap_pin, with
+# net and instance names that start with prefix, and optionally another
+# crossbar cell. Returns a dict: the tree
+# nets in order from the root, the half-bar net of each row, the tap pins by
+# row, and the rows' and branch points' y coordinates.
+proc htree_build {prefix port_name tap_pin {cross_cell ""}} {
+    global htree_trunk_cell htree_cross_cell htree_root_offset htree_rows
+    if {$cross_cell eq ""} {
+        set cross_cell $htree_cross_cell
+    }
+    set block [ord::get_db_block]
+    set port  [$block findBTerm $port_name]
+    set root  [$port getNet]
+    lassign [centre_of [$port getBBox]] tree_x pin_y
+
+    # Taps by row, partners sharing a row
+    set taps [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "rqs_slice"} {
+            continue
+        }
+        set tap [$inst findITerm $tap_pin]
+        lassign [centre_of [$tap getBBox]] x y
+        dict lappend taps $y $tap
+    }
+    set row_ys [lsort -integer [dict keys $taps]]
+    if {[llength $row_ys] != $htree_rows || [lsort -unique [lmap y $row_ys {llength [dict get $taps $y]}]] ne "2"} {
+        utl::error FLW 40 "htree: expected $htree_rows rows of two $tap_pin taps, found [dict size $taps] rows"
+    }
+
+    # Branch points on the trunk's line
+    set half_ys [list \
+        [expr {([lindex $row_ys 0] + [lindex $row_ys 1]) / 2}] \
+        [expr {([lindex $row_ys 2] + [lindex $row_ys 3]) / 2}]]
+    set centre_y [expr {([lindex $half_ys 0] + [lindex $half_ys 1]) / 2}]
+    set root_y   [expr {$pin_y + [ord::microns_to_dbu $htree_root_offset]}]
+
+    # Trunk from the pin to the centre, with one repeater halfway
+    set trunk_0 [tree_buffer ${prefix}_trunk_0 $htree_trunk_cell $tree_x $root_y $root]
+    set trunk_1 [tree_buffer ${prefix}_trunk_1 $htree_trunk_cell $tree_x [expr {($root_y + $centre_y) / 2}] $trunk_0]
+    set centre  [tree_buffer ${prefix}_centre $htree_trunk_cell $tree_x $centre_y $trunk_1]
+    set nets [list $root $trunk_0 $trunk_1 $centre]
+
+    # Bars to the row centres and crossbars to the taps
+    set row_halves [dict create]
+    set row_taps   [dict create]
+    foreach half {0 1} {
+        set half_net [tree_buffer ${prefix}_half_$half $htree_trunk_cell $tree_x [lindex $half_ys $half] $centre]
+        lappend nets $half_net
+        foreach row [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+            set y [lindex $row_ys $row]
+            set cross_net [tree_buffer ${prefix}_cross_$row $cross_cell $tree_x $y $half_net]
+            move_sinks [dict get $taps $y] $cross_net
+            lappend nets $cross_net
+            dict set row_halves $row $half_net
+            dict set row_taps $row [dict get $taps $y]
+        }
+    }
+
+    return [dict create nets $nets row_halves $row_halves row_taps $row_taps \
+        row_ys $row_ys half_ys $half_ys centre_y $centre_y tree_x $tree_x root_y $root_y]
+}
+
+# Tap pins of a built tree, by name
+proc htree_tap_names {tree} {
+    set names {}
+    dict for {row iterms} [dict get $tree row_taps] {
+        foreach iterm $iterms {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $names
+}
