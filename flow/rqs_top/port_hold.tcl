@@ -24,11 +24,17 @@ proc slice_clock_figures {views corner clock} {
     utl::error FLW 73 "port_hold: no $clock line in $file_name"
 }
 
-# Offset in ps of the flat mean from the top's mean, at each corner
+# Offset in ps of the flat mean from the top's reference register, at each
+# corner. The reference is the register nearest the top's mean at every
+# corner at once, which can stand well off the mean at one corner, because
+# the spine's registers gather in groups (run T13: a dispatch FIFO register
+# of a capture leaf, 25 ps ahead of the spine).
 proc port_hold_offsets {views clock} {
     set block [ord::get_db_block]
     lassign [::clock_arrival::measure $clock] name pins means
     set top_count [dict size $pins]
+    set reference [lindex [at_mean_arrival $clock] end]
+    set reference_times [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise] $name]
     set offsets [dict create]
     dict for {corner top_mean} $means {
         lassign [slice_clock_figures $views $corner $clock] slice_count slice_mean
@@ -45,9 +51,10 @@ proc port_hold_offsets {views clock} {
         }
         set top_ps  [sta::time_sta_ui $top_mean]
         set flat_ps [expr {($top_count * $top_ps + $slice_count * $tap_total) / ($top_count + $taps * $slice_count)}]
-        dict set offsets $corner [expr {$flat_ps - $top_ps}]
-        puts [format "port_hold: %s %s top mean %.1f ps over %d registers, flat mean %.1f ps, offset %.1f ps" \
-            $clock $corner $top_ps $top_count $flat_ps [expr {$flat_ps - $top_ps}]]
+        set reference_ps [sta::time_sta_ui [dict get $reference_times $corner]]
+        dict set offsets $corner [expr {$flat_ps - $reference_ps}]
+        puts [format "port_hold: %s %s top mean %.1f ps over %d registers, reference %.1f ps, flat mean %.1f ps, offset %.1f ps" \
+            $clock $corner $top_ps $top_count $reference_ps $flat_ps [expr {$flat_ps - $reference_ps}]]
     }
     return $offsets
 }
