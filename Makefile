@@ -41,6 +41,7 @@ help:
 -include scripts/measure.mk
 -include scripts/cross_report.mk
 -include scripts/handoff.mk
+-include scripts/budgets.mk
 
 # ------------------------------------------------------------------------------
 # Simulation

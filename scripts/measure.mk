@@ -13,7 +13,7 @@ export MEASURE_OUT MEASURE_THREADS MEASURE_CORNERS MEASURE_MODES
 # Every script runs, so that one miss does not hide the others' figures
 measure:
 	@status=0; \
-	for script in flat_timing insertion cross_hold; do \
+	for script in flat_timing insertion cross_hold budgets; do \
 	    scripts/measure_$$script.sh || status=1; \
 	done; \
 	for item in hold_buffers slvt; do \
