@@ -108,7 +108,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+detailed_placement -max_displacement {150 150}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -65,7 +65,11 @@ repair_design
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 # Hold keeps 10 ps in hand for the step from this estimate to extraction
 repair_timing -hold -hold_margin 10
-detailed_placement
+
+# Repeaters that repair puts on a wire across a slice need more than the
+# default reach of 27 um to find a row: in the first global route on the
+# egress fence five of them found none (DPL-0036)
+detailed_placement -max_displacement {150 150}
 global_route -end_incremental -allow_congestion
 
 # The reroute of the nets that the hold buffers touched can send long nets
@@ -76,7 +80,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
-detailed_placement
+detailed_placement -max_displacement {150 150}
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
