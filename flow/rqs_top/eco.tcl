@@ -1,184 +1,238 @@
 # ==============================================================================
 # eco.tcl : closing repair on the routed top
 # ==============================================================================
-# Repairs slew, setup and hold on the routed database, timed on the routed
-# slice's views with the route stage's parasitics. The cells that were there
-# stay in place, new and resized cells are legalised around them, and only
-# the nets whose pins changed are routed again, with the two clock crossbars
-# that the router left too close to a supply strap. It writes eco.odb,
-# eco.def, eco.v and eco.spef, which the final stage reads.
-#
-# The detailed router works over the whole design here, so the stage takes
-# about the time of a full detailed route.
 
-set build $::env(TOP_BUILD)
-set views $::env(SLICE_VIEWS)
+set build   $::env(TOP_BUILD)
+set views   $::env(SLICE_VIEWS)
+set reports $build/reports
 source $build/synth/objects/vars.tcl
 source $::env(TOP_FLOW)/../common/checks.tcl
 source $::env(TOP_FLOW)/../common/extraction.tcl
 source $::env(TOP_FLOW)/write_views.tcl
-
-read_db $build/route.odb
-set block [ord::get_db_block]
-
-source $::env(TOP_FLOW)/corners.tcl
-source $::env(TOP_FLOW)/route_setup.tcl
-set_routing_layers -signal M2-M7 -clock M5-M7
-
-set reports $build/reports
 file mkdir $reports
 
-# Hold is repaired to this margin, in ps. Sign-off read run T11's ECO
-# result 6 ps worse than the stage's own extraction on a scan input's hold
-# (-0.7 ps at FF against +5.3 ps), so the margin is 10 ps.
-set hold_margin 10
-
-# ------------------------------------------------------------------------------
-# Timing on the routed slice's views
-# ------------------------------------------------------------------------------
-# Fill goes first: removing cells after parasitics are set leaves the
-# estimator with stale nets, and repair then stops (EST-0104)
-# Extraction would drop the routed wires' patches from this database, so the
-# parasitics are those that the route stage extracted after writing it
-remove_fillers
-foreach corner [sta::scenes] {
-    read_spef -corner $corner $build/route.spef
-}
-source $::env(TOP_FLOW)/port_hold.tcl
-tighten_port_hold $views
-
 proc eco_slacks {label} {
+    set lines {}
     foreach corner {slow fast} {
-        set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
-        set hold  [sta::worst_slack_scene [sta::find_scene $corner] min]
-        puts [format "eco: %-22s %-4s setup %8.1f ps  hold %8.1f ps" $label $corner \
-            [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+        set scene [sta::find_scene $corner]
+        lappend lines [format "eco: %-14s %-4s setup %8.1f ps  hold %8.1f ps" $label $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+    puts [join $lines \n]
+    set summary [open $::reports/eco_slacks.rpt a]
+    puts $summary [join $lines \n]
+    close $summary
+}
+
+# ------------------------------------------------------------------------------
+# Sessions
+# ------------------------------------------------------------------------------
+# The repair and the detailed route each run in a session of their own, and
+# this one writes the views. At four threads the router alone peaked at
+# 11.1 GB on run T13's top, and in one session with the timer, the global
+# router and the repair it passed 12.5 GB.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
+if {$step eq "all"} {
+    set start_time [clock seconds]
+    file delete $reports/eco_slacks.rpt $reports/eco_drc.rpt
+    foreach part {repair route} {
+        exec env ECO_STEP=$part openroad -threads [thread_count] -no_init -exit [info script] \
+            >@ stdout 2>@ stderr
+        set end_time($part) [clock seconds]
     }
 }
-eco_slacks "before repair"
 
 # ------------------------------------------------------------------------------
-# Hold repair on the routed database
+# Repair
 # ------------------------------------------------------------------------------
-# The place and master of every cell before the repair
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+if {$step eq "repair"} {
+    read_db $build/route.odb
+    set block [ord::get_db_block]
 
-# The scan enable tree stays as built: the flow times shift paths with
-# scan_en free, and setup repair would resize the tree for paths that the
-# functional mode holds off
-set scan_nets [list [[$block findBTerm scan_en] getNet]]
-set scan_cells 0
-for {set index 0} {$index < [llength $scan_nets]} {incr index} {
-    set net [lindex $scan_nets $index]
-    $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-            incr scan_cells
-            lappend scan_nets [[$inst findITerm Y] getNet]
+    # Fill goes first: removing cells after parasitics are set leaves the
+    # estimator with stale nets, and repair then stops (EST-0104)
+    remove_fillers
+
+    # The parasitics are read ahead of the constraints. The SDC's port
+    # budgets take the register nearest the mean clock arrival as their
+    # reference pin, and with no parasitics loaded that choice fell on
+    # registers away from the extracted mean: on run T13's final database
+    # it put setup at SS 12 ps and output hold at FF 3 ps above sign-off's
+    # figures. route.spef is the route stage's extraction of route.odb, which
+    # a fresh extraction matched, and extracting here would drop the
+    # router's patches.
+    source $::env(TOP_FLOW)/corners.tcl
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner $build/route.spef
+    }
+    source $::env(TOP_FLOW)/route_setup.tcl
+    set_routing_layers -signal M2-M7 -clock M5-M7
+    source $::env(TOP_FLOW)/port_hold.tcl
+    tighten_port_hold $views
+    eco_slacks "before repair"
+
+    # Pins of each net
+    # A net whose pins were moved, resized, swapped or reconnected is routed
+    # again, held nets included, and every other wire stays. The form of run
+    # T10 compared pin names only and kept the wires of every dont-touch net,
+    # so a flop that the repair moved or resized could keep a scan enable
+    # wire ending where its pin had been, which fits that run's DRT-1231
+    # stop on a flop's SE pin.
+    proc net_pins {net} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+                [$inst getOrient] [[$inst getMaster] getName]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        return [lsort $pins]
+    }
+    set before_nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set before_nets [$net getName] [net_pins $net]
         }
     }
-}
-puts "eco: scan enable tree held, $scan_cells buffers and [llength $scan_nets] nets"
-
-global_route -start_incremental
-
-# The repaired nets are routed again, and in run T10's ECO one of the
-# sixteen ring_out_data nets from slice 7, repaired to 320 ps on the
-# extracted wires, came back at 405 ps on its new route: slew is repaired
-# with 20% to spare
-repair_design -slew_margin 20
-repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization 90 -verbose
-
-# Only the new and resized cells move: the cells that were there are locked
-# while the placer legalises them. Resized cells stay free, since a larger
-# cell locked in place overlaps its neighbour (run T10's ECO stopped in the
-# detailed router with DRT-1231 on a neighbour's pin).
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    set before_cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
-}
-detailed_placement -max_displacement {150 150}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Cells that the repair resized or that moved, and new cells
-set changed_cells 0
-set new_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_cells $name]} {
-        incr new_cells
-    } elseif {[dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        incr changed_cells
+    # The scan enable tree stays as built: the flow times shift paths with
+    # scan_en free, and setup repair would resize the tree for paths that the
+    # functional mode holds off
+    set scan_nets [list [[$block findBTerm scan_en] getNet]]
+    set scan_cells 0
+    for {set index 0} {$index < [llength $scan_nets]} {incr index} {
+        set net [lindex $scan_nets $index]
+        $net setDoNotTouch 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+                incr scan_cells
+                lappend scan_nets [[$inst findITerm Y] getNet]
+            }
+        }
     }
+    puts "eco: scan enable tree held, $scan_cells buffers and [llength $scan_nets] nets"
+
+    global_route -start_incremental
+
+    repair_design
+    repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
+
+    # Hold buffers only: cells of the routed top stay where they are
+    # The hold repair legalises its own buffers, and on run T13's top it
+    # moved nine routed cells to make room. Every cell that the setup repair
+    # left as it was is locked until the buffers are legalised; resized
+    # cells stay free, since a larger cell locked in place overlaps its
+    # neighbour (run T10's ECO stopped in the router with DRT-1231 on a
+    # neighbour's pin).
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
+    # Hold is repaired to this margin, in ps. Sign-off read run T11's ECO
+    # result 6 ps worse than the stage's own extraction on a scan input's
+    # hold (-0.7 ps at FF against +5.3 ps), so the margin is 10 ps.
+    set hold_margin 10
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization 90 -verbose
+
+    # Repeaters over a slice need more than the default reach of 27 um
+    detailed_placement -max_displacement {150 150}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set new_cells 0
+    set changed_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_cells $name]} {
+            incr new_cells
+        } elseif {[dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            incr changed_cells
+        }
+    }
+
+    # Nets to route again
+    # Kept nets that merely pass over a new cell keep their wires too. With
+    # those on M1 and M2 within 54 nm of a new cell routed again as well (170
+    # more nets on run T13's top), the first routing pass, which moves no
+    # kept wire, ended with 976 markers instead of 294.
+    set rerouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_pins $net]} {
+            continue
+        }
+        lappend rerouted $name
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+
+    puts "eco: $new_cells new cells, $changed_cells resized or moved cells, [llength $rerouted] nets to route again"
+    set routes [open $reports/eco_nets.rpt w]
+    puts $routes [join $rerouted \n]
+    close $routes
+
+    # The incremental router counts the kept wires' tracks as used and
+    # reports congestion where the new buffers crowd in (GRT-0116 on a trial
+    # ECO of run T3); the detailed router resolves the overflow, and its
+    # markers decide
+    global_route -end_incremental -allow_congestion
+
+    write_db $build/eco_placed.odb
+    exit
 }
 
-# Every signal net loses its wire and is routed again on its guides. With
-# the other wires kept, the router found no access point for one flop's scan
-# enable pin (DRT-1231) in four tries on run T10, with no new or changed
-# cell within 1 um of it; the route stage had reached that pin with no wire
-# yet drawn.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+if {$step eq "route"} {
+    read_db $build/eco_placed.odb
+    set_routing_layers -signal M2-M7 -clock M5-M7
+    detailed_route \
+        -output_drc $reports/eco_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    check_antennas -report_file $reports/eco_antenna.rpt
+    write_db $build/eco_routed.odb
+    exit
 }
-# The crossbars to slices 4 and 6 ended every route (runs T6, T7, T9, T10)
-# with an M7 jog 52 nm from the VSS strap over the slice's clk pin, also with
-# M5 open to clocks. They lose their double-spacing rule and are routed
-# again, so that the router can reach the pin from M5 or M6 at single
-# spacing.
-foreach name {clk_cross_0 clk_cross_2} {
-    set net [$block findNet $name]
-    $net setNonDefaultRule NULL
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: $new_cells new cells, $changed_cells resized or moved cells, $rerouted nets to route again"
-
-# The incremental router counts the kept wires' tracks as used and reports
-# congestion where the new buffers crowd in (GRT-0116 on a trial ECO of run
-# T3); the detailed router resolves the overflow, and its markers decide
-global_route -end_incremental -allow_congestion
-
-detailed_route \
-    -output_drc $reports/eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
-
-check_antennas -report_file $reports/eco_antenna.rpt
 
 # ------------------------------------------------------------------------------
 # Fill and final views
 # ------------------------------------------------------------------------------
+read_db $build/eco_routed.odb
+set block [ord::get_db_block]
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies $block
 
+# Extraction, then the constraints, as in the repair session
+source $::env(TOP_FLOW)/corners.tcl
 write_routed_views $build eco
+source $::env(TOP_FLOW)/route_setup.tcl
 eco_slacks "after repair"
 
 report_checks -path_delay max -group_path_count 5 -corner slow \
@@ -189,3 +243,37 @@ report_checks -path_delay min -group_path_count 5 -corner slow \
     -fields {slew cap fanout} -digits 1 > $reports/eco_hold_slow.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 report_design_area
+
+if {$step eq "all"} {
+    set end_time(views) [clock seconds]
+    puts [format "eco: run time %.1f min (repair %.1f, route %.1f, views %.1f)" \
+        [expr {($end_time(views) - $start_time) / 60.0}] \
+        [expr {($end_time(repair) - $start_time) / 60.0}] \
+        [expr {($end_time(route) - $end_time(repair)) / 60.0}] \
+        [expr {($end_time(views) - $end_time(route)) / 60.0}]]
+}
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+set drc [open $reports/eco_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $drc]]
+close $drc
+if {$markers > 0} {
+    utl::error FLW 80 "eco: $markers router markers remain (eco_drc.rpt)"
+}
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+        set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        if {$slack < 0} {
+            utl::error FLW 81 "eco: $side slack at the $corner corner is $slack ps after the repair"
+        }
+    }
+}
+set electrical [open $reports/eco_electrical.rpt]
+set violators [string trim [read $electrical]]
+close $electrical
+if {$violators ne ""} {
+    utl::error FLW 82 "eco: slew, capacitance or fanout violations after the repair (eco_electrical.rpt)"
+}

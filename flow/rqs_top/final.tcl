@@ -16,12 +16,15 @@ read_db $build/eco.odb
 set block [ord::get_db_block]
 
 source $::env(TOP_FLOW)/corners.tcl
-source $::env(TOP_FLOW)/route_setup.tcl
 
 set reports $build/reports
 file mkdir $reports
 
+# The parasitics come first: the port budgets pick their reference register
+# when the constraints are read, and read before the SPEF they picked one
+# that put run T13's setup at SS 12 ps above sign-off's
 write_routed_views $build final
+source $::env(TOP_FLOW)/route_setup.tcl
 
 set summary [open $reports/final_slacks.rpt w]
 foreach corner {slow fast} {
