@@ -996,7 +996,7 @@ flat) and the outputs ran long wires (``dsp1_msg[0]`` arrived 723.5 ps after
 the edge at the ``clk`` pin, against 551 ps). The dispatch output registers,
 ``cpl_ready`` and their clock gates are therefore fenced at the north end
 of the spine for global placement, in a band of the spine's width sized at
-45% density, 3 um inside the pin row. The branch is balanced to 330 ps at
+45% density, 3 um inside the pin row. The branch is balanced to 340 ps at
 the tree stage, with delay added.
 
 Sign-off counts the port budgets from the mean clock arrival at the

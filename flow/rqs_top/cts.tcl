@@ -546,7 +546,7 @@ set ring_tap_mean [mean_arrival $ring_tap_pins]
 # Spine registers land where the slices' flops do. The early branch stays
 # under 360 ps with room for repair, and as late as that allows, because
 # its output ports must also meet hold against the mean clock arrival.
-set early_target 330.0
+set early_target 340.0
 
 # The slice's max_clock_tree_path is its latest flop, and its dispatch
 # registers are clocked about 30 ps (SS) before that: in run T7 the slice to
@@ -667,7 +667,14 @@ tighten_port_hold $views
 # routing at up to 437 ps against 320
 repair_design -slew_margin 20
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
+# Hold repair may use the platform's delay cells, which its *xp* pattern
+# bars with the rest. The early outputs, fenced beside their pins, need
+# about 150 ps each at SS to reach the mean clock arrival, and took 2,673
+# BUFx2 cells in run T14, whose incremental route then stalled.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"

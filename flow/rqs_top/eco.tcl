@@ -147,7 +147,10 @@ if {$step eq "repair"} {
     # result 6 ps worse than the stage's own extraction on a scan input's
     # hold (-0.7 ps at FF against +5.3 ps), so the margin is 10 ps.
     set hold_margin 10
+    set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization 90 -verbose
+    set_dont_use $delay_cells
 
     # Repeaters over a slice need more than the default reach of 27 um
     detailed_placement -max_displacement {150 150}

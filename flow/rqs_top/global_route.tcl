@@ -64,7 +64,10 @@ global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 # Hold keeps 10 ps in hand for the step from this estimate to extraction
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
+set_dont_use $delay_cells
 
 # Repeaters that repair puts on a wire across a slice need more than the
 # default reach of 27 um to find a row: in the first global route on the
