@@ -29,7 +29,9 @@ read_spef -corner $corner $build_dir/extracted_$corner.spef
 set source_sdc [open $sdc_dir/rqs_slice_$mode.sdc]
 set plain_sdc  $work_dir/rqs_slice_${mode}_$corner.sdc
 set plain      [open $plain_sdc w]
-foreach line [split [read $source_sdc] \n] {
+# A command continued over lines is dropped whole
+set sdc_text [string map [list "\\\n" " "] [read $source_sdc]]
+foreach line [split $sdc_text \n] {
   if {![string match set_driving_cell* $line]} {
     puts $plain $line
   }

@@ -29,7 +29,9 @@ set die   [$block getDieArea]
 # clock pins take the budget's transition instead
 set source_sdc [open $root_dir/constraints/rqs_slice_func.sdc]
 set view_sdc   [open $views/rqs_slice_$corner.sdc w]
-foreach line [split [read $source_sdc] \n] {
+# A command continued over lines is dropped whole
+set sdc_text [string map [list "\\\n" " "] [read $source_sdc]]
+foreach line [split $sdc_text \n] {
   if {![string match set_driving_cell* $line]} {
     puts $view_sdc $line
   }

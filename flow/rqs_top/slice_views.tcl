@@ -101,7 +101,9 @@ read_liberty $lib_dir/fakeram7_256x32.lib
 # constraints are read without their set_driving_cell
 set source_sdc [open constraints/rqs_slice_func.sdc]
 set view_sdc   [open $views/rqs_slice_$corner.sdc w]
-foreach line [split [read $source_sdc] \n] {
+# A command continued over lines is dropped whole
+set sdc_text [string map [list "\\\n" " "] [read $source_sdc]]
+foreach line [split $sdc_text \n] {
     if {![string match set_driving_cell* $line]} {
         puts $view_sdc $line
     }
