@@ -262,11 +262,14 @@ dict for {key iterms} $row_sinks {
 # crossbars keep single spacing on M7: where they drop to a slice tap next
 # to an M7 supply strap, the router left two spacing markers against the
 # doubled rule in runs T6 and T7 (52 nm, which the deck allows).
-# The early line takes double width as well: at single width its 123 um
-# stages took 50 ps each at SS in run T13, mostly in the wire.
+# The early line takes double width on M6 and M7 as well: at single width
+# its 123 um stages took 50 ps each at SS in run T13, mostly in the wire.
+# Below M6 the wider wire only reaches pins, and there the router could not
+# clear its jogs (run T16: 10 Rect Only markers on the early nets at M2 to
+# M5 that no later iteration removed).
 create_ndr -name clock_tree -spacing {*2}
 create_ndr -name clock_cross -spacing {M2:M6 *2}
-create_ndr -name clock_early -spacing {*2} -width {*2}
+create_ndr -name clock_early -spacing {*2} -width {M6:M7 *2}
 foreach net $tree_nets {
     set name [$net getName]
     if {[string match clk*_cross_* $name]} {
