@@ -256,6 +256,9 @@ module rqs_tb;
   int          last_message  [NUM_SLICES];
   logic [31:0] expect_tag    [NUM_SLICES][$];
   int          expect_kind   [NUM_SLICES][$];
+  logic [31:0] given_tag     [NUM_SLICES][$];
+  bit          steals_expected;
+  int          steals_accounted;
 
   // Stall history for visibility bounds
   bit stall_risk [MAX_CYCLES];
@@ -510,6 +513,7 @@ module rqs_tb;
       requeue_next[k] = 0;
       expect_tag[k].delete();
       expect_kind[k].delete();
+      given_tag[k].delete();
     end
     for (int h = 0; h < 8; h++) begin
       remap[h] = h;
@@ -1045,6 +1049,84 @@ module rqs_tb;
   endfunction
 
   // ===========================================================================
+  // Expected messages
+  // ===========================================================================
+  function automatic int find_tag(input logic [31:0] list [$], input logic [31:0] tag);
+    foreach (list[n]) begin
+      if (list[n] == tag) begin
+        return n;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Where a run allows steals, the partner may take the entry that a slice
+  // would send next, as its best entry when it has no idle core. The partner
+  // then sends it, and the slice goes on with the entries behind it. Entries
+  // skipped at the own port must reach the partner's port before the phase
+  // ends, and a slice may send a partner's entry only after a cycle in which
+  // it could have asked for one.
+  function automatic void expect_taken(input int k, input logic [31:0] tag, input int kind);
+    int p;
+    int at;
+    p = partner(k);
+    if (expect_tag[k].size() > 0 && expect_tag[k][0] == tag) begin
+      if (expect_kind[k][0] != kind) begin
+        fail($sformatf("slice %0d sent tag %h kind %0d, expected kind %0d", k, tag, kind, expect_kind[k][0]));
+      end
+      void'(expect_tag[k].pop_front());
+      void'(expect_kind[k].pop_front());
+      return;
+    end
+    if (steals_expected) begin
+
+      // Taken from the partner
+      at = find_tag(given_tag[p], tag);
+      if (at < 0) begin
+        at = find_tag(expect_tag[p], tag);
+        if (at > 0) begin
+          fail($sformatf("slice %0d sent tag %h of slice %0d, which had %0d expected entries ahead of it",
+                         k, tag, p, at));
+        end
+        if (at >= 0) begin
+          expect_tag[p].delete(at);
+          expect_kind[p].delete(at);
+        end
+      end else begin
+        given_tag[p].delete(at);
+      end
+      if (at >= 0) begin
+        if (!history_any(1'b0, k, now - 64, request_horizon)) begin
+          fail($sformatf("slice %0d sent tag %h of slice %0d without a cycle in which it could have asked for it",
+                         k, tag, p));
+        end
+        steals_accounted++;
+        return;
+      end
+
+      // Entries ahead of it given to the partner
+      at = find_tag(expect_tag[k], tag);
+      if (at > 0) begin
+        for (int n = 0; n < at; n++) begin
+          given_tag[k].push_back(expect_tag[k][n]);
+        end
+        for (int n = 0; n < at; n++) begin
+          void'(expect_tag[k].pop_front());
+          void'(expect_kind[k].pop_front());
+        end
+        expect_taken(k, tag, kind);
+        return;
+      end
+    end
+    if (expect_tag[k].size() > 0) begin
+      fail($sformatf("slice %0d sent tag %h kind %0d, expected tag %h kind %0d",
+                     k, tag, kind, expect_tag[k][0], expect_kind[k][0]));
+      void'(expect_tag[k].pop_front());
+      void'(expect_kind[k].pop_front());
+    end
+  endfunction
+
+  // ===========================================================================
   // One dispatch message taken at the pin
   // ===========================================================================
   function automatic void start_call(input int d, input int g, input int call);
@@ -1147,15 +1229,8 @@ module rqs_tb;
       fail($sformatf("slice %0d tag %h carries method %0d, descriptor had %0d", k, e_tag[d], msg[31:24], e_method[d]));
     end
 
-    // Expected order from a directed case
-    if (expect_tag[k].size() > 0) begin
-      if (expect_tag[k][0] != msg[63:32] || expect_kind[k][0] != kind) begin
-        fail($sformatf("slice %0d sent tag %h kind %0d, expected tag %h kind %0d",
-                       k, msg[63:32], kind, expect_tag[k][0], expect_kind[k][0]));
-      end
-      void'(expect_tag[k].pop_front());
-      void'(expect_kind[k].pop_front());
-    end
+    // Expected order
+    expect_taken(k, msg[63:32], kind);
 
     // Exactly once
     if (e_state[d] == ST_RECORD) begin
@@ -2072,6 +2147,10 @@ module rqs_tb;
         expect_tag[k].delete();
         expect_kind[k].delete();
       end
+      if (given_tag[k].size() > 0) begin
+        fail($sformatf("%s: slice %0d skipped tag %h, which its partner never sent", what, k, given_tag[k][0]));
+        given_tag[k].delete();
+      end
     end
   endtask
 
@@ -2248,8 +2327,8 @@ module rqs_tb;
   endfunction
 
   function automatic void finish_run();
-    note($sformatf("run %s: %0d cycles, %0d descriptors, %0d preempts, %0d steals, %0d yields, %0d lost ring frames",
-                   test_name, now, entry_count, total_preempts, total_steals, total_yields, ring_lost_frames));
+    note($sformatf("run %s: %0d cycles, %0d descriptors, %0d preempts, %0d steals (%0d of expected entries), %0d yields, %0d lost ring frames",
+                   test_name, now, entry_count, total_preempts, total_steals, steals_accounted, total_yields, ring_lost_frames));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3644,15 +3723,26 @@ module rqs_tb;
     end
   endtask
 
-  // Enables of one round: one core on each of slices 0 to 3, whose
-  // partners are disabled so that nothing is stolen.
+  // Enables of one round: core k + 4 * round (modulo 16) on slice k, so
+  // that over four rounds every core number runs on an R0 slice and on an
+  // MY slice.
   task automatic enable_one_core(input int round);
     logic [15:0] masks [NUM_SLICES];
     for (int k = 0; k < NUM_SLICES; k++) begin
-      masks[k] = (k < 4) ? 16'(1 << (k + 4 * round)) : 16'h0000;
+      masks[k] = 16'(1 << one_core(k, round));
     end
     set_enables(masks, 8'hFF);
   endtask
+
+  function automatic int one_core(input int k, input int round);
+    return (k + 4 * round) % 16;
+  endfunction
+
+  // Slices in row order (0, 4, 1, 5, ...), so that the two slices of a row
+  // get their requests one cycle apart and are busy or idle together.
+  function automatic int row_order(input int n);
+    return (n % 2 == 0) ? n / 2 : n / 2 + 4;
+  endfunction
 
   task automatic enable_all();
     logic [15:0] masks [NUM_SLICES];
@@ -3663,55 +3753,62 @@ module rqs_tb;
   endtask
 
   // The ring of another class in the victim's bin is full while the
-  // victim's own ring is empty, so the preempt goes ahead. Every core of
-  // the slice runs the victim once, spread over slices 0 to 3.
+  // victim's own ring is empty, so the preempt goes ahead. Every core number
+  // runs the victim on two slices. The last fills of a slice may be taken
+  // by its partner.
   task automatic preempt_room_by_class();
     int methods [] = '{240, 241, 242};
     int classes [] = '{0, 1, 2};
     int costs   [] = '{100000, 100000, 20};
-    configure_batch(8'h0F, methods, classes, costs);
+    configure_batch(8'hFF, methods, classes, costs);
     host_rule(240, -1, 2);
     host_rule(241, 10, 2);
     host_rule(242, 20, 2);
+    steals_expected = 1'b1;
     for (int round = 0; round < 4; round++) begin
-      int held  [4];
-      int cheap [4];
-      int fill  [4][$];
+      int held  [NUM_SLICES];
+      int cheap [NUM_SLICES];
+      int fill  [NUM_SLICES][$];
       enable_one_core(round);
-      for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        int k;
+        k = row_order(n);
         held[k] = send(k, 240, 0);
         expect_message(k, held[k], 0);
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_dispatched(held[k], 200, "victim ring by class");
       end
 
       // Ring of class 1 in bin 7 full
-      for (int n = 0; n < ring_depth(); n++) begin
-        for (int k = 0; k < 4; k++) begin
-          fill[k].push_back(send(k, 241, 0));
+      for (int i = 0; i < ring_depth(); i++) begin
+        for (int n = 0; n < NUM_SLICES; n++) begin
+          fill[row_order(n)].push_back(send(row_order(n), 241, 0));
         end
       end
       wait_ingress_empty(400, "victim ring by class");
       wait_cycles(30);
 
-      for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        int k;
+        k = row_order(n);
         cheap[k] = send(k, 242, 0);
         expect_message(k, cheap[k], 1);
         expect_message(k, held[k], 0);
-        foreach (fill[k][n]) begin
-          expect_message(k, fill[k][n], 0);
+        foreach (fill[k][i]) begin
+          expect_message(k, fill[k][i], 0);
         end
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_dispatched(cheap[k], 200, "victim ring by class");
-        if (e_core[cheap[k]] != k + 4 * round) begin
+        if (e_core[cheap[k]] != one_core(k, round)) begin
           fail($sformatf("victim ring by class: slice %0d preempted core %0d, the call ran on core %0d",
-                         k, e_core[cheap[k]], k + 4 * round));
+                         k, e_core[cheap[k]], one_core(k, round)));
         end
       end
       end_phase("victim ring by class", 3000);
     end
+    steals_expected = 1'b0;
     enable_all();
   endtask
 
@@ -3788,32 +3885,40 @@ module rqs_tb;
 
   // With BIN_BASE 0 a call of cost 34 is predicted in bin 4 (leading one at
   // bit 4) when it first becomes a victim, so a bin 3 request that arrived
-  // right behind it must preempt it. Every core, spread over slices 0 to 3.
+  // right behind it must preempt it. Every core number on two slices. Both
+  // victims of a row go ahead of both cheap requests, so that neither slice
+  // of the row is idle when the other holds its cheap request.
   task automatic preempt_bin_window();
     int methods [] = '{243, 244};
     int classes [] = '{0, 1};
     int costs   [] = '{34, 8};
-    configure_batch(8'h0F, methods, classes, costs);
+    configure_batch(8'hFF, methods, classes, costs);
     host_rule(243, -1, 2);
     host_rule(244, 20, 2);
-    set_bin_base(8'h0F, 0);
+    set_bin_base(8'hFF, 0);
+    steals_expected = 1'b1;
     for (int round = 0; round < 4; round++) begin
-      int victim [4];
-      int cheap  [4];
+      int victim [NUM_SLICES];
+      int cheap  [NUM_SLICES];
       enable_one_core(round);
-      for (int k = 0; k < 4; k++) begin
-        victim[k] = send(k, 243, 0);
-        cheap[k] = send(k, 244, 0);
-        expect_message(k, victim[k], 0);
-        expect_message(k, cheap[k], 1);
-        expect_message(k, victim[k], 0);
+      for (int row = 0; row < 4; row++) begin
+        for (int k = row; k < NUM_SLICES; k += 4) begin
+          victim[k] = send(k, 243, 0);
+        end
+        for (int k = row; k < NUM_SLICES; k += 4) begin
+          cheap[k] = send(k, 244, 0);
+          expect_message(k, victim[k], 0);
+          expect_message(k, cheap[k], 1);
+          expect_message(k, victim[k], 0);
+        end
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_dispatched(cheap[k], 200, "victim bin window");
       end
       end_phase("victim bin window", 2000);
     end
-    set_bin_base(8'h0F, 4);
+    steals_expected = 1'b0;
+    set_bin_base(8'hFF, 4);
     enable_all();
   endtask
 
@@ -3827,38 +3932,40 @@ module rqs_tb;
     int classes [] = '{0, 1};
     int costs   [] = '{100000, 20};
     int run;
-    int expected [4];
-    int preempted [4];
-    configure_batch(8'h0F, methods, classes, costs);
+    int expected [NUM_SLICES];
+    int preempted [NUM_SLICES];
+    configure_batch(8'hFF, methods, classes, costs);
     run = 40;
     host_rule(245, run, 2);
     m_measure[245] = 50000;
     host_rule(246, 10, 2);
     enable_one_core(0);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < NUM_SLICES; k++) begin
       expected[k] = 100000;
       preempted[k] = 0;
     end
     for (int offset = 0; offset < 16; offset++) begin
-      int victim [4];
-      int cheap  [4];
-      int preempts [4];
-      for (int k = 0; k < 4; k++) begin
-        victim[k] = send(k, 245, 0);
+      int victim [NUM_SLICES];
+      int cheap  [NUM_SLICES];
+      int preempts [NUM_SLICES];
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        victim[row_order(n)] = send(row_order(n), 245, 0);
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_dispatched(victim[k], 200, "preempt meets completion");
       end
       wait_cycles(run - 14 + offset);
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         preempts[k] = cnt_pre[k];
-        cheap[k] = send(k, 246, 0);
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        cheap[row_order(n)] = send(row_order(n), 246, 0);
+      end
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_dispatched(cheap[k], 200, "preempt meets completion");
       end
       wait_quiet(1000, "preempt meets completion");
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         if (cnt_pre[k] == preempts[k]) begin
           expected[k] = refined_cost(expected[k], 50000);
         end else begin
@@ -3867,7 +3974,7 @@ module rqs_tb;
       end
     end
     // The sweep must reach from preempts to dispatches
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < NUM_SLICES; k++) begin
       if (preempted[k] == 0 || preempted[k] == 16) begin
         fail($sformatf("preempt meets completion: slice %0d made %0d preempts in 16 offsets, so no offset met the completion",
                        k, preempted[k]));
@@ -4032,6 +4139,8 @@ module rqs_tb;
     total_preempts = 0;
     total_steals = 0;
     total_yields = 0;
+    steals_expected = 1'b0;
+    steals_accounted = 0;
     ing_current = -1;
     ing_gap_count = 0;
     cpl_offer = 1'b0;
