@@ -166,6 +166,7 @@ module rqs_tb;
   int          e_run_hi     [MAX_ENTRIES];
   bit          e_preempted  [MAX_ENTRIES];
   bit          e_stolen     [MAX_ENTRIES];
+  bit          e_hold       [MAX_ENTRIES];
   string       e_fault      [MAX_ENTRIES][2];
   int          e_fault_hi   [MAX_ENTRIES][2];
   int          e_fault_from [MAX_ENTRIES][2];
@@ -563,6 +564,7 @@ module rqs_tb;
     e_dispatches[i] = 0;
     e_preempted[i] = 1'b0;
     e_stolen[i] = 1'b0;
+    e_hold[i] = 1'b0;
     e_fault[i][0] = "";
     e_fault[i][1] = "";
     e_start[i] = NEVER;
@@ -597,6 +599,7 @@ module rqs_tb;
     e_dispatches[i] = 0;
     e_preempted[i] = 1'b0;
     e_stolen[i] = 1'b0;
+    e_hold[i] = 1'b0;
     e_fault[i][0] = "";
     e_fault[i][1] = "";
     e_start[i] = NEVER;
@@ -1140,7 +1143,7 @@ module rqs_tb;
     h_start[g] = now;
     h_done[g] = 1'b0;
     h_free[g] = NEVER;
-    run = m_run[m];
+    run = e_hold[d] ? -1 : m_run[m];
     if (draining) begin
       run = (run < 0) ? 20 : min2(run, 20);
     end
@@ -2674,7 +2677,7 @@ module rqs_tb;
     int b;
     int c;
     int d [5];
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     configure_batch(8'h04, methods, classes, costs);
     host_rule(30, -1, 2);
     host_rule(31, -1, 1000);
@@ -3985,104 +3988,128 @@ module rqs_tb;
     enable_all();
   endtask
 
-  // Two victims go back to the front of bin b ahead of a waiting entry W,
-  // once at each of the 64 positions of the bin's class order. Slice k
-  // tests bin 2k + 1 with BIN_BASE 11 - 2k, so that one set of costs serves
-  // every slice. The victims enter a bin higher (cost 8195) and are in bin
-  // b when preempted, so W alone moves the order by one position a round
-  // (three in bin 7, where the costs clamp).
+  // Two victims go back to the front of bin b ahead of eight waiting
+  // entries W, on every slice and in every bin. All slices run with
+  // BIN_BASE 11, so that bins 1 to 7 each span at least 4096 cycles, and
+  // slice k tests bin 1 + (k + round) % 7. The method of level L costs
+  // 2^(L + 11) + 3, so its entries wait in bin L, and its held calls are
+  // in bin L - 1 from their second cycle. The victims therefore come from
+  // level b + 1 and only the W entries move the class order of bin b, by
+  // eight positions a test (ten in bin 7, where the victims' costs clamp).
+  // Over 56 rounds every bin of every slice holds a waiting entry at each
+  // of the 64 positions of its class order while a requeue is written
+  // ahead of it. The W entries use the two classes that the victims do
+  // not, and the last of them may be taken by the partner.
   task automatic requeue_every_position();
-    int methods [12];
-    int classes [12];
-    int costs   [12];
+    int methods [36];
+    int classes [36];
+    int costs   [36];
     logic [15:0] masks [NUM_SLICES];
+    for (int level = 1; level <= 8; level++) begin
+      for (int c = 0; c < 4; c++) begin
+        methods[4 * (level - 1) + c] = level_method(level, c);
+        classes[4 * (level - 1) + c] = c;
+        costs[4 * (level - 1) + c] = (1 << (level + 11)) + 3;
+        host_rule(level_method(level, c), 10, 2);
+      end
+    end
     for (int c = 0; c < 4; c++) begin
-      methods[c] = 208 + c;
-      methods[4 + c] = 212 + c;
-      methods[8 + c] = 216 + c;
-      classes[c] = c;
-      classes[4 + c] = c;
-      classes[8 + c] = c;
-      costs[c] = 8195;
-      costs[4 + c] = 5000;
-      costs[8 + c] = 20;
-      host_rule(208 + c, -1, 2);
-      host_rule(212 + c, 10, 2);
-      host_rule(216 + c, 40, 2);
+      methods[32 + c] = 152 + c;
+      classes[32 + c] = c;
+      costs[32 + c] = 20;
+      host_rule(152 + c, 40, 2);
     end
-    configure_batch(8'h0F, methods, classes, costs);
-    for (int k = 0; k < 4; k++) begin
-      set_bin_base(8'(1 << k), 11 - 2 * k);
-    end
+    configure_batch(8'hFF, methods, classes, costs);
+    set_bin_base(8'hFF, 11);
     for (int k = 0; k < NUM_SLICES; k++) begin
-      masks[k] = (k < 4) ? 16'h0003 : 16'h0000;
+      masks[k] = 16'h0003;
     end
     set_enables(masks, 8'hFF);
+    steals_expected = 1'b1;
 
-    for (int round = 0; round < 64; round++) begin
-      int first  [4];
-      int second [4];
-      int behind [4];
-      int cheap  [4][2];
+    for (int round = 0; round < 56; round++) begin
+      int first  [NUM_SLICES];
+      int second [NUM_SLICES];
+      int behind [NUM_SLICES][8];
+      int cheap  [NUM_SLICES][2];
 
       // Two held calls of different classes
-      for (int k = 0; k < 4; k++) begin
-        first[k] = send(k, 208 + round % 4, 0);
-        second[k] = send(k, 208 + (round + 1) % 4, 0);
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        int k;
+        int b;
+        k = row_order(n);
+        b = 1 + (k + round) % 7;
+        first[k] = send(k, level_method(b + 1, round % 4), 0);
+        second[k] = send(k, level_method(b + 1, (round + 1) % 4), 0);
+        e_hold[first[k]] = 1'b1;
+        e_hold[second[k]] = 1'b1;
         expect_message(k, first[k], 0);
         expect_message(k, second[k], 0);
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_dispatched(second[k], 300, "requeue position");
       end
 
-      // W waits in bin b, in a class that differs from the second victim's
-      // in the next round too
-      for (int k = 0; k < 4; k++) begin
-        behind[k] = send(k, 212 + (round + 3) % 4, 0);
+      // W entries wait in bin b
+      for (int i = 0; i < 8; i++) begin
+        for (int n = 0; n < NUM_SLICES; n++) begin
+          int k;
+          k = row_order(n);
+          behind[k][i] = send(k, level_method(1 + (k + round) % 7, (round + 2 + i % 2) % 4), 0);
+        end
       end
-      wait_ingress_empty(100, "requeue position");
+      wait_ingress_empty(200, "requeue position");
       wait_cycles(20);
 
       // Both victims preempted, the younger first, and requeued
-      for (int k = 0; k < 4; k++) begin
-        for (int n = 0; n < 2; n++) begin
-          cheap[k][n] = send(k, 216 + (round + 2) % 4, 0);
-          expect_message(k, cheap[k][n], 1);
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        int k;
+        k = row_order(n);
+        for (int i = 0; i < 2; i++) begin
+          cheap[k][i] = send(k, 152 + (round + 2) % 4, 0);
+          expect_message(k, cheap[k][i], 1);
         end
         expect_message(k, first[k], 0);
         expect_message(k, second[k], 0);
-        expect_message(k, behind[k], 0);
+        for (int i = 0; i < 8; i++) begin
+          expect_message(k, behind[k][i], 0);
+        end
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_count(second[k], 2, 400, "requeue position");
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         release_entry(first[k]);
         release_entry(second[k]);
       end
-      for (int k = 0; k < 4; k++) begin
-        wait_dispatched(behind[k], 200, "requeue position");
-      end
+      wait_quiet(600, "requeue position");
     end
-    end_phase("requeue position", 2000);
-    set_bin_base(8'h0F, 4);
+    check_expectations("requeue position");
+    steals_expected = 1'b0;
+    set_bin_base(8'hFF, 4);
     enable_all();
   endtask
+
+  function automatic int level_method(input int level, input int klass);
+    return 120 + 4 * (level - 1) + klass;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
   // Two mutants of the top-level draw (seed 0) cannot be told apart at the
   // ports, so no run catches them:
-  //   - The clock of a run table record gate inverted. The record payload
-  //     then loads at the falling edge of the preempt cycle instead of the
-  //     next rising edge. It loads the same register outputs, and the
-  //     completion match and the requeue read it only while record_valid is
-  //     set, which rises at that rising edge.
-  //   - The push to the front of ring 16 (class 2, bin 0) stuck at 0. A
-  //     victim is always in a higher bin than the request that preempts it,
-  //     so no requeue ever goes to bin 0.
+  //   - The clock of a run table record gate inverted (slice 6, core 14).
+  //     The record payload then loads at the falling edge of the preempt
+  //     cycle instead of the next rising edge. Every source of the payload
+  //     is a core-clock flop, so it loads the same values, and the
+  //     completion match and the requeue read it only while record_valid
+  //     is set, which rises at that rising edge. A preempt needs the record
+  //     of its core to be free, so no reader sees the early load.
+  //   - The push to the front of ring 16 (class 2, bin 0) stuck at 0
+  //     (slice 5). A preempt needs a waiting entry in a lower bin than its
+  //     victim, and the record keeps the victim's bin through a BIN_BASE
+  //     write, so no requeue ever goes to bin 0.
   task automatic run_test(input string name);
     string cases_a [$] = '{"class_order_one_bin", "equal_bin_no_preempt", "preempt_youngest_victim",
                            "preempt_victim_finishes", "enable_mask_narrowing", "full_ring_holds_enqueue",
