@@ -3353,13 +3353,12 @@ module rqs_tb;
     int methods [] = '{80, 81, 82, 83, 84, 85, 86, 87};
     int classes [] = '{0, 1, 3, 2, 0, 1, 2, 3};
     int costs   [] = '{700, 200, 50000, 5000, 700, 700, 700, 700};
-    int gaps [] = '{-1, 0, 1, 2, 4};
     logic [15:0] none [NUM_SLICES];
     logic [15:0] one [NUM_SLICES];
     int bin5 [NUM_SLICES][$];
     int cheap [NUM_SLICES][2];
     int last [NUM_SLICES];
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     configure_batch(8'hFF, methods, classes, costs);
     host_rule(80, 20, 2);
     host_rule(81, 20, 2);
@@ -3431,37 +3430,105 @@ module rqs_tb;
 
     // R7: a ring one entry short of full, an E3 write and a preempt into it
     // together
-    foreach (gaps[t]) begin
-      int v [NUM_SLICES];
-      for (int k = 0; k < NUM_SLICES; k++) begin
-        v[k] = send(k, 84, 0);
-      end
-      for (int k = 0; k < NUM_SLICES; k++) begin
-        wait_dispatched(v[k], 200, "R7 set-up");
-      end
-      for (int n = 0; n < ring_depth() - 1; n++) begin
-        for (int k = 0; k < NUM_SLICES; k++) begin
-          void'(send(k, 80, 0));
-        end
-      end
-      wait_ingress_empty(300, "R7");
-      wait_cycles(20);
-      for (int k = 0; k < NUM_SLICES; k++) begin
-        if (gaps[t] < 0) begin
-          void'(send(k, 80, 0));
-          void'(send(k, 81, 0));
-        end else begin
-          void'(send(k, 81, 0));
-          void'(send(k, 80, gaps[t]));
-        end
-      end
-      wait_cycles(150);
-      end_phase("R7", 3000);
-    end
+    last_slot_sweep();
     for (int k = 0; k < NUM_SLICES; k++) begin
       one[k] = 16'hFFFF;
     end
     set_enables(one, 8'hFF);
+  endtask
+
+  // R7 on one ring of each slice per pass: ring (class (k + t + 1) % 4, bin
+  // 1 + t % 7) of slice k in pass t, with BIN_BASE 11 so that the held
+  // victim stays in the bin of the ring for the whole pass. The ring holds
+  // fifteen entries when a bin 0 request preempts the victim into it, and a
+  // request for the same ring follows at the gap of the pass. At a gap of
+  // one cycle that request is in E2 in the cycle of the preempt, which must
+  // win the last slot (an entry written at E3 is selectable by the next
+  // D0). The first seven passes use that gap and reach every bin, the
+  // others move the request to E3 and beyond.
+  task automatic last_slot_sweep();
+    int gaps [] = '{1, 1, 1, 1, 1, 1, 1, -1, 0, 2, 4};
+    set_bin_base(8'hFF, 11);
+    host_rule(100, -1, 2);
+    host_rule(101, 1, 2);
+    host_rule(102, 20, 2);
+    write_methods(8'hFF, 102, 1, 20, 0);
+    steals_expected = 1'b1;
+    foreach (gaps[t]) begin
+      int ids    [$];
+      int victim [NUM_SLICES];
+      int cheap  [NUM_SLICES];
+      int fill   [NUM_SLICES][$];
+      int last   [NUM_SLICES];
+
+      // Victim and fill methods of each slice's ring
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        int klass;
+        int bin;
+        klass = (k + t + 1) % 4;
+        bin = 1 + t % 7;
+        mw_old[k][100] = mw[k][100];
+        mw_old[k][101] = mw[k][101];
+        mw[k][100] = {10'd0, 2'(klass), 20'((1 << (bin + 12)) + 3)};
+        mw[k][101] = {10'd0, 2'(klass), 20'((1 << (bin + 11)) + 3)};
+        ids.push_back(ring_enqueue(k + 1, 2, 16'd100, mw[k][100]));
+        ids.push_back(ring_enqueue(k + 1, 2, 16'd101, mw[k][101]));
+      end
+      foreach (ids[n]) begin
+        ring_wait(ids[n]);
+      end
+
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        victim[row_order(n)] = send(row_order(n), 100, 0);
+      end
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        wait_dispatched(victim[k], 200, "R7 set-up");
+      end
+      for (int i = 0; i < ring_depth() - 1; i++) begin
+        for (int n = 0; n < NUM_SLICES; n++) begin
+          fill[row_order(n)].push_back(send(row_order(n), 101, 0));
+        end
+      end
+      wait_ingress_empty(300, "R7");
+      wait_cycles(20);
+
+      // Preempt, then the request for the last slot. At a gap of zero or
+      // less that request holds the slot first, so the cheap request waits
+      // for the victim to end.
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        int k;
+        k = row_order(n);
+        if (gaps[t] < 0) begin
+          last[k] = send(k, 101, 0);
+          cheap[k] = send(k, 102, 0);
+        end else begin
+          cheap[k] = send(k, 102, 0);
+          last[k] = send(k, 101, gaps[t]);
+        end
+        if (gaps[t] > 0) begin
+          expect_message(k, cheap[k], 1);
+          expect_message(k, victim[k], 0);
+        end else begin
+          expect_message(k, cheap[k], 0);
+        end
+        foreach (fill[k][i]) begin
+          expect_message(k, fill[k][i], 0);
+        end
+        expect_message(k, last[k], 0);
+      end
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        if (gaps[t] > 0) begin
+          wait_count(victim[k], 2, 300, "R7 victim");
+        end
+      end
+      wait_cycles(20);
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        release_entry(victim[k]);
+      end
+      end_phase("R7", 3000);
+    end
+    steals_expected = 1'b0;
+    set_bin_base(8'hFF, 4);
   endtask
 
   // ---------------------------------------------------------------------------
