@@ -3288,6 +3288,70 @@ module rqs_tb;
     end
     set_enable(0, 16'hFFFF);
     set_enable(4, 16'hFFFF);
+    steal_meets_requeue();
+  endtask
+
+  // A stolen entry reaches the parking register of a slice while the victim
+  // of its last preempt yields, both of class 2, so that the requeue and the
+  // stolen entry want the class SRAM's write port. The requeue goes first
+  // and the stolen entry waits one cycle. The thief's cheap call ends ten
+  // cycles after the preempt, and the victim's yield is swept over 15
+  // cycles around the steal. Each slice is the thief in one half, with its
+  // partner holding the entry behind a held call of the same bin.
+  task automatic steal_meets_requeue();
+    int methods [] = '{73, 74, 75, 76};
+    int classes [] = '{2, 2, 2, 0};
+    int costs   [] = '{100000, 100000, 100000, 20};
+    logic [15:0] masks [NUM_SLICES];
+    configure_batch(8'hFF, methods, classes, costs);
+    host_rule(73, -1, 2);
+    host_rule(75, 10, 2);
+    host_rule(76, 10, 2);
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      masks[k] = 16'h0001;
+    end
+    set_enables(masks, 8'hFF);
+    for (int half = 0; half < 2; half++) begin
+      for (int delay = 12; delay <= 26; delay++) begin
+        int held   [4];
+        int victim [4];
+        int stolen [4];
+        int cheap  [4];
+        host_rule(74, -1, delay);
+        for (int row = 0; row < 4; row++) begin
+          int thief;
+          thief = row + 4 * (1 - half);
+          held[row] = send(partner(thief), 73, 0);
+          victim[row] = send(thief, 74, 0);
+        end
+        for (int row = 0; row < 4; row++) begin
+          wait_dispatched(victim[row], 200, "steal meets requeue");
+          wait_dispatched(held[row], 200, "steal meets requeue");
+        end
+        for (int row = 0; row < 4; row++) begin
+          stolen[row] = send(row + 4 * half, 75, 0);
+        end
+        wait_ingress_empty(100, "steal meets requeue");
+        wait_cycles(30);
+        for (int row = 0; row < 4; row++) begin
+          cheap[row] = send(row + 4 * (1 - half), 76, 0);
+          expect_message(row + 4 * (1 - half), cheap[row], 1);
+        end
+        for (int row = 0; row < 4; row++) begin
+          wait_count(victim[row], 2, 400, "steal meets requeue: victim");
+          release_entry(victim[row]);
+        end
+        for (int row = 0; row < 4; row++) begin
+          wait_dispatched(stolen[row], 400, "steal meets requeue: stolen entry");
+          if (e_slice[stolen[row]] != row + 4 * (1 - half)) begin
+            fail($sformatf("steal meets requeue: tag %h was sent by slice %0d, not taken by its partner",
+                           e_tag[stolen[row]], e_slice[stolen[row]]));
+          end
+        end
+        end_phase("steal meets requeue", 2000);
+      end
+    end
+    enable_all();
   endtask
 
   // ---------------------------------------------------------------------------
