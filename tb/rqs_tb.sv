@@ -3058,6 +3058,108 @@ module rqs_tb;
     end
   endtask
 
+  // A refinement held between its read and its write by an enqueue stream
+  // on slice 0, with one idle cycle for the read. A ring write of the method
+  // sent after that cycle waits 16 cycles and then goes first, between the
+  // read and the write, so it cancels the refinement. Six samples reach the
+  // four-entry queue during the stream, so two are dropped, and the samples
+  // that follow the cancelled one refine the written word. Every sample is
+  // thus dropped, refines the written word (seen in the final estimate) or
+  // is cancelled, and the cancels are counted. The cores of slice 0 and its
+  // partner are disabled, so the stream only fills rings and nothing is
+  // stolen. Two trials send the write 0 and 12 cycles after the idle cycle.
+  task automatic refine_cancel_count();
+    int methods [] = '{64, 65, 66, 67, 68, 69, 70, 71};
+    int classes [] = '{0, 1, 2, 3, 0, 1, 2, 3};
+    int costs   [] = '{1500, 1500, 1500, 1500, 3000, 3000, 3000, 3000};
+    int measured;
+    int cancels;
+    logic [31:0] drops_then;
+    logic [31:0] drops_now;
+    configure_batch(8'h01, methods, classes, costs);
+    for (int n = 0; n < 8; n++) begin
+      host_rule(64 + n, 2, 2);
+    end
+    measured = 6000;
+    host_rule(63, 60000, 2);
+    m_measure[63] = measured;
+    write_methods(8'h01, 63, 1, 3000, 0);
+    ring_read(1, REG_DROP_SAMPLE, drops_then);
+    cancels = 0;
+    for (int trial = 0; trial < 2; trial++) begin
+      int calls  [6];
+      int stream [$];
+      int id;
+      int applied;
+      int lost;
+      int estimate;
+      logic [31:0] word;
+      logic [31:0] data;
+
+      // Six calls of the method, then every core of the row disabled
+      set_enable(0, 16'h003F);
+      set_enable(4, 16'h0000);
+      for (int n = 0; n < 6; n++) begin
+        calls[n] = send(0, 63, 0);
+      end
+      for (int n = 0; n < 6; n++) begin
+        wait_dispatched(calls[n], 200, "cancel count");
+      end
+      set_enable(0, 16'h0000);
+
+      // Stream with one idle cycle ahead of descriptor 30; the samples
+      // reach the queue before it
+      for (int n = 0; n < 100; n++) begin
+        stream.push_back(send(0, 64 + n % 8, (n == 30) ? 1 : 0));
+      end
+      wait_accepted(stream[2], 100);
+      for (int n = 0; n < 6; n++) begin
+        set_event_time(calls[n], now + 1);
+      end
+      wait_accepted(stream[30], 100);
+      wait_cycles(12 * trial);
+      word = {10'(10'h2C3 + trial), 2'd2, 20'd4000};
+      mw_old[0][63] = mw[0][63];
+      mw[0][63] = word;
+      mw_change[0][63] = NEVER;
+      id = ring_enqueue(1, 2, 16'd63, word);
+      wait_ingress_empty(200, "cancel count");
+      ring_wait(id);
+      mw_change[0][63] = now + 40;
+
+      // Samples applied to the written word, dropped and cancelled, read
+      // before the stream's own calls give samples
+      ring_read(1, 16'd63, data);
+      ring_read(1, REG_DROP_SAMPLE, drops_now);
+      set_enable(0, 16'hFFFF);
+      wait_quiet(1000, "cancel count");
+      set_enable(4, 16'hFFFF);
+      applied = -1;
+      estimate = 4000;
+      for (int n = 0; n <= 6; n++) begin
+        if (applied < 0 && data == {word[31:20], 20'(estimate)}) begin
+          applied = n;
+        end
+        estimate = refined(estimate, measured);
+      end
+      lost = 6 - int'(drops_now - drops_then) - applied;
+      note($sformatf("cancel count %0d: %0d samples dropped, %0d applied after the ring write, %0d cancelled",
+                     trial, drops_now - drops_then, applied, lost));
+      if (applied < 0) begin
+        fail($sformatf("cancel count %0d: method word %h is not the written word %h refined by its samples", trial, data, word));
+      end else if (lost < 0 || lost > 1) begin
+        fail($sformatf("cancel count %0d: %0d samples neither dropped nor applied, at most one can be cancelled", trial, lost));
+      end else begin
+        cancels += lost;
+      end
+      mw[0][63] = data;
+      ring_read(1, REG_DROP_SAMPLE, drops_then);
+    end
+    if (cancels == 0) begin
+      fail("cancel count: no ring write cancelled a refinement");
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Refinement queue, case S5, R5, the ring reset alone in mid-traffic, then
   // register fields and counter writes
@@ -3067,9 +3169,10 @@ module rqs_tb;
     int cut;
     int after;
     int pending;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     counter_write_check();
     refine_queue();
+    refine_cancel_count();
 
     // Case S5: ring writes while the refinement engine works on the method
     write_methods(8'h04, 60, 0, 800, 0);
