@@ -1073,6 +1073,17 @@ module rqs_tb;
     int p;
     int at;
     p = partner(k);
+
+    // Entries ahead of it given to the partner
+    at = steals_expected ? find_tag(expect_tag[k], tag) : -1;
+    if (at > 0) begin
+      for (int n = 0; n < at; n++) begin
+        given_tag[k].push_back(expect_tag[k][0]);
+        void'(expect_tag[k].pop_front());
+        void'(expect_kind[k].pop_front());
+      end
+    end
+
     if (expect_tag[k].size() > 0 && expect_tag[k][0] == tag) begin
       if (expect_kind[k][0] != kind) begin
         fail($sformatf("slice %0d sent tag %h kind %0d, expected kind %0d", k, tag, kind, expect_kind[k][0]));
@@ -1104,20 +1115,6 @@ module rqs_tb;
                          k, tag, p));
         end
         steals_accounted++;
-        return;
-      end
-
-      // Entries ahead of it given to the partner
-      at = find_tag(expect_tag[k], tag);
-      if (at > 0) begin
-        for (int n = 0; n < at; n++) begin
-          given_tag[k].push_back(expect_tag[k][n]);
-        end
-        for (int n = 0; n < at; n++) begin
-          void'(expect_tag[k].pop_front());
-          void'(expect_kind[k].pop_front());
-        end
-        expect_taken(k, tag, kind);
         return;
       end
     end
