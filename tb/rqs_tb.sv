@@ -3140,8 +3140,10 @@ module rqs_tb;
         estimate = refined(estimate, measured);
       end
       lost = 6 - int'(drops_now - drops_then) - applied;
-      note($sformatf("cancel count %0d: %0d samples dropped, %0d applied after the ring write, %0d cancelled",
-                     trial, drops_now - drops_then, applied, lost));
+      if (applied >= 0) begin
+        note($sformatf("cancel count %0d: %0d samples dropped, %0d applied after the ring write, %0d cancelled",
+                       trial, drops_now - drops_then, applied, lost));
+      end
       if (applied < 0) begin
         fail($sformatf("cancel count %0d: method word %h is not the written word %h refined by its samples", trial, data, word));
       end else if (lost < 0 || lost > 1) begin
