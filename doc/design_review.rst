@@ -432,10 +432,16 @@ results and from the hand-off list, not from a review of the plan.
        preempt tests on slices 0 to 3 only and the five top mutant
        survivors.
      - medium
-     - Two of the five top survivors are equivalent at the ports, with the
-       reasons beside the run list. Tests for the other three, the cancel
-       count, preempt on all eight slices and the requeue sweep were drafted
-       and not committed. The coverage check counts every slice instance
-       together.
+     - The per-core preempt tests run on all eight slices, and the bench
+       accounts for entries that a partner takes. The requeue sweep covers
+       every bin of every slice. The cancellation test holds the refinement
+       with an enqueue stream and counts its cancels. R7 kept a victim that
+       had left the filled ring, so it never met the last-slot rule, and
+       now sweeps rings with the victim held in the ring's bin. A new test
+       meets a stolen entry with a requeue of its class. Two top survivors
+       are equivalent at the ports, with the reasons beside the run list.
+       Coverage still counts the eight slices together, since the sign-off
+       command has no coverage of one instance.
      - bench, coverage and mutants
-     - open
+     - bench and coverage pass at both levels; top mutants 29 of 30 and 19
+       of 20 in control; a mirrored slice is not measured alone

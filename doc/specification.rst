@@ -1375,33 +1375,38 @@ The limits of the testbench and of its coverage are given below.
 
    * - Limitation
      - Reason or effect
-   * - The requeue sweep covers bins 1, 3, 5 and 7, and the per-core
-       preempt tests run on slices 0 to 3 only
-     - A fault that shows only in the other bins or in slices 4 to 7 is not
+   * - The requeue sweep writes a requeue at 16 of the 64 class order
+       positions of each bin of each slice
+     - Every position holds a waiting entry while a requeue is written ahead
+       of it, but a fault in the write decode of the other 48 positions
+       shows only where another run requeues there
+   * - The last-slot sweep (R7) brings a preempt and an E2 request to the
+       last slot of one ring in one cycle for 7 of the 28 victim rings of
+       each slice, one in each bin
+     - A fault in the room check of one of the other rings of a slice is not
        aimed at by a directed test
    * - The idle latency check expects exactly 14 cycles
      - Section 5 allows 16, so a relay register added within that limit
        fails the check
-   * - Coverage is measured on ``u_slice0``, and only lines and branches
-       are counted
-     - The other seven slices are the same RTL. No toggle or condition
-       coverage is collected
-   * - The refinement cancellation test is timed to the ring write's
-       measured latency of about 25 cycles
-     - A change of that latency leaves the check passing but may stop it
-       from exercising the cancel
+   * - Coverage counts the eight slices together, and only lines and
+       branches are counted
+     - Verilator keeps one set of counters for a module's instances, so a
+       point reached in one slice counts for all. The sign-off command has
+       no coverage of one instance, so a mirrored slice is not measured
+       alone. No toggle or condition coverage is collected
    * - Two slice mutants survive (28 of 30 caught, 20 of 20 in control, S7
        sign-off)
      - Neither changes port behaviour that a test can observe. One inverts
        a bit of the ring access wait counter, which still reaches its limit
        after 16 cycles. The other completes a local register write one core
        cycle later, which the asynchronous ring crossing hides
-   * - Five top mutants survive (28 of 30 caught, 17 of 20 in control, T13
-       sign-off)
-     - An inverted clock at one clock gate of a run table record, an
-       inverted constant in a ring occupancy index, and three terms of the
-       scheduler's requeue and class order logic that no test reaches yet.
-       They are open weaknesses of the bench
+   * - Two top mutants survive (29 of 30 caught, 19 of 20 in control, mutant
+       check of the bench after finding H6)
+     - Neither changes port behaviour. An inverted clock at the record gate
+       of one core loads the record half a cycle early with the same values,
+       before anything reads it. The front push of ring 16 (class 2, bin 0)
+       stuck at 0 never acts, because no victim is in bin 0. The reasons
+       stand beside the bench's run list
 
 13.2 Timing views, constraints and measurements
 -----------------------------------------------

@@ -14,7 +14,7 @@ The table gives each target of the specification against its latest figure and t
 | ingress throughput | at least 999 per 1000 cycles | 1000 | bench (workload) |
 | slice enqueue throughput | at least 999 per 1000 cycles | 1000 | bench (burst) |
 | idle latency, ingress to dispatch | at most 16 cycles | 14 | bench (latency) |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30, 20 of 20; top 28 of 30, 17 of 20 | S7 sign-off, T13 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30, 20 of 20; top 29 of 30, 19 of 20 | S7 sign-off, mutant check after finding H6 |
 | coverage | 90% of lines and branches | 100% at both levels | coverage |
 | slice size | planned about 35,800 cells, limit 44,000 | 35,765 synthesized, 40,391 routed | S7 sign-off |
 | spine size | planned about 16,100 cells, limit 28,000 | 16,139 synthesized, 24,033 routed | T13 sign-off |
@@ -51,6 +51,7 @@ Closed:
 - The planned size and the built outline and die in the specification (design review, finding C6).
 - Stage keys from content, the README, the H-tree script and the integration notes (findings C5, C8, H3, H5).
 - A closing ECO that routes only the changed nets and agrees with sign-off within 1.2 ps on run T13's data (finding C4).
+- The bench's part of finding H6: preempt tests on all eight slices, the requeue sweep over every bin, a counted refinement cancel and tests for three top mutant survivors.
 
 Open, each in `signoff/pending` or the design review:
 
@@ -58,7 +59,7 @@ Open, each in `signoff/pending` or the design review:
 - The early output branch, its outputs' setup from the `clk` pin and flat hold of -1.1 ps at two dispatch outputs, fixed in the flow by an egress fence and port hold against the mean over both levels, not yet routed (finding C3).
 - The slice outputs' load against the 4 fF budget (the views now carry it as a limit), and the top's global route after the new trees, which ran 86 minutes without finishing (run T14).
 - One clean build (finding C7), and the hand-off set, budgets and per-path report from it (findings H1, H2, H4).
-- The bench's open items: three top mutant survivors, the cancel count, preempt on all slices (finding H6).
+- Coverage of one mirrored slice alone, which the sign-off command cannot measure (finding H6).
 
 The known limitations of the design, the bench and the flow are listed in the specification (section 13).
 
