@@ -166,6 +166,7 @@ module rqs_tb;
   int          e_run_hi     [MAX_ENTRIES];
   bit          e_preempted  [MAX_ENTRIES];
   bit          e_stolen     [MAX_ENTRIES];
+  bit          e_hold       [MAX_ENTRIES];
   string       e_fault      [MAX_ENTRIES][2];
   int          e_fault_hi   [MAX_ENTRIES][2];
   int          e_fault_from [MAX_ENTRIES][2];
@@ -256,6 +257,9 @@ module rqs_tb;
   int          last_message  [NUM_SLICES];
   logic [31:0] expect_tag    [NUM_SLICES][$];
   int          expect_kind   [NUM_SLICES][$];
+  logic [31:0] given_tag     [NUM_SLICES][$];
+  bit          steals_expected;
+  int          steals_accounted;
 
   // Stall history for visibility bounds
   bit stall_risk [MAX_CYCLES];
@@ -510,6 +514,7 @@ module rqs_tb;
       requeue_next[k] = 0;
       expect_tag[k].delete();
       expect_kind[k].delete();
+      given_tag[k].delete();
     end
     for (int h = 0; h < 8; h++) begin
       remap[h] = h;
@@ -559,6 +564,7 @@ module rqs_tb;
     e_dispatches[i] = 0;
     e_preempted[i] = 1'b0;
     e_stolen[i] = 1'b0;
+    e_hold[i] = 1'b0;
     e_fault[i][0] = "";
     e_fault[i][1] = "";
     e_start[i] = NEVER;
@@ -593,6 +599,7 @@ module rqs_tb;
     e_dispatches[i] = 0;
     e_preempted[i] = 1'b0;
     e_stolen[i] = 1'b0;
+    e_hold[i] = 1'b0;
     e_fault[i][0] = "";
     e_fault[i][1] = "";
     e_start[i] = NEVER;
@@ -1045,6 +1052,81 @@ module rqs_tb;
   endfunction
 
   // ===========================================================================
+  // Expected messages
+  // ===========================================================================
+  function automatic int find_tag(input logic [31:0] list [$], input logic [31:0] tag);
+    foreach (list[n]) begin
+      if (list[n] == tag) begin
+        return n;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Where a run allows steals, the partner may take the entry that a slice
+  // would send next, as its best entry when it has no idle core. The partner
+  // then sends it, and the slice goes on with the entries behind it. Entries
+  // skipped at the own port must reach the partner's port before the phase
+  // ends, and a slice may send a partner's entry only after a cycle in which
+  // it could have asked for one.
+  function automatic void expect_taken(input int k, input logic [31:0] tag, input int kind);
+    int p;
+    int at;
+    p = partner(k);
+
+    // Entries ahead of it given to the partner
+    at = steals_expected ? find_tag(expect_tag[k], tag) : -1;
+    if (at > 0) begin
+      for (int n = 0; n < at; n++) begin
+        given_tag[k].push_back(expect_tag[k][0]);
+        void'(expect_tag[k].pop_front());
+        void'(expect_kind[k].pop_front());
+      end
+    end
+
+    if (expect_tag[k].size() > 0 && expect_tag[k][0] == tag) begin
+      if (expect_kind[k][0] != kind) begin
+        fail($sformatf("slice %0d sent tag %h kind %0d, expected kind %0d", k, tag, kind, expect_kind[k][0]));
+      end
+      void'(expect_tag[k].pop_front());
+      void'(expect_kind[k].pop_front());
+      return;
+    end
+    if (steals_expected) begin
+
+      // Taken from the partner
+      at = find_tag(given_tag[p], tag);
+      if (at < 0) begin
+        at = find_tag(expect_tag[p], tag);
+        if (at > 0) begin
+          fail($sformatf("slice %0d sent tag %h of slice %0d, which had %0d expected entries ahead of it",
+                         k, tag, p, at));
+        end
+        if (at >= 0) begin
+          expect_tag[p].delete(at);
+          expect_kind[p].delete(at);
+        end
+      end else begin
+        given_tag[p].delete(at);
+      end
+      if (at >= 0) begin
+        if (!history_any(1'b0, k, now - 64, request_horizon)) begin
+          fail($sformatf("slice %0d sent tag %h of slice %0d without a cycle in which it could have asked for it",
+                         k, tag, p));
+        end
+        steals_accounted++;
+        return;
+      end
+    end
+    if (expect_tag[k].size() > 0) begin
+      fail($sformatf("slice %0d sent tag %h kind %0d, expected tag %h kind %0d",
+                     k, tag, kind, expect_tag[k][0], expect_kind[k][0]));
+      void'(expect_tag[k].pop_front());
+      void'(expect_kind[k].pop_front());
+    end
+  endfunction
+
+  // ===========================================================================
   // One dispatch message taken at the pin
   // ===========================================================================
   function automatic void start_call(input int d, input int g, input int call);
@@ -1058,7 +1140,7 @@ module rqs_tb;
     h_start[g] = now;
     h_done[g] = 1'b0;
     h_free[g] = NEVER;
-    run = m_run[m];
+    run = e_hold[d] ? -1 : m_run[m];
     if (draining) begin
       run = (run < 0) ? 20 : min2(run, 20);
     end
@@ -1147,15 +1229,8 @@ module rqs_tb;
       fail($sformatf("slice %0d tag %h carries method %0d, descriptor had %0d", k, e_tag[d], msg[31:24], e_method[d]));
     end
 
-    // Expected order from a directed case
-    if (expect_tag[k].size() > 0) begin
-      if (expect_tag[k][0] != msg[63:32] || expect_kind[k][0] != kind) begin
-        fail($sformatf("slice %0d sent tag %h kind %0d, expected tag %h kind %0d",
-                       k, msg[63:32], kind, expect_tag[k][0], expect_kind[k][0]));
-      end
-      void'(expect_tag[k].pop_front());
-      void'(expect_kind[k].pop_front());
-    end
+    // Expected order
+    expect_taken(k, msg[63:32], kind);
 
     // Exactly once
     if (e_state[d] == ST_RECORD) begin
@@ -2072,6 +2147,10 @@ module rqs_tb;
         expect_tag[k].delete();
         expect_kind[k].delete();
       end
+      if (given_tag[k].size() > 0) begin
+        fail($sformatf("%s: slice %0d skipped tag %h, which its partner never sent", what, k, given_tag[k][0]));
+        given_tag[k].delete();
+      end
     end
   endtask
 
@@ -2248,8 +2327,8 @@ module rqs_tb;
   endfunction
 
   function automatic void finish_run();
-    note($sformatf("run %s: %0d cycles, %0d descriptors, %0d preempts, %0d steals, %0d yields, %0d lost ring frames",
-                   test_name, now, entry_count, total_preempts, total_steals, total_yields, ring_lost_frames));
+    note($sformatf("run %s: %0d cycles, %0d descriptors, %0d preempts, %0d steals (%0d of expected entries), %0d yields, %0d lost ring frames",
+                   test_name, now, entry_count, total_preempts, total_steals, steals_accounted, total_yields, ring_lost_frames));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2595,7 +2674,7 @@ module rqs_tb;
     int b;
     int c;
     int d [5];
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     configure_batch(8'h04, methods, classes, costs);
     host_rule(30, -1, 2);
     host_rule(31, -1, 1000);
@@ -2976,6 +3055,110 @@ module rqs_tb;
     end
   endtask
 
+  // A refinement held between its read and its write by an enqueue stream
+  // on slice 0, with one idle cycle for the read. A ring write of the method
+  // sent after that cycle waits 16 cycles and then goes first, between the
+  // read and the write, so it cancels the refinement. Six samples reach the
+  // four-entry queue during the stream, so two are dropped, and the samples
+  // that follow the cancelled one refine the written word. Every sample is
+  // thus dropped, refines the written word (seen in the final estimate) or
+  // is cancelled, and the cancels are counted. The cores of slice 0 and its
+  // partner are disabled, so the stream only fills rings and nothing is
+  // stolen. Two trials send the write 0 and 12 cycles after the idle cycle.
+  task automatic refine_cancel_count();
+    int methods [] = '{64, 65, 66, 67, 68, 69, 70, 71};
+    int classes [] = '{0, 1, 2, 3, 0, 1, 2, 3};
+    int costs   [] = '{1500, 1500, 1500, 1500, 3000, 3000, 3000, 3000};
+    int measured;
+    int cancels;
+    logic [31:0] drops_then;
+    logic [31:0] drops_now;
+    configure_batch(8'h01, methods, classes, costs);
+    for (int n = 0; n < 8; n++) begin
+      host_rule(64 + n, 2, 2);
+    end
+    measured = 6000;
+    host_rule(63, 60000, 2);
+    m_measure[63] = measured;
+    write_methods(8'h01, 63, 1, 3000, 0);
+    ring_read(1, REG_DROP_SAMPLE, drops_then);
+    cancels = 0;
+    for (int trial = 0; trial < 2; trial++) begin
+      int calls  [6];
+      int stream [$];
+      int id;
+      int applied;
+      int lost;
+      int estimate;
+      logic [31:0] word;
+      logic [31:0] data;
+
+      // Six calls of the method, then every core of the row disabled
+      set_enable(0, 16'h003F);
+      set_enable(4, 16'h0000);
+      for (int n = 0; n < 6; n++) begin
+        calls[n] = send(0, 63, 0);
+      end
+      for (int n = 0; n < 6; n++) begin
+        wait_dispatched(calls[n], 200, "cancel count");
+      end
+      set_enable(0, 16'h0000);
+
+      // Stream with one idle cycle ahead of descriptor 30; the samples
+      // reach the queue before it
+      for (int n = 0; n < 100; n++) begin
+        stream.push_back(send(0, 64 + n % 8, (n == 30) ? 1 : 0));
+      end
+      wait_accepted(stream[2], 100);
+      for (int n = 0; n < 6; n++) begin
+        set_event_time(calls[n], now + 1);
+      end
+      wait_accepted(stream[30], 100);
+      wait_cycles(12 * trial);
+      word = {10'(10'h2C3 + trial), 2'd2, 20'd4000};
+      mw_old[0][63] = mw[0][63];
+      mw[0][63] = word;
+      mw_change[0][63] = NEVER;
+      id = ring_enqueue(1, 2, 16'd63, word);
+      wait_ingress_empty(200, "cancel count");
+      ring_wait(id);
+      mw_change[0][63] = now + 40;
+
+      // Samples applied to the written word, dropped and cancelled, read
+      // before the stream's own calls give samples
+      ring_read(1, 16'd63, data);
+      ring_read(1, REG_DROP_SAMPLE, drops_now);
+      set_enable(0, 16'hFFFF);
+      wait_quiet(1000, "cancel count");
+      set_enable(4, 16'hFFFF);
+      applied = -1;
+      estimate = 4000;
+      for (int n = 0; n <= 6; n++) begin
+        if (applied < 0 && data == {word[31:20], 20'(estimate)}) begin
+          applied = n;
+        end
+        estimate = refined(estimate, measured);
+      end
+      lost = 6 - int'(drops_now - drops_then) - applied;
+      if (applied >= 0) begin
+        note($sformatf("cancel count %0d: %0d samples dropped, %0d applied after the ring write, %0d cancelled",
+                       trial, drops_now - drops_then, applied, lost));
+      end
+      if (applied < 0) begin
+        fail($sformatf("cancel count %0d: method word %h is not the written word %h refined by its samples", trial, data, word));
+      end else if (lost < 0 || lost > 1) begin
+        fail($sformatf("cancel count %0d: %0d samples neither dropped nor applied, at most one can be cancelled", trial, lost));
+      end else begin
+        cancels += lost;
+      end
+      mw[0][63] = data;
+      ring_read(1, REG_DROP_SAMPLE, drops_then);
+    end
+    if (cancels == 0) begin
+      fail("cancel count: no ring write cancelled a refinement");
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Refinement queue, case S5, R5, the ring reset alone in mid-traffic, then
   // register fields and counter writes
@@ -2985,9 +3168,10 @@ module rqs_tb;
     int cut;
     int after;
     int pending;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     counter_write_check();
     refine_queue();
+    refine_cancel_count();
 
     // Case S5: ring writes while the refinement engine works on the method
     write_methods(8'h04, 60, 0, 800, 0);
@@ -3206,6 +3390,70 @@ module rqs_tb;
     end
     set_enable(0, 16'hFFFF);
     set_enable(4, 16'hFFFF);
+    steal_meets_requeue();
+  endtask
+
+  // A stolen entry reaches the parking register of a slice while the victim
+  // of its last preempt yields, both of class 2, so that the requeue and the
+  // stolen entry want the class SRAM's write port. The requeue goes first
+  // and the stolen entry waits one cycle. The thief's cheap call ends ten
+  // cycles after the preempt, and the victim's yield is swept over 15
+  // cycles around the steal. Each slice is the thief in one half, with its
+  // partner holding the entry behind a held call of the same bin.
+  task automatic steal_meets_requeue();
+    int methods [] = '{73, 74, 75, 76};
+    int classes [] = '{2, 2, 2, 0};
+    int costs   [] = '{100000, 100000, 100000, 20};
+    logic [15:0] masks [NUM_SLICES];
+    configure_batch(8'hFF, methods, classes, costs);
+    host_rule(73, -1, 2);
+    host_rule(75, 10, 2);
+    host_rule(76, 10, 2);
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      masks[k] = 16'h0001;
+    end
+    set_enables(masks, 8'hFF);
+    for (int half = 0; half < 2; half++) begin
+      for (int delay = 12; delay <= 26; delay++) begin
+        int held   [4];
+        int victim [4];
+        int stolen [4];
+        int cheap  [4];
+        host_rule(74, -1, delay);
+        for (int row = 0; row < 4; row++) begin
+          int thief;
+          thief = row + 4 * (1 - half);
+          held[row] = send(partner(thief), 73, 0);
+          victim[row] = send(thief, 74, 0);
+        end
+        for (int row = 0; row < 4; row++) begin
+          wait_dispatched(victim[row], 200, "steal meets requeue");
+          wait_dispatched(held[row], 200, "steal meets requeue");
+        end
+        for (int row = 0; row < 4; row++) begin
+          stolen[row] = send(row + 4 * half, 75, 0);
+        end
+        wait_ingress_empty(100, "steal meets requeue");
+        wait_cycles(30);
+        for (int row = 0; row < 4; row++) begin
+          cheap[row] = send(row + 4 * (1 - half), 76, 0);
+          expect_message(row + 4 * (1 - half), cheap[row], 1);
+        end
+        for (int row = 0; row < 4; row++) begin
+          wait_count(victim[row], 2, 400, "steal meets requeue: victim");
+          release_entry(victim[row]);
+        end
+        for (int row = 0; row < 4; row++) begin
+          wait_dispatched(stolen[row], 400, "steal meets requeue: stolen entry");
+          if (e_slice[stolen[row]] != row + 4 * (1 - half)) begin
+            fail($sformatf("steal meets requeue: tag %h was sent by slice %0d, not taken by its partner",
+                           e_tag[stolen[row]], e_slice[stolen[row]]));
+          end
+        end
+        end_phase("steal meets requeue", 2000);
+      end
+    end
+    enable_all();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3271,13 +3519,12 @@ module rqs_tb;
     int methods [] = '{80, 81, 82, 83, 84, 85, 86, 87};
     int classes [] = '{0, 1, 3, 2, 0, 1, 2, 3};
     int costs   [] = '{700, 200, 50000, 5000, 700, 700, 700, 700};
-    int gaps [] = '{-1, 0, 1, 2, 4};
     logic [15:0] none [NUM_SLICES];
     logic [15:0] one [NUM_SLICES];
     int bin5 [NUM_SLICES][$];
     int cheap [NUM_SLICES][2];
     int last [NUM_SLICES];
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     configure_batch(8'hFF, methods, classes, costs);
     host_rule(80, 20, 2);
     host_rule(81, 20, 2);
@@ -3349,37 +3596,105 @@ module rqs_tb;
 
     // R7: a ring one entry short of full, an E3 write and a preempt into it
     // together
-    foreach (gaps[t]) begin
-      int v [NUM_SLICES];
-      for (int k = 0; k < NUM_SLICES; k++) begin
-        v[k] = send(k, 84, 0);
-      end
-      for (int k = 0; k < NUM_SLICES; k++) begin
-        wait_dispatched(v[k], 200, "R7 set-up");
-      end
-      for (int n = 0; n < ring_depth() - 1; n++) begin
-        for (int k = 0; k < NUM_SLICES; k++) begin
-          void'(send(k, 80, 0));
-        end
-      end
-      wait_ingress_empty(300, "R7");
-      wait_cycles(20);
-      for (int k = 0; k < NUM_SLICES; k++) begin
-        if (gaps[t] < 0) begin
-          void'(send(k, 80, 0));
-          void'(send(k, 81, 0));
-        end else begin
-          void'(send(k, 81, 0));
-          void'(send(k, 80, gaps[t]));
-        end
-      end
-      wait_cycles(150);
-      end_phase("R7", 3000);
-    end
+    last_slot_sweep();
     for (int k = 0; k < NUM_SLICES; k++) begin
       one[k] = 16'hFFFF;
     end
     set_enables(one, 8'hFF);
+  endtask
+
+  // R7 on one ring of each slice per pass: ring (class (k + t + 1) % 4, bin
+  // 1 + t % 7) of slice k in pass t, with BIN_BASE 11 so that the held
+  // victim stays in the bin of the ring for the whole pass. The ring holds
+  // fifteen entries when a bin 0 request preempts the victim into it, and a
+  // request for the same ring follows at the gap of the pass. At a gap of
+  // one cycle that request is in E2 in the cycle of the preempt, which must
+  // win the last slot (an entry written at E3 is selectable by the next
+  // D0). The first seven passes use that gap and reach every bin, the
+  // others move the request to E3 and beyond.
+  task automatic last_slot_sweep();
+    int gaps [] = '{1, 1, 1, 1, 1, 1, 1, -1, 0, 2, 4};
+    set_bin_base(8'hFF, 11);
+    host_rule(100, -1, 2);
+    host_rule(101, 1, 2);
+    host_rule(102, 20, 2);
+    write_methods(8'hFF, 102, 1, 20, 0);
+    steals_expected = 1'b1;
+    foreach (gaps[t]) begin
+      int ids    [$];
+      int victim [NUM_SLICES];
+      int cheap  [NUM_SLICES];
+      int fill   [NUM_SLICES][$];
+      int last   [NUM_SLICES];
+
+      // Victim and fill methods of each slice's ring
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        int klass;
+        int bin;
+        klass = (k + t + 1) % 4;
+        bin = 1 + t % 7;
+        mw_old[k][100] = mw[k][100];
+        mw_old[k][101] = mw[k][101];
+        mw[k][100] = {10'd0, 2'(klass), 20'((1 << (bin + 12)) + 3)};
+        mw[k][101] = {10'd0, 2'(klass), 20'((1 << (bin + 11)) + 3)};
+        ids.push_back(ring_enqueue(k + 1, 2, 16'd100, mw[k][100]));
+        ids.push_back(ring_enqueue(k + 1, 2, 16'd101, mw[k][101]));
+      end
+      foreach (ids[n]) begin
+        ring_wait(ids[n]);
+      end
+
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        victim[row_order(n)] = send(row_order(n), 100, 0);
+      end
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        wait_dispatched(victim[k], 200, "R7 set-up");
+      end
+      for (int i = 0; i < ring_depth() - 1; i++) begin
+        for (int n = 0; n < NUM_SLICES; n++) begin
+          fill[row_order(n)].push_back(send(row_order(n), 101, 0));
+        end
+      end
+      wait_ingress_empty(300, "R7");
+      wait_cycles(20);
+
+      // Preempt, then the request for the last slot. At a gap of zero or
+      // less that request holds the slot first, so the cheap request waits
+      // for the victim to end.
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        int k;
+        k = row_order(n);
+        if (gaps[t] < 0) begin
+          last[k] = send(k, 101, 0);
+          cheap[k] = send(k, 102, 0);
+        end else begin
+          cheap[k] = send(k, 102, 0);
+          last[k] = send(k, 101, gaps[t]);
+        end
+        if (gaps[t] > 0) begin
+          expect_message(k, cheap[k], 1);
+          expect_message(k, victim[k], 0);
+        end else begin
+          expect_message(k, cheap[k], 0);
+        end
+        foreach (fill[k][i]) begin
+          expect_message(k, fill[k][i], 0);
+        end
+        expect_message(k, last[k], 0);
+      end
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        if (gaps[t] > 0) begin
+          wait_count(victim[k], 2, 300, "R7 victim");
+        end
+      end
+      wait_cycles(20);
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        release_entry(victim[k]);
+      end
+      end_phase("R7", 3000);
+    end
+    steals_expected = 1'b0;
+    set_bin_base(8'hFF, 4);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3644,15 +3959,26 @@ module rqs_tb;
     end
   endtask
 
-  // Enables of one round: one core on each of slices 0 to 3, whose
-  // partners are disabled so that nothing is stolen.
+  // Enables of one round: core k + 4 * round (modulo 16) on slice k, so
+  // that over four rounds every core number runs on an R0 slice and on an
+  // MY slice.
   task automatic enable_one_core(input int round);
     logic [15:0] masks [NUM_SLICES];
     for (int k = 0; k < NUM_SLICES; k++) begin
-      masks[k] = (k < 4) ? 16'(1 << (k + 4 * round)) : 16'h0000;
+      masks[k] = 16'(1 << one_core(k, round));
     end
     set_enables(masks, 8'hFF);
   endtask
+
+  function automatic int one_core(input int k, input int round);
+    return (k + 4 * round) % 16;
+  endfunction
+
+  // Slices in row order (0, 4, 1, 5, ...), so that the two slices of a row
+  // get their requests one cycle apart and are busy or idle together.
+  function automatic int row_order(input int n);
+    return (n % 2 == 0) ? n / 2 : n / 2 + 4;
+  endfunction
 
   task automatic enable_all();
     logic [15:0] masks [NUM_SLICES];
@@ -3663,55 +3989,62 @@ module rqs_tb;
   endtask
 
   // The ring of another class in the victim's bin is full while the
-  // victim's own ring is empty, so the preempt goes ahead. Every core of
-  // the slice runs the victim once, spread over slices 0 to 3.
+  // victim's own ring is empty, so the preempt goes ahead. Every core number
+  // runs the victim on two slices. The last fills of a slice may be taken
+  // by its partner.
   task automatic preempt_room_by_class();
     int methods [] = '{240, 241, 242};
     int classes [] = '{0, 1, 2};
     int costs   [] = '{100000, 100000, 20};
-    configure_batch(8'h0F, methods, classes, costs);
+    configure_batch(8'hFF, methods, classes, costs);
     host_rule(240, -1, 2);
     host_rule(241, 10, 2);
     host_rule(242, 20, 2);
+    steals_expected = 1'b1;
     for (int round = 0; round < 4; round++) begin
-      int held  [4];
-      int cheap [4];
-      int fill  [4][$];
+      int held  [NUM_SLICES];
+      int cheap [NUM_SLICES];
+      int fill  [NUM_SLICES][$];
       enable_one_core(round);
-      for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        int k;
+        k = row_order(n);
         held[k] = send(k, 240, 0);
         expect_message(k, held[k], 0);
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_dispatched(held[k], 200, "victim ring by class");
       end
 
       // Ring of class 1 in bin 7 full
-      for (int n = 0; n < ring_depth(); n++) begin
-        for (int k = 0; k < 4; k++) begin
-          fill[k].push_back(send(k, 241, 0));
+      for (int i = 0; i < ring_depth(); i++) begin
+        for (int n = 0; n < NUM_SLICES; n++) begin
+          fill[row_order(n)].push_back(send(row_order(n), 241, 0));
         end
       end
       wait_ingress_empty(400, "victim ring by class");
       wait_cycles(30);
 
-      for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        int k;
+        k = row_order(n);
         cheap[k] = send(k, 242, 0);
         expect_message(k, cheap[k], 1);
         expect_message(k, held[k], 0);
-        foreach (fill[k][n]) begin
-          expect_message(k, fill[k][n], 0);
+        foreach (fill[k][i]) begin
+          expect_message(k, fill[k][i], 0);
         end
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_dispatched(cheap[k], 200, "victim ring by class");
-        if (e_core[cheap[k]] != k + 4 * round) begin
+        if (e_core[cheap[k]] != one_core(k, round)) begin
           fail($sformatf("victim ring by class: slice %0d preempted core %0d, the call ran on core %0d",
-                         k, e_core[cheap[k]], k + 4 * round));
+                         k, e_core[cheap[k]], one_core(k, round)));
         end
       end
       end_phase("victim ring by class", 3000);
     end
+    steals_expected = 1'b0;
     enable_all();
   endtask
 
@@ -3788,32 +4121,40 @@ module rqs_tb;
 
   // With BIN_BASE 0 a call of cost 34 is predicted in bin 4 (leading one at
   // bit 4) when it first becomes a victim, so a bin 3 request that arrived
-  // right behind it must preempt it. Every core, spread over slices 0 to 3.
+  // right behind it must preempt it. Every core number on two slices. Both
+  // victims of a row go ahead of both cheap requests, so that neither slice
+  // of the row is idle when the other holds its cheap request.
   task automatic preempt_bin_window();
     int methods [] = '{243, 244};
     int classes [] = '{0, 1};
     int costs   [] = '{34, 8};
-    configure_batch(8'h0F, methods, classes, costs);
+    configure_batch(8'hFF, methods, classes, costs);
     host_rule(243, -1, 2);
     host_rule(244, 20, 2);
-    set_bin_base(8'h0F, 0);
+    set_bin_base(8'hFF, 0);
+    steals_expected = 1'b1;
     for (int round = 0; round < 4; round++) begin
-      int victim [4];
-      int cheap  [4];
+      int victim [NUM_SLICES];
+      int cheap  [NUM_SLICES];
       enable_one_core(round);
-      for (int k = 0; k < 4; k++) begin
-        victim[k] = send(k, 243, 0);
-        cheap[k] = send(k, 244, 0);
-        expect_message(k, victim[k], 0);
-        expect_message(k, cheap[k], 1);
-        expect_message(k, victim[k], 0);
+      for (int row = 0; row < 4; row++) begin
+        for (int k = row; k < NUM_SLICES; k += 4) begin
+          victim[k] = send(k, 243, 0);
+        end
+        for (int k = row; k < NUM_SLICES; k += 4) begin
+          cheap[k] = send(k, 244, 0);
+          expect_message(k, victim[k], 0);
+          expect_message(k, cheap[k], 1);
+          expect_message(k, victim[k], 0);
+        end
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_dispatched(cheap[k], 200, "victim bin window");
       end
       end_phase("victim bin window", 2000);
     end
-    set_bin_base(8'h0F, 4);
+    steals_expected = 1'b0;
+    set_bin_base(8'hFF, 4);
     enable_all();
   endtask
 
@@ -3827,38 +4168,40 @@ module rqs_tb;
     int classes [] = '{0, 1};
     int costs   [] = '{100000, 20};
     int run;
-    int expected [4];
-    int preempted [4];
-    configure_batch(8'h0F, methods, classes, costs);
+    int expected [NUM_SLICES];
+    int preempted [NUM_SLICES];
+    configure_batch(8'hFF, methods, classes, costs);
     run = 40;
     host_rule(245, run, 2);
     m_measure[245] = 50000;
     host_rule(246, 10, 2);
     enable_one_core(0);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < NUM_SLICES; k++) begin
       expected[k] = 100000;
       preempted[k] = 0;
     end
     for (int offset = 0; offset < 16; offset++) begin
-      int victim [4];
-      int cheap  [4];
-      int preempts [4];
-      for (int k = 0; k < 4; k++) begin
-        victim[k] = send(k, 245, 0);
+      int victim [NUM_SLICES];
+      int cheap  [NUM_SLICES];
+      int preempts [NUM_SLICES];
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        victim[row_order(n)] = send(row_order(n), 245, 0);
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_dispatched(victim[k], 200, "preempt meets completion");
       end
       wait_cycles(run - 14 + offset);
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         preempts[k] = cnt_pre[k];
-        cheap[k] = send(k, 246, 0);
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        cheap[row_order(n)] = send(row_order(n), 246, 0);
+      end
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_dispatched(cheap[k], 200, "preempt meets completion");
       end
       wait_quiet(1000, "preempt meets completion");
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         if (cnt_pre[k] == preempts[k]) begin
           expected[k] = refined_cost(expected[k], 50000);
         end else begin
@@ -3867,7 +4210,7 @@ module rqs_tb;
       end
     end
     // The sweep must reach from preempts to dispatches
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < NUM_SLICES; k++) begin
       if (preempted[k] == 0 || preempted[k] == 16) begin
         fail($sformatf("preempt meets completion: slice %0d made %0d preempts in 16 offsets, so no offset met the completion",
                        k, preempted[k]));
@@ -3878,104 +4221,128 @@ module rqs_tb;
     enable_all();
   endtask
 
-  // Two victims go back to the front of bin b ahead of a waiting entry W,
-  // once at each of the 64 positions of the bin's class order. Slice k
-  // tests bin 2k + 1 with BIN_BASE 11 - 2k, so that one set of costs serves
-  // every slice. The victims enter a bin higher (cost 8195) and are in bin
-  // b when preempted, so W alone moves the order by one position a round
-  // (three in bin 7, where the costs clamp).
+  // Two victims go back to the front of bin b ahead of eight waiting
+  // entries W, on every slice and in every bin. All slices run with
+  // BIN_BASE 11, so that bins 1 to 7 each span at least 4096 cycles, and
+  // slice k tests bin 1 + (k + round) % 7. The method of level L costs
+  // 2^(L + 11) + 3, so its entries wait in bin L, and its held calls are
+  // in bin L - 1 from their second cycle. The victims therefore come from
+  // level b + 1 and only the W entries move the class order of bin b, by
+  // eight positions a test (ten in bin 7, where the victims' costs clamp).
+  // Over 56 rounds every bin of every slice holds a waiting entry at each
+  // of the 64 positions of its class order while a requeue is written
+  // ahead of it. The W entries use the two classes that the victims do
+  // not, and the last of them may be taken by the partner.
   task automatic requeue_every_position();
-    int methods [12];
-    int classes [12];
-    int costs   [12];
+    int methods [36];
+    int classes [36];
+    int costs   [36];
     logic [15:0] masks [NUM_SLICES];
+    for (int level = 1; level <= 8; level++) begin
+      for (int c = 0; c < 4; c++) begin
+        methods[4 * (level - 1) + c] = level_method(level, c);
+        classes[4 * (level - 1) + c] = c;
+        costs[4 * (level - 1) + c] = (1 << (level + 11)) + 3;
+        host_rule(level_method(level, c), 10, 2);
+      end
+    end
     for (int c = 0; c < 4; c++) begin
-      methods[c] = 208 + c;
-      methods[4 + c] = 212 + c;
-      methods[8 + c] = 216 + c;
-      classes[c] = c;
-      classes[4 + c] = c;
-      classes[8 + c] = c;
-      costs[c] = 8195;
-      costs[4 + c] = 5000;
-      costs[8 + c] = 20;
-      host_rule(208 + c, -1, 2);
-      host_rule(212 + c, 10, 2);
-      host_rule(216 + c, 40, 2);
+      methods[32 + c] = 152 + c;
+      classes[32 + c] = c;
+      costs[32 + c] = 20;
+      host_rule(152 + c, 40, 2);
     end
-    configure_batch(8'h0F, methods, classes, costs);
-    for (int k = 0; k < 4; k++) begin
-      set_bin_base(8'(1 << k), 11 - 2 * k);
-    end
+    configure_batch(8'hFF, methods, classes, costs);
+    set_bin_base(8'hFF, 11);
     for (int k = 0; k < NUM_SLICES; k++) begin
-      masks[k] = (k < 4) ? 16'h0003 : 16'h0000;
+      masks[k] = 16'h0003;
     end
     set_enables(masks, 8'hFF);
+    steals_expected = 1'b1;
 
-    for (int round = 0; round < 64; round++) begin
-      int first  [4];
-      int second [4];
-      int behind [4];
-      int cheap  [4][2];
+    for (int round = 0; round < 56; round++) begin
+      int first  [NUM_SLICES];
+      int second [NUM_SLICES];
+      int behind [NUM_SLICES][8];
+      int cheap  [NUM_SLICES][2];
 
       // Two held calls of different classes
-      for (int k = 0; k < 4; k++) begin
-        first[k] = send(k, 208 + round % 4, 0);
-        second[k] = send(k, 208 + (round + 1) % 4, 0);
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        int k;
+        int b;
+        k = row_order(n);
+        b = 1 + (k + round) % 7;
+        first[k] = send(k, level_method(b + 1, round % 4), 0);
+        second[k] = send(k, level_method(b + 1, (round + 1) % 4), 0);
+        e_hold[first[k]] = 1'b1;
+        e_hold[second[k]] = 1'b1;
         expect_message(k, first[k], 0);
         expect_message(k, second[k], 0);
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_dispatched(second[k], 300, "requeue position");
       end
 
-      // W waits in bin b, in a class that differs from the second victim's
-      // in the next round too
-      for (int k = 0; k < 4; k++) begin
-        behind[k] = send(k, 212 + (round + 3) % 4, 0);
+      // W entries wait in bin b
+      for (int i = 0; i < 8; i++) begin
+        for (int n = 0; n < NUM_SLICES; n++) begin
+          int k;
+          k = row_order(n);
+          behind[k][i] = send(k, level_method(1 + (k + round) % 7, (round + 2 + i % 2) % 4), 0);
+        end
       end
-      wait_ingress_empty(100, "requeue position");
+      wait_ingress_empty(200, "requeue position");
       wait_cycles(20);
 
       // Both victims preempted, the younger first, and requeued
-      for (int k = 0; k < 4; k++) begin
-        for (int n = 0; n < 2; n++) begin
-          cheap[k][n] = send(k, 216 + (round + 2) % 4, 0);
-          expect_message(k, cheap[k][n], 1);
+      for (int n = 0; n < NUM_SLICES; n++) begin
+        int k;
+        k = row_order(n);
+        for (int i = 0; i < 2; i++) begin
+          cheap[k][i] = send(k, 152 + (round + 2) % 4, 0);
+          expect_message(k, cheap[k][i], 1);
         end
         expect_message(k, first[k], 0);
         expect_message(k, second[k], 0);
-        expect_message(k, behind[k], 0);
+        for (int i = 0; i < 8; i++) begin
+          expect_message(k, behind[k][i], 0);
+        end
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         wait_count(second[k], 2, 400, "requeue position");
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < NUM_SLICES; k++) begin
         release_entry(first[k]);
         release_entry(second[k]);
       end
-      for (int k = 0; k < 4; k++) begin
-        wait_dispatched(behind[k], 200, "requeue position");
-      end
+      wait_quiet(600, "requeue position");
     end
-    end_phase("requeue position", 2000);
-    set_bin_base(8'h0F, 4);
+    check_expectations("requeue position");
+    steals_expected = 1'b0;
+    set_bin_base(8'hFF, 4);
     enable_all();
   endtask
+
+  function automatic int level_method(input int level, input int klass);
+    return 120 + 4 * (level - 1) + klass;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
   // Two mutants of the top-level draw (seed 0) cannot be told apart at the
   // ports, so no run catches them:
-  //   - The clock of a run table record gate inverted. The record payload
-  //     then loads at the falling edge of the preempt cycle instead of the
-  //     next rising edge. It loads the same register outputs, and the
-  //     completion match and the requeue read it only while record_valid is
-  //     set, which rises at that rising edge.
-  //   - The push to the front of ring 16 (class 2, bin 0) stuck at 0. A
-  //     victim is always in a higher bin than the request that preempts it,
-  //     so no requeue ever goes to bin 0.
+  //   - The clock of a run table record gate inverted (slice 6, core 14).
+  //     The record payload then loads at the falling edge of the preempt
+  //     cycle instead of the next rising edge. Every source of the payload
+  //     is a core-clock flop, so it loads the same values, and the
+  //     completion match and the requeue read it only while record_valid
+  //     is set, which rises at that rising edge. A preempt needs the record
+  //     of its core to be free, so no reader sees the early load.
+  //   - The push to the front of ring 16 (class 2, bin 0) stuck at 0
+  //     (slice 5). A preempt needs a waiting entry in a lower bin than its
+  //     victim, and the record keeps the victim's bin through a BIN_BASE
+  //     write, so no requeue ever goes to bin 0.
   task automatic run_test(input string name);
     string cases_a [$] = '{"class_order_one_bin", "equal_bin_no_preempt", "preempt_youngest_victim",
                            "preempt_victim_finishes", "enable_mask_narrowing", "full_ring_holds_enqueue",
@@ -4032,6 +4399,8 @@ module rqs_tb;
     total_preempts = 0;
     total_steals = 0;
     total_yields = 0;
+    steals_expected = 1'b0;
+    steals_accounted = 0;
     ing_current = -1;
     ing_gap_count = 0;
     cpl_offer = 1'b0;
