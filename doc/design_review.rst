@@ -281,9 +281,10 @@ results and from the hand-off list, not from a review of the plan.
        The own insertion measurement now checks ``ring_clk`` insertion,
        skew and tap spread over both levels.
      - flat timing and ``scripts/measure_insertion.sh``
-     - open: at the tree stage of run T14 the ring taps spread 3.2 ps and
-       the spine's ring leaves sit at 384.9 to 396.4 ps against 392.2 ps;
-       no top with the tree is routed yet
+     - open: at the tree stage of run T16 the ring taps spread 2.5 ps and
+       the spine's ring leaves sit at 394.0 to 416.1 ps against 403.0 ps;
+       the top of that build (run T16b) was in detailed route at this
+       record, so flat timing has not run on it
    * - C2
      - Flat hold at FF misses on seven paths inside the ring node of slices
        2 and 6 (-2.6 ps at worst), which the slice alone passes (+7.7 ps at
@@ -298,8 +299,10 @@ results and from the hand-off list, not from a review of the plan.
        own insertion measurement checks each tap against it
        (``make measure-bad`` item ``clock_pins``).
      - flat timing and ``scripts/measure_insertion.sh``
-     - open: run S8 built the slice at the budget; its sign-off failed two
-       checks since fixed in the flow, and no top on it is routed
+     - open: run S9 built the slice at the budget and passed its layout
+       sign-off, and run T16's tree stage delivered 40.9 to 44.1 ps at the
+       ``ring_clk`` taps and 36.6 to 37.1 ps at the ``clk`` taps; flat hold
+       not yet measured on a routed top
    * - C3
      - The 466 registers behind the early output ports are clocked at 257.6
        to 406.2 ps at SS against 360 ps, and two of them miss flat hold by
@@ -313,8 +316,12 @@ results and from the hand-off list, not from a review of the plan.
        The own measurement checks the branch, setup from the ``clk`` pin
        and hold against the mean.
      - ``scripts/measure_insertion.sh``
-     - open: 329.8 ps (max 334.1 ps) at the tree stage of run T14; the
-       global route after it did not finish in the session
+     - open: 347.8 ps (max 353.2 ps) at the tree stage of run T16, 369.8
+       ps (max 374.6 ps) on the estimate of run T16b; not yet routed. The
+       outputs' setup from the ``clk`` pin cannot be met together with
+       their hold against the mean arrival while that mean is above 467 ps
+       at SS (specification, section 9.2), and the built trees put it near
+       490 ps: a listed miss of about 33 ps until the trees are faster
    * - C4
      - The closing repair of the routed top routes every signal net again,
        so the slack after it differs from the slack it saw. Run T12 went
@@ -358,10 +365,14 @@ results and from the hand-off list, not from a review of the plan.
        commit 56d2510 found every stage up to date, and with the committed
        SDC it would build the top again from its tree.
      - high
-     - One clean build. Not run: the closure changes of this work were
-       tried in runs S8, T14 and T15 and changed again after them.
+     - One clean build. First attempt: runs S9 and T16 from an empty
+       build folder on a fresh machine, with two fixes pulled in before
+       the stages that read them; run T16b built the top again from its
+       tree after a third.
      - ``make signoff`` from an empty build folder
-     - open (not run)
+     - open: the slice (S9) passed its layout sign-off; the top's first
+       detailed route stalled on the early line's Rect Only markers
+       (fixed), and the second (T16b) was running at this record
    * - C8
      - The README's status paragraph, table notes and list of weaknesses
        had grown into a run log, so the table of targets was no longer

@@ -1001,14 +1001,32 @@ the tree stage, with delay added.
 
 Sign-off counts the port budgets from the mean clock arrival at the
 registers, not from the ``clk`` pin. Against that reference the early
-outputs must also meet hold: at SS the data must reach the pin no earlier
-than the mean clock arrival plus the 8 ps hold uncertainty, and no later
-than the required time of the table above, a window of about 40 ps after
-derates. The repair adds the missing delay on the output paths. The top
-alone sees only the spine's registers, and the flat timing of both levels
-takes the mean over the slices' registers too, so the repair stages raise
-the minimum output delay of the core clock outputs by the offset of the
-mean over both levels from the top's reference register
+outputs must also meet hold. With the launch path P from the ``clk`` pin
+(branch, clock-to-Q, added delay and wire), the mean clock arrival M and the
+5% derates, an output with output delay O must satisfy both conditions
+below::
+
+   0.95 x P >= 1.05 x M + 8 ps          hold against the mean
+   1.05 x P <= T - O - 35 ps            setup from the clk pin
+
+Both hold only while M is at most 467 ps for the dispatch outputs (O of
+590 ps), 519 ps for ``ing_ready`` and 570 ps for ``cpl_ready``. The balanced
+tree puts M near 490 ps at SS (run T16's tree stage: 487.2 ps at the top's
+reference register, 494.4 ps over both levels), so hold sets the earliest
+arrival of a dispatch output at about 556 ps, and its setup from the
+``clk`` pin misses by about 33 ps however early the branch is. The early
+branch still takes the internal paths and the unrepaired pin arrival well
+inside the budget, and the repair adds the hold delay on the output paths
+(about 150 ps at SS an output, in HB delay cells). Sign-off's budgets,
+counted from the mean, are met. The setup of the dispatch outputs counted
+from the ``clk`` pin stays a listed miss (section 13.2) until the mean clock
+arrival comes down by 20 to 30 ps, which needs a faster top tree or slice
+tree.
+
+The top alone sees only the spine's registers, and the flat timing of both
+levels takes the mean over the slices' registers too, so the repair stages
+raise the minimum output delay of the core clock outputs by the offset of
+the mean over both levels from the top's reference register
 (``flow/rqs_top/port_hold.tcl``), computed from the register count and mean
 latency that the slice views stage writes for each corner. The own insertion
 measurement checks the latest early register against 360 ps, every early
@@ -1462,6 +1480,19 @@ measurements are given below.
      - There each doctored input failed as it must, and the hold-buffer
        and SLVT tests failed their doctored databases. The tests were not
        run again on run T13
+   * - The dispatch outputs' setup counted from the ``clk`` pin cannot
+       be met together with their hold against the mean clock arrival
+     - Both hold only while the mean arrival is at most 467 ps at SS
+       (section 9.2). The built trees put it near 490 ps, so the own
+       measurement's pin setup check of these 464 outputs fails by about
+       33 ps however early the branch is, while sign-off's budgets, counted
+       from the mean, are met
+   * - The tree stage's placement estimate of the early line depends on
+       the layers of its non-default rule
+     - With double width on every layer (run T16) the early registers
+       read 347.8 ps on average, with the width on M6 and M7 only (run
+       T16b) 369.8 ps, one delay buffer fewer, though the line runs on M7
+       in both. The routed figure is the one measured
    * - The hold-buffer count relies on the names that OpenROAD's hold
        repair gives (``hold<N>``)
      - A buffer inserted under another name is counted only when

@@ -329,6 +329,39 @@ this folder.
      - \-
      - \-
      - s8_t14_t15_clock_trees.rst
+   * - S9
+     - slice
+     - 258e1b5
+     - views (extracted), sign-off on layout passed
+     - +22.3
+     - 0.0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 5,483.4 (tree)
+     - s9_t16_clean_build.rst
+   * - T16
+     - top
+     - 258e1b5
+     - detailed route, stopped at 10 markers
+     - +9.7 (tree)
+     - 0.0
+     - +3.7 (FF, tree)
+     - 0
+     - 10
+     - \-
+     - s9_t16_clean_build.rst
+   * - T16b
+     - top
+     - 258e1b5
+     - detailed route (running at the record)
+     - +3.5 (global route)
+     - 0.0
+     - +6.2 (FF, global route)
+     - 0
+     - \-
+     - \-
+     - s9_t16_clean_build.rst
 
 2 Sign-off and measurement runs
 ===============================
@@ -366,4 +399,22 @@ the status of the design after each run are kept in Result history.
      - Final data of runs S7 (views of commit 56d2510) and T13
    * - bench, coverage, mutants
      - The sign-off checks of those names, run inside the whole runs above
+     - RTL of commit 258e1b5
+   * - S9 sign-off
+     - The slice's sign-off run on its layout without bench, coverage and
+       mutants (``signoff run signoff/rqs_slice.toml -j 4 --only`` the
+       other checks, no ``--record``) at commit c69a550: 24 checks passed,
+       ``goals`` failed for want of the bench's throughput figure
+     - Layout of run S9
+   * - S9 flush
+     - ``make slice-scan-flush-final``: all 16 chains of the final netlist
+       passed
+     - Final netlist of run S9
+   * - bench, coverage, mutants (H6)
+     - ``make bench`` and ``make coverage`` at ``THREADS=4``, and the top's
+       mutant check alone (``signoff run signoff/rqs_top.toml -j 1 --only
+       mutants``) on the bench of commit 6a61a67: bench and coverage pass
+       at both levels, the top catches 29 of 30 mutants and 19 of 20 in
+       control logic (28 and 17 before), with two survivors equivalent at
+       the ports
      - RTL of commit 258e1b5

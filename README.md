@@ -24,10 +24,10 @@ The table gives each target of the specification against its latest figure and t
 | insertion delay | at most 595 ps | 522.0 ps | T13 measure |
 | skew across both levels | at most 100 ps | 59.1 ps | T13 measure |
 | tap arrival spread | at most 20 ps at SS | 8.7 ps | T13 measure |
-| early output branch | at most 360 ps | 257.6 to 406.2 ps (open); 329.8 ps at the tree stage of T14 | T13 measure, T14 |
-| early outputs, setup from the `clk` pin | met | -479.8 ps at `dsp1_msg[0]` (open) | T13 measure |
-| `ring_clk` skew and tap spread over both levels | 100 ps, 20 ps (the core clock's) | 202.7 ps, 123.8 ps (open); taps 3.2 ps apart at the tree stage of T14 | T13 measure, T14 |
-| clock pin transition at the slice taps | at most 45 ps at SS | 29.4 to 34.6 ps on `clk`, up to 295.8 ps on `ring_clk` (open) | T13 measure |
+| early output branch | at most 360 ps | 257.6 to 406.2 ps (open); 275.8 to 353.2 ps at the tree stage of T16 | T13 measure, T16 |
+| early outputs, setup from the `clk` pin | met | -479.8 ps at `dsp1_msg[0]` (open); about -33 ps is the best that hold against the mean allows at the built trees' mean arrival (specification, section 9.2) | T13 measure, T16 |
+| `ring_clk` skew and tap spread over both levels | 100 ps, 20 ps (the core clock's) | 202.7 ps, 123.8 ps (open); taps 2.5 ps apart at the tree stage of T16 | T13 measure, T16 |
+| clock pin transition at the slice taps | at most 45 ps at SS | 29.4 to 34.6 ps on `clk`, up to 295.8 ps on `ring_clk` (open); 36.6 to 37.1 ps and 40.9 to 44.1 ps at the tree stage of T16 | T13 measure, T16 |
 | hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | +19.3 ps at SS, +1.7 ps at FF | T13 measure |
 | hold buffers | under 10% of cell area | slice 5.61%, top 4.93% | T13 measure |
 | SLVT cells | at most 28% | slice 11.66%, top 9.35% | T13 measure |
@@ -41,7 +41,7 @@ The table gives each target of the specification against its latest figure and t
 
 ## Status
 
-Both levels end in SIGNOFF PASS on runs S7 and T13, but the project's own flat measurements still fail there and no `make signoff` has run from an empty build folder, so the design is not signed off. The causes of the flat misses are found and fixed in the flow (runs S8, T14 and T15 in `runs/`), and no top with the fixes has been routed yet. The RTL is frozen (specification, section 12).
+Both levels end in SIGNOFF PASS on runs S7 and T13, but the project's own flat measurements still fail there, so the design is not signed off. The causes of the flat misses are fixed in the flow (runs S8, T14 and T15 in `runs/`). The first build from an empty folder is under way (runs S9, T16 and T16b): its slice passed every layout check of its sign-off, and its top was in detailed routing at this landing. The RTL is frozen (specification, section 12).
 
 Closed:
 
@@ -51,13 +51,14 @@ Closed:
 - The planned size and the built outline and die in the specification (design review, finding C6).
 - Stage keys from content, the README, the H-tree script and the integration notes (findings C5, C8, H3, H5).
 - A closing ECO that routes only the changed nets and agrees with sign-off within 1.2 ps on run T13's data (finding C4).
+- The top's global route after the new trees: 3 to 7 minutes without overflow, with hold repaired by the HB delay cells (runs T16 and T16b).
 - The bench's part of finding H6: preempt tests on all eight slices, the requeue sweep over every bin, a counted refinement cancel and tests for three top mutant survivors.
 
 Open, each in `signoff/pending` or the design review:
 
 - Flat hold at FF at the `ring_clk` outputs (-16.5 ps) and inside the ring node of slices 2 and 6 (-2.6 ps), fixed in the flow by a `ring_clk` H-tree and a 45 ps clock pin budget, not yet routed (findings C1, C2).
-- The early output branch, its outputs' setup from the `clk` pin and flat hold of -1.1 ps at two dispatch outputs, fixed in the flow by an egress fence and port hold against the mean over both levels, not yet routed (finding C3).
-- The slice outputs' load against the 4 fF budget (the views now carry it as a limit), and the top's global route after the new trees, which ran 86 minutes without finishing (run T14).
+- The early output branch and flat hold of -1.1 ps at two dispatch outputs, fixed in the flow by an egress fence and port hold against the mean over both levels, not yet routed; the dispatch outputs' setup from the `clk` pin, which hold against the mean allows only at a mean clock arrival under 467 ps at SS (finding C3).
+- The slice outputs' load against the 4 fF budget (the views now carry it as a limit), not yet measured on a routed top.
 - One clean build (finding C7), and the hand-off set, budgets and per-path report from it (findings H1, H2, H4).
 - Coverage of one mirrored slice alone, which the sign-off command cannot measure (finding H6).
 
