@@ -1492,7 +1492,10 @@ measurements are given below.
      - With double width on every layer (run T16) the early registers
        read 347.8 ps on average, with the width on M6 and M7 only (run
        T16b) 369.8 ps, one delay buffer fewer, though the line runs on M7
-       in both. The routed figure is the one measured
+       in both. On run T16b's tree database the estimate put the early
+       leaf drivers at 279.4 ps with the rule as built and at 238.8 ps with
+       the width on every layer, so the estimate does not take the M7
+       width. The routed figure is the one measured
    * - The hold-buffer count relies on the names that OpenROAD's hold
        repair gives (``hold<N>``)
      - A buffer inserted under another name is counted only when

@@ -114,15 +114,15 @@ line runs (commit 142dbb0), and the top was built again from its tree
 stage in the same build folder.
 
 One figure of the global route stage is not understood yet. Its repair
-ended with a setup miss of -386.5 ps at ``u_egress_head/pin_msg[34]`` at
-SS on the global route estimate, while a fresh global route of the same
-database read that endpoint at +297 ps, with its worst misses (up to
--217.6 ps) on the internal paths into thirteen early registers of the
-dispatch ports 5 and 6. The stage's estimate of the H-tree's wires, which do not carry their
-double width in the global route's parasitics, put the spine's mean clock
-arrival at 565.6 ps against 487.9 ps at the tree stage, which makes the
-paths from the spine into the early registers look too long. The closing
-ECO works on extracted parasitics, where these figures are decided.
+ended with a setup miss of -386.5 ps at ``u_egress_head/pin_msg[34]`` at SS
+on the global route estimate, while a fresh global route of the same
+database read that endpoint at +297 ps, with its worst misses (up to -217.6
+ps) on the internal paths into thirteen early registers of the dispatch
+ports 5 and 6. The stage's estimate of the H-tree's wires, which do not
+carry their double width in the global route's parasitics, put the spine's
+mean clock arrival at 565.6 ps against 487.9 ps at the tree stage, which
+makes the paths from the spine into the early registers look too long. The
+closing ECO works on extracted parasitics, where these figures are decided.
 
 4 Run T16b: the top again from its tree stage
 =============================================
@@ -139,11 +139,14 @@ moved:
    cts: 68 delay buffers
 
 with the early registers at 297.2 to 374.6 ps on the placement estimate,
-one delay buffer fewer than in run T16 and about 22 ps later. The rule's
-width below M6 is the only change, so the placement estimate of the early
-line's wires appears to take the rule's width from a lower layer, which
-was not checked. The line itself runs on M7 at double width as before. Only the
-routed figure decides the branch against its 360 ps limit.
+one delay buffer fewer than in run T16 and about 22 ps later. A probe
+session on the tree stage's database (not part of the flow) read the early
+line's leaf drivers at 279.4 ps with the rule as built and at 238.8 ps
+after giving the same nets the double width on every layer, so the
+placement estimate does not take the rule's M7 width, where the line runs.
+The routed branch should therefore come in well under the tree stage's
+figure, with more hold delay to add on the outputs in the closing repair.
+Only the routed figure decides the branch against its 360 ps limit.
 
 The global route stage took 3 minutes and ended without overflow, with
 303 hold buffers in its repair, setup +3.5 ps at SS and hold +6.2 ps at FF
