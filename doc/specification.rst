@@ -1578,17 +1578,21 @@ The limits of the closing repair, of the build and of CI are given below.
        the tree stage of run T14, at the 45 ps budget
      - Placement estimates. Run T13's core taps read 36.7 ps there and
        29.4 to 34.6 ps routed
-   * - No ``make signoff`` has run from an empty build folder (design
-       review, finding C7)
-     - The closure changes of runs S8, T14 and T15 change every stage of
-       both levels, and were changed again after those runs. A run from an
-       empty folder would take about five hours
+   * - No ``make signoff`` from an empty build folder has ended yet
+       (design review, finding C7)
+     - The first one (runs S9, T16 and T16b) built the slice in 80
+       minutes, and its top's first detailed route stalled on the early
+       line's Rect Only markers. The top was in its second detailed route
+       at this record
    * - The slice of run S8 failed sign-off (sdc and electrical)
      - Both causes are fixed in the flow (clock pins' BUFx4 drive with a
-       320 ps input edge, a buffer on every input that reaches logic), and
-       the slice has not been built again
-   * - CI took 32 minutes (1,913 s) at the last landing, over the 20
-       minutes aimed at
+       320 ps input edge, a buffer on every input that reaches logic).
+       Run S9, built with the fixes, passed every layout check of its
+       sign-off
+   * - CI took 33 minutes (1,989 s) at the last landing, over the 20
+       minutes aimed at. A local run of the same steps on a fresh clone of
+       the bench after finding H6 took 51 minutes, with the mutant checks
+       at two jobs beside a layout run
      - Each mutant check runs the twelve-run bench of the full design once
        per mutant (about 35 minutes for the top-level draw with four jobs),
        and the coverage check adds about 7 minutes

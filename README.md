@@ -98,7 +98,7 @@ The test command, run by `.ci/run` on every landing, is:
 | `make prove-scan-inputs`, `make prove-scan-inputs-bad` | proof for the func SDC's setup false path from the scan inputs, on the final netlists; and its runs on a tied scan enable and a wrong flop function, which must fail |
 | `make slice-scan-flush`, `make top-scan-flush` | scan flush simulation through every chain of the placed netlist; `-final` targets do the same on the final netlist |
 
-CI runs the model, the four-state check, the bench and coverage, then the slice flow through global placement with the floorplan and scan check, the tests of the project's own checks and the early sign-off checks, beside the mutant checks of both levels. It took 32 minutes at the last landing, over the 20 minutes aimed at (specification, section 13.3).
+CI runs the model, the four-state check, the bench and coverage, then the slice flow through global placement with the floorplan and scan check, the tests of the project's own checks and the early sign-off checks, beside the mutant checks of both levels. It took 33 minutes at the last landing, over the 20 minutes aimed at, and a local run of its steps after the bench work of finding H6 took 51 minutes with the mutant checks at two jobs beside a layout run (specification, section 13.3).
 
 Build results go to `build/`, which may be a link to a kept folder. A flow stage is redone only when the content of one of its inputs or its command line changes, never because of a file's date or the checkout's location (`scripts/run_stage.sh`). The key is a SHA-256 over the input files and the command line, in which the checkout's path and the target of a linked `build/` are written as one token, and netlists are hashed without their source attributes, so a checkout at another path reuses a kept `build/`. Thread counts are part of the key and default to `SLICE_THREADS=8` and `TOP_THREADS=8`. The pictures in `doc/images/` are made by `make pictures`.
 
