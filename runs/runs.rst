@@ -354,7 +354,8 @@ this folder.
    * - T16b
      - top
      - 258e1b5
-     - detailed route (running at the record)
+     - detailed route, 2 markers from its 19th iteration (running at the
+       record)
      - +3.5 (global route)
      - 0.0
      - +6.2 (FF, global route)

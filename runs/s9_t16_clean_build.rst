@@ -151,3 +151,36 @@ Only the routed figure decides the branch against its 360 ps limit.
 The global route stage took 3 minutes and ended without overflow, with
 303 hold buffers in its repair, setup +3.5 ps at SS and hold +6.2 ps at FF
 on the global route estimate.
+
+Detailed routing started from 11,106 markers and came down to 2 by its
+19th iteration, where it stayed through the 38th (the router runs up to
+64). Both are on M4 at (119.05, 562.67) to (119.15, 562.70) um, a short and
+a spacing marker against VSS, in the north end of the spine:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:VSS net:net13896
+           bbox = (119.0480, 562.6680) - (119.1520, 562.6800) on Layer M4
+
+A 3 um square around them overlaps 91 cells, among them 36 HB4xp67 delay
+cells of the hold repair, 19 BUFx2, 15 scan flops (early output
+registers of dispatch ports 5 and 6 and storage of port 7's dispatch
+FIFO) and that FIFO's read multiplexer, the densest spot of the
+congestion map. The route was still running when this record was written,
+so the closing ECO, the final stage and sign-off of this build have not
+run.
+
+5 Open after these runs
+=======================
+
+- The top of the clean build: the two markers above, then the closing
+  ECO, final stage, GDS, both levels' whole sign-off with ``--record`` and
+  ``make measure``. The north end of the spine needs room: the egress
+  fence's density, and the HB delay cells that the early outputs add
+  beside their pins, are the first things to look at.
+- The early branch's placement estimate (section 4), which the tree
+  stage's balance relies on. The routed figure decides the branch.
+- The dispatch outputs' setup counted from the ``clk`` pin, which cannot
+  be met together with their hold against the mean clock arrival at the
+  built trees' mean (specification, section 9.2).
