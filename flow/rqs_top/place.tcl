@@ -64,11 +64,15 @@ check_pins_placed $block
 # Placed freely in run T13 they spread 270 um down the spine towards the
 # dispatch FIFOs, so the early branch reached them through long gated trees
 # (406 ps at SS against 360) and their outputs through long wires
-# (dsp1_msg[0] 723 ps after the clk edge against 551). A band of 3 um stays
-# free for the port buffers. The pins are placed before the fence, since
-# with it the pin placer broke its own window for cpl_msg[0] (PPL-0107). The
-# fence is removed once the cells are legal, so that the clock and repair
-# buffers of these registers can join them.
+# (dsp1_msg[0] 723 ps after the clk edge against 551). A band of 6 um stays
+# free for the port buffers and the outputs' hold delay cells, and the fence
+# is sized at 30% of its fenced cells' area. At 3 um and 45% (run T16b) the
+# hold repair's delay cells (about two HB4 an output) and the port buffers
+# filled the top 12 um of the spine to 80 to 109% in 4 x 2.2 um bins, and
+# detailed route kept two shorts there for 25 iterations. The pins are
+# placed before the fence, since with it the pin placer broke its own window
+# for cpl_msg[0] (PPL-0107). The fence is removed once the cells are legal,
+# so that the clock and repair buffers of these registers can join them.
 set die_box     [$block getDieArea]
 set spine_left  [[[$block findInst u_slice0] getBBox] xMax]
 set spine_right [[[$block findInst u_slice4] getBBox] xMin]
@@ -79,8 +83,8 @@ foreach inst $fence_cells {
     set fence_area [expr {$fence_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set fence_width  [expr {$spine_right - $spine_left - [ord::microns_to_dbu 2]}]
-set fence_height [expr {max([ord::microns_to_dbu 10], int($fence_area / 0.45 / $fence_width))}]
-set fence_top    [expr {[$die_box yMax] - [ord::microns_to_dbu [expr {1.08 + 3.0}]]}]
+set fence_height [expr {max([ord::microns_to_dbu 10], int($fence_area / 0.30 / $fence_width))}]
+set fence_top    [expr {[$die_box yMax] - [ord::microns_to_dbu [expr {1.08 + 6.0}]]}]
 set fence_region [odb::dbRegion_create $block egress_outputs]
 $fence_region setRegionType EXCLUSIVE
 odb::dbBox_create $fence_region [expr {$spine_left + [ord::microns_to_dbu 1]}] [expr {$fence_top - $fence_height}] \
