@@ -175,13 +175,28 @@ if {$step eq "repair"} {
     # those on M1 and M2 within 54 nm of a new cell routed again as well (170
     # more nets on run T13's top), the first routing pass, which moves no
     # kept wire, ended with 976 markers instead of 294.
+    #
+    # The signal nets of the markers that the route stage left (its last
+    # report) are routed again as well.
+    set marker_nets [dict create]
+    set drc [open $reports/route_drc.rpt]
+    foreach line [split [read $drc] \n] {
+        if {[regexp {^\s*srcs:} $line]} {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+                dict set marker_nets $name 1
+            }
+        }
+    }
+    close $drc
+    puts "eco: [dict size $marker_nets] nets in the route stage's markers"
     set rerouted {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
         set name [$net getName]
-        if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_pins $net]} {
+        if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_pins $net] &&
+            ![dict exists $marker_nets $name]} {
             continue
         }
         lappend rerouted $name
