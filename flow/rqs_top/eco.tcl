@@ -126,6 +126,45 @@ if {$step eq "repair"} {
     repair_design
     repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 
+    # Slice outputs over their load limit
+    # The slice views carry the slice's 4 fF output budget as max_capacitance.
+    # A slice output drives one buffer in the spine, which the placement
+    # stages put where their estimate allowed; on run T17's routed top five
+    # stl_out_valid pins drove 10 to 15 um of wire to it (5.3 to 6.6 fF).
+    # repair_design cannot size a slice's pin, so such a buffer is moved
+    # next to the pin here and legalised with the hold buffers; its nets are
+    # then routed again.
+    report_check_types -max_capacitance -violators > $reports/eco_slice_loads.rpt
+    set moved_buffers 0
+    set loads_file [open $reports/eco_slice_loads.rpt]
+    foreach line [split [read $loads_file] \n] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne "rqs_slice"} {
+            continue
+        }
+        set pin [$inst findITerm $pin_name]
+        set loads [lsearch -all -inline -not -exact [[$pin getNet] getITerms] $pin]
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            utl::error FLW 83 "eco: $inst_name/$pin_name is over its load limit and drives no single buffer"
+        }
+        set buffer [[lindex $loads 0] getInst]
+        set pin_box [$pin getBBox]
+        set width [[$buffer getMaster] getWidth]
+        if {[$inst getOrient] eq "MY"} {
+            set x [expr {[$pin_box xMin] - 500 - $width}]
+        } else {
+            set x [expr {[$pin_box xMax] + 500}]
+        }
+        $buffer setLocation $x [$pin_box yMin]
+        puts "eco: [$buffer getName] moved beside $inst_name/$pin_name"
+        incr moved_buffers
+    }
+    close $loads_file
+    puts "eco: $moved_buffers buffers moved beside slice outputs over their load limit"
+
     # Hold buffers only: cells of the routed top stay where they are
     # The hold repair legalises its own buffers, and on run T13's top it
     # moved nine routed cells to make room. Every cell that the setup repair
