@@ -158,7 +158,20 @@ if {$step eq "repair"} {
         } else {
             set x [expr {[$pin_box xMax] + 500}]
         }
-        $buffer setLocation $x [$pin_box yMin]
+        # On a site of the row at the pin: the legaliser then clears overlaps,
+        # but leaves a cell off its site grid where it is (DPL-0006)
+        set y [$pin_box yMin]
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {$y >= [$row_box yMin] && $y < [$row_box yMax] && $x >= [$row_box xMin] && $x < [$row_box xMax]} {
+                set site_width [[$row getSite] getWidth]
+                set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
+                set y [$row_box yMin]
+                $buffer setOrient [$row getOrient]
+                break
+            }
+        }
+        $buffer setLocation $x $y
         puts "eco: [$buffer getName] moved beside $inst_name/$pin_name"
         incr moved_buffers
     }
