@@ -160,17 +160,28 @@ if {$step eq "repair"} {
         }
         # On a site of the row at the pin: the legaliser then clears overlaps,
         # but leaves a cell off its site grid where it is (DPL-0006)
+        # The spine's rows start about 2 um from a slice's edge, so the
+        # buffer goes to the nearest end of the row at the pin's height.
         set y [$pin_box yMin]
+        set best {}
         foreach row [$block getRows] {
             set row_box [$row getBBox]
-            if {$y >= [$row_box yMin] && $y < [$row_box yMax] && $x >= [$row_box xMin] && $x < [$row_box xMax]} {
-                set site_width [[$row getSite] getWidth]
-                set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
-                set y [$row_box yMin]
-                $buffer setOrient [$row getOrient]
-                break
+            if {$y < [$row_box yMin] || $y >= [$row_box yMax]} {
+                continue
+            }
+            set site_width [[$row getSite] getWidth]
+            set row_x [expr {min(max($x, [$row_box xMin]), [$row_box xMax] - $width)}]
+            set row_x [expr {[$row_box xMin] + (($row_x - [$row_box xMin]) / $site_width) * $site_width}]
+            set distance [expr {abs($row_x - $x)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $row_x [$row_box yMin] [$row getOrient]]
             }
         }
+        if {$best eq ""} {
+            utl::error FLW 84 "eco: no row at the height of $inst_name/$pin_name"
+        }
+        lassign $best - x y orient
+        $buffer setOrient $orient
         $buffer setLocation $x $y
         puts "eco: [$buffer getName] moved beside $inst_name/$pin_name"
         incr moved_buffers
