@@ -132,8 +132,7 @@ if {$step eq "repair"} {
     # stages put where their estimate allowed; on run T17's routed top five
     # stl_out_valid pins drove 10 to 15 um of wire to it (5.3 to 6.6 fF).
     # repair_design cannot size a slice's pin, so such a buffer is moved
-    # next to the pin here and legalised with the hold buffers; its nets are
-    # then routed again.
+    # next to the pin here; its nets are then routed again.
     report_check_types -max_capacitance -violators > $reports/eco_slice_loads.rpt
     set moved_buffers 0
     set loads_file [open $reports/eco_slice_loads.rpt]
@@ -158,10 +157,9 @@ if {$step eq "repair"} {
         } else {
             set x [expr {[$pin_box xMax] + 500}]
         }
-        # On a site of the row at the pin: the legaliser then clears overlaps,
-        # but leaves a cell off its site grid where it is (DPL-0006)
-        # The spine's rows start about 2 um from a slice's edge, so the
-        # buffer goes to the nearest end of the row at the pin's height.
+        # The buffer goes to a free run of sites in the row at the pin's
+        # height, nearest the pin. The spine's rows start about 2 um from a
+        # slice's edge.
         set y [$pin_box yMin]
         set best {}
         foreach row [$block getRows] {
@@ -174,13 +172,47 @@ if {$step eq "repair"} {
             set row_x [expr {[$row_box xMin] + (($row_x - [$row_box xMin]) / $site_width) * $site_width}]
             set distance [expr {abs($row_x - $x)}]
             if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $row_x [$row_box yMin] [$row getOrient]]
+                set best [list $distance $row_x [$row_box yMin] [$row getOrient] [$row_box xMin] [$row_box xMax] $site_width]
             }
         }
         if {$best eq ""} {
             utl::error FLW 84 "eco: no row at the height of $inst_name/$pin_name"
         }
-        lassign $best - x y orient
+        lassign $best - x y orient row_left row_right site_width
+        # The legaliser leaves a moved cell where it is, off its site grid
+        # (DPL-0006) or overlapping (DPL-0005), so the free sites are found
+        # here
+        set row_height [[$buffer getMaster] getHeight]
+        set taken {}
+        foreach other [$block getInsts] {
+            set box [$other getBBox]
+            if {$other ne $buffer && [$box yMin] < $y + $row_height && [$box yMax] > $y} {
+                lappend taken [list [$box xMin] [$box xMax]]
+            }
+        }
+        set found 0
+        for {set step 0} {$step < 4000 && !$found} {incr step} {
+            foreach candidate [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
+                if {$candidate < $row_left || $candidate + $width > $row_right} {
+                    continue
+                }
+                set free 1
+                foreach span $taken {
+                    if {[lindex $span 0] < $candidate + $width && [lindex $span 1] > $candidate} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set x $candidate
+                    set found 1
+                    break
+                }
+            }
+        }
+        if {!$found} {
+            utl::error FLW 85 "eco: no free sites near $inst_name/$pin_name"
+        }
         $buffer setOrient $orient
         $buffer setLocation $x $y
         puts "eco: [$buffer getName] moved beside $inst_name/$pin_name"
