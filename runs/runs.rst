@@ -363,6 +363,18 @@ this folder.
      - \-
      - \-
      - s9_t16_clean_build.rst
+   * - T17
+     - top
+     - 258e1b5
+     - ECO, second pass routing at the record (first pass: 0 markers,
+       five slice outputs over 4 fF)
+     - +26.7 (ECO, extracted)
+     - 0.0
+     - +4.0 (FF, ECO, extracted)
+     - 0
+     - 0
+     - \-
+     - s9_t16_clean_build.rst
 
 2 Sign-off and measurement runs
 ===============================
@@ -406,6 +418,11 @@ the status of the design after each run are kept in Result history.
        mutants (``signoff run signoff/rqs_slice.toml -j 4 --only`` the
        other checks, no ``--record``) at commit c69a550: 24 checks passed,
        ``goals`` failed for want of the bench's throughput figure
+     - Layout of run S9
+   * - S9 sign-off (record)
+     - The slice's whole sign-off run, ``signoff run signoff/rqs_slice.toml
+       -j 4 --record``, at commit 12af9db: SIGNOFF PASS, 28 checks, setup
+       +19.0 ps, hold +6.3 ps
      - Layout of run S9
    * - S9 flush
      - ``make slice-scan-flush-final``: all 16 chains of the final netlist

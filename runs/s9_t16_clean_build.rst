@@ -171,14 +171,56 @@ congestion map. The route was still running when this record was written,
 so the closing ECO, the final stage and sign-off of this build have not
 run.
 
-5 Open after these runs
+5 Run S9 sign-off with record
+============================
+
+The slice's whole sign-off run on run S9's layout, ``signoff run
+signoff/rqs_slice.toml -j 4 --record --out build/signoff/rqs_slice`` in the
+clean checkout at commit 12af9db (whose flow files build the same slice as
+commit c69a550): SIGNOFF PASS, 28 checks passed in 30 minutes, with bench,
+coverage and mutants. Setup +19.0 ps, hold +6.3 ps, power 40.6 mW, cell
+area 5,511.5 um2 (``runs/signoff.csv``).
+
+6 Run T17: the top again from its placement
+===========================================
+
+Run T17 is the top built again from its placement stage in the same build
+folder, at commit b6cc089 and later (every earlier stage up to date).
+
+- Placement (commit b6cc089): the egress fence is sized at 30% of its
+  cells' area (18.8 um deep, was 12.5) and stands 6 um from the north
+  edge (was 3). A density probe of the global route database (4 x 2.2 um
+  bins, not part of the flow) still found 90 to 111% in some bins at the
+  north end, now beside the pins of dispatch ports in the outer columns;
+  the fence's middle stays nearly empty.
+- Tree stage: ``clk`` taps 0.3 ps apart (291.6 to 292.0 ps, 36.6 to 36.9 ps
+  of transition), ``ring_clk`` taps 3.4 ps apart (263.1 to 266.5 ps, 40.9
+  to 44.7 ps), early registers at 296.3 to 371.2 ps on the placement
+  estimate (the estimate that section 4 found too slow), 745 hold buffers.
+- Global route: 2 minutes, no overflow, 368 hold buffers; setup +5.5 ps at
+  SS, hold +8.5 ps at FF on the estimate.
+- Detailed route (commit e71ea08, capped at 25 iterations): 9,736 markers,
+  then 0 at the 7th iteration, in about 45 minutes. Extracted: setup -9.6
+  ps at SS at ``ing_ready``, hold -0.7 ps at FF.
+- ECO, first pass: setup -23.0 ps at SS before repair (the port budgets'
+  reference at the extracted mean), two cells resized and 53 hold buffers;
+  after its route (0 markers, 37 minutes) setup +26.7 ps at SS and hold
+  +4.0 ps at FF. The stage failed on five slice outputs over their 4 fF
+  limit: ``stl_out_valid`` of slices 3 to 7 at 5.3 to 6.6 fF, each driving
+  10 to 15 um of wire to its one buffer in the spine.
+- ECO, second pass (commits after e71ea08): those buffers are moved to the
+  free sites nearest their slice pins before the hold repair. The pass
+  placed cleanly and was in its detailed route when this record was
+  written; the final stage, GDS, the top's sign-off, ``make measure`` and
+  the hand-off of this build have not run.
+
+7 Open after these runs
 =======================
 
-- The top of the clean build: the two markers above, then the closing
-  ECO, final stage, GDS, both levels' whole sign-off with ``--record`` and
-  ``make measure``. The north end of the spine needs room: the egress
-  fence's density, and the HB delay cells that the early outputs add
-  beside their pins, are the first things to look at.
+- The top of the clean build: the ECO's second pass, then the final
+  stage, GDS, the top's whole sign-off with ``--record``, ``make measure``,
+  the top's scan flush and the hand-off. The north end of the spine is
+  still the densest area (section 6).
 - The early branch's placement estimate (section 4), which the tree
   stage's balance relies on. The routed figure decides the branch.
 - The dispatch outputs' setup counted from the ``clk`` pin, which cannot

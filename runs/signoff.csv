@@ -5,19 +5,19 @@ rqs_slice,bench_ingress_per_kcycle,1000
 rqs_slice,bench_slice_enq_per_kcycle,1000
 rqs_slice,bench_workload_end_ns,6389
 rqs_slice,bench_workload_start_ns,3447
-rqs_slice,cell_area_um2,5515.61
+rqs_slice,cell_area_um2,5511.52
 rqs_slice,core_area_um2,11583.3
 rqs_slice,die_area_um2,11793
 rqs_slice,excepted_endpoints,1764
 rqs_slice,exceptions,9
-rqs_slice,hold_slack_ns,0.007674
+rqs_slice,hold_slack_ns,0.006298
 rqs_slice,max_delays_ns,11.176
 rqs_slice,period_ns,1.176
-rqs_slice,power_mw,40.6263
-rqs_slice,setup_slack_ns,0.009337
+rqs_slice,power_mw,40.6247
+rqs_slice,setup_slack_ns,0.018973
 rqs_slice,synth_cells,35765
 rqs_slice,timed_endpoints,32268
-rqs_slice,wire_length_um,209939
+rqs_slice,wire_length_um,209591
 rqs_top,bench_cycles,7311
 rqs_top,bench_idle_latency_cycles,14
 rqs_top,bench_ingress_per_kcycle,1000

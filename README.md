@@ -41,7 +41,7 @@ The table gives each target of the specification against its latest figure and t
 
 ## Status
 
-Both levels end in SIGNOFF PASS on runs S7 and T13, but the project's own flat measurements still fail there, so the design is not signed off. The causes of the flat misses are fixed in the flow (runs S8, T14 and T15 in `runs/`). The first build from an empty folder is under way (runs S9, T16 and T16b): its slice passed every layout check of its sign-off, and its top was in detailed routing at this landing. The RTL is frozen (specification, section 12).
+Both levels end in SIGNOFF PASS on runs S7 and T13, but the project's own flat measurements still fail there, so the design is not signed off. The causes of the flat misses are fixed in the flow (runs S8, T14 and T15 in `runs/`). The first build from an empty folder is under way (runs S9, T16 and T16b): its slice passed every layout check of its sign-off, and its whole sign-off passed with `--record` (S9 sign-off), and its top (run T17, built again from placement with a larger egress fence) routed with no marker and was in its closing ECO's second pass at this landing. The RTL is frozen (specification, section 12).
 
 Closed:
 
