@@ -130,12 +130,20 @@ slice-views: slice-eco
 	  bash -c 'set -e; for corner in slow fast typical; do \
 	    env SLICE_CORNER=$$corner $(SLICE_OPENROAD) $(SLICE_BUILD)/logs/views_$$corner.log flow/rqs_slice/views.tcl; done'
 
+# Early clock-to-output views for the top's hold checks, one corner a session
+.PHONY: slice-min-views
+slice-min-views: slice-views
+	$(SLICE_STAGE) $(SLICE_BUILD)/min_views.stamp $(SLICE_BUILD)/views.stamp \
+	  flow/rqs_slice/min_views.tcl flow/rqs_slice/corners.tcl $(SLICE_COMMON) -- \
+	  bash -c 'set -e; for corner in slow fast typical; do \
+	    env SLICE_CORNER=$$corner $(SLICE_OPENROAD) $(SLICE_BUILD)/logs/min_views_$$corner.log flow/rqs_slice/min_views.tcl; done'
+
 # Routed picture for the documents
 slice-route-picture: slice-route
 	$(SLICE_STAGE) $(SLICE_BUILD)/route_picture.stamp $(SLICE_BUILD)/route.stamp flow/rqs_slice/route_picture.tcl -- \
 	  env QT_QPA_PLATFORM=offscreen $(SLICE_OPENROAD) $(SLICE_BUILD)/logs/route_picture.log flow/rqs_slice/route_picture.tcl
 
-slice-final: slice-gds slice-views slice-route-picture
+slice-final: slice-gds slice-views slice-min-views slice-route-picture
 
 # ------------------------------------------------------------------------------
 # Scan flush

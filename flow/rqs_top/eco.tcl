@@ -63,6 +63,7 @@ if {$step eq "repair"} {
     # a fresh extraction matched, and extracting here would drop the
     # router's patches.
     source $::env(TOP_FLOW)/corners.tcl
+    source $::env(TOP_FLOW)/min_views.tcl
     foreach corner [sta::scenes] {
         read_spef -corner $corner $build/route.spef
     }
@@ -344,6 +345,7 @@ check_supplies $block
 
 # Extraction, then the constraints, as in the repair session
 source $::env(TOP_FLOW)/corners.tcl
+source $::env(TOP_FLOW)/min_views.tcl
 write_routed_views $build eco
 source $::env(TOP_FLOW)/route_setup.tcl
 eco_slacks "after repair"

@@ -16,6 +16,7 @@ read_db $build/eco.odb
 set block [ord::get_db_block]
 
 source $::env(TOP_FLOW)/corners.tcl
+source $::env(TOP_FLOW)/min_views.tcl
 
 set reports $build/reports
 file mkdir $reports

@@ -139,12 +139,15 @@ top-route: top-cts
 	$(call top_stage,detail_route,$(TOP_BUILD)/global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
 
 top-final: top-eco
-	$(call top_stage,final,$(TOP_BUILD)/eco.stamp $(TOP_FLOW)/final.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
+	$(call top_stage,final,$(TOP_BUILD)/eco.stamp $(TOP_FLOW)/final.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/min_views.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS) $(TOP_MIN_VIEWS))
 	$(call top_stage,route_picture,$(TOP_BUILD)/final.stamp $(TOP_FLOW)/route_picture.tcl $(TOP_FLOW)/route_picture_view.tcl)
 
-# Closing repair of slew, setup and hold on the routed top (eco.tcl)
-top-eco: top-route
-	$(call top_stage,eco,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
+# Closing repair of slew, setup and hold on the routed top (eco.tcl). It and
+# the final stage time hold on the slice's early views too.
+TOP_MIN_VIEWS := $(SLICE_VIEWS)/rqs_slice_slow_min.lib $(SLICE_VIEWS)/rqs_slice_fast_min.lib
+
+top-eco: top-route slice-min-views
+	$(call top_stage,eco,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/min_views.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS) $(TOP_MIN_VIEWS))
 
 # The slice's GDS is merged in. The SRAM views have no layout, so their
 # cells stay empty.
