@@ -93,7 +93,12 @@ set max_input_slew 60.0
 # The slice drives its outputs as sized for the SDC's load, while the top's
 # nets on them reached 23.7 fF (scan_out) in run T13. Each output of the
 # view carries that load as its max_capacitance, so the top's repair
-# buffers the longer nets next to the pin.
+# buffers the longer nets next to the pin. The model gives an output that is
+# also read inside the slice that internal load as its pin capacitance, and
+# the timer counts it into the load held to the limit: in run T17 sign-off
+# read 4.8 fF at u_slice0/stl_out_valid (3.46 fF of it the pin's own) against
+# 4 fF, with 1.35 fF outside. The limit is therefore the SDC's load plus the
+# pin's own capacitance.
 if {![regexp {\nset_load\s+([0-9.]+)\s+\[all_outputs\]} [read [open $root_dir/constraints/rqs_slice_func.sdc]] -> max_output_load]} {
   utl::error FLW 74 "views: no set_load on all outputs in the slice constraints"
 }
@@ -110,6 +115,8 @@ set lib_lines {}
 set pin ""
 set limited 0
 set loaded 0
+set output_index ""
+set own_loads 0
 set groups {}
 set group {}
 foreach line [split $lib_text \n] {
@@ -131,6 +138,7 @@ foreach line [split $lib_text \n] {
   }
   lappend lib_lines $line
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set output_index ""
     continue
   }
   if {$pin ni {"" clk ring_clk} && [regexp {^(\s*)direction : input;} $line -> indent]} {
@@ -138,8 +146,13 @@ foreach line [split $lib_text \n] {
     incr limited
   }
   if {[regexp {^(\s*)direction : output;} $line -> indent]} {
+    set output_index [llength $lib_lines]
     lappend lib_lines "${indent}max_capacitance : $max_output_load;"
     incr loaded
+  } elseif {$output_index ne "" && [regexp {^(\s*)capacitance : ([0-9.]+);} $line -> indent own_load]} {
+    lset lib_lines $output_index "${indent}max_capacitance : [format %.4f [expr {$max_output_load + $own_load}]];"
+    set output_index ""
+    incr own_loads
   }
 }
 if {[llength $group] > 0 || [llength $groups] > 0} {
@@ -154,7 +167,10 @@ close $lib_file
 if {$loaded < 100} {
   utl::error FLW 75 "views: only $loaded output pins found for a load limit"
 }
-puts "Timing view: max_transition $max_input_slew ps on $limited data inputs, max_capacitance $max_output_load fF on $loaded outputs"
+if {$own_loads != $loaded} {
+  utl::error FLW 91 "views: $own_loads of $loaded output pins have a capacitance for their load limit"
+}
+puts "Timing view: max_transition $max_input_slew ps on $limited data inputs, max_capacitance $max_output_load fF and the pin's own on $loaded outputs"
 
 # Parasitics, netlist and abstract come from the slow session only
 if {$corner ne "slow"} {
