@@ -26,6 +26,7 @@ help:
 	@echo "early            sign-off early checks at both levels"
 	@echo "four-state       Icarus check that no control output is unknown after reset"
 	@echo "own-tests        the project's own checks, each on a bad input"
+	@echo "coverage-mirror coverage-mirror-bad  coverage of u_slice4 and u_slice0 alone, and its bad inputs"
 	@echo "stage-keys-test  stage keys hold neither the checkout's path nor build/'s target"
 	@echo "signoff          both levels to GDS, full sign-off runs and own measurements"
 	@echo "measure          own measurements on the final data, the scan input proof among them"
@@ -111,6 +112,19 @@ stage-keys-test:
 own-tests: stage-keys-test slice-stitch
 	tests/four_state_bad.sh
 	tests/check_floorplan_bad.sh
+
+# Line and branch coverage of one slice alone, a mirrored one against u_slice0
+.PHONY: coverage-mirror coverage-mirror-bad
+coverage-mirror:
+	@status=0; \
+	scripts/coverage_instance.sh u_slice4 || status=1; \
+	scripts/coverage_instance.sh u_slice0 || status=1; \
+	python3 scripts/coverage_instance.py compare build/coverage_mirror/u_slice4/points.tsv \
+	  build/coverage_mirror/u_slice0/points.tsv || status=1; \
+	exit $$status
+
+coverage-mirror-bad:
+	tests/coverage_instance_bad.sh
 
 # ------------------------------------------------------------------------------
 # Full build and sign-off
