@@ -28,7 +28,7 @@ has() {
 # ------------------------------------------------------------------------------
 needed=()
 for corner in slow typical fast; do
-    needed+=(rqs_slice/rqs_slice_$corner.lib rqs_slice/rqs_slice_$corner.spef
+    needed+=(rqs_slice/rqs_slice_$corner.lib rqs_slice/rqs_slice_${corner}_min.lib rqs_slice/rqs_slice_$corner.spef
              rqs_slice/rqs_slice_func_$corner.sdc rqs_slice/rqs_slice_shift_$corner.sdc)
 done
 needed+=(rqs_slice/rqs_slice.lef rqs_slice/rqs_slice.v rqs_slice/rqs_slice.gds

@@ -34,7 +34,7 @@ inputs=(
     $constraints/rqs_top_func.sdc $constraints/rqs_top_shift.sdc
 )
 for corner in $slice_corners; do
-    inputs+=($slice_views/rqs_slice_$corner.lib $slice_build/extracted_$corner.spef)
+    inputs+=($slice_views/rqs_slice_$corner.lib $slice_views/rqs_slice_${corner}_min.lib $slice_build/extracted_$corner.spef)
 done
 missing=0
 for file in "${inputs[@]}"; do
@@ -69,6 +69,7 @@ copy $slice_views/rqs_slice.v rqs_slice/rqs_slice.v || failed=1
 copy $slice_build/final.gds rqs_slice/rqs_slice.gds || failed=1
 for corner in $slice_corners; do
     copy $slice_views/rqs_slice_$corner.lib rqs_slice/rqs_slice_$corner.lib || failed=1
+    copy $slice_views/rqs_slice_${corner}_min.lib rqs_slice/rqs_slice_${corner}_min.lib || failed=1
     copy $slice_build/extracted_$corner.spef rqs_slice/rqs_slice_$corner.spef || failed=1
 done
 

@@ -35,6 +35,7 @@ foreach corner $corners {
     read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
   } else {
     read_liberty -corner $corner $views/rqs_slice/rqs_slice_$corner.lib
+    read_liberty -corner $corner -min $views/rqs_slice/rqs_slice_${corner}_min.lib
   }
 }
 
