@@ -1145,6 +1145,25 @@ them. The own insertion measurement reports the transition at the loads of
 each tap's net inside the slice, so its figure includes the slice's own
 wire from the pin, and fails above the budget.
 
+The timing model gives every output one clock-to-output table, and its
+values lie near the slice's latest path with the SDC's 4 fF load added (run
+S9). The top reads that table for hold as well, so it saw the dispatch
+outputs up to 41 ps later at SS than flat timing did (run T17). The slice
+therefore also writes a min view of each corner
+(``rqs_slice_<corner>_min.lib``, by ``flow/rqs_slice/min_views.tcl``), the
+same model with every clock-to-output table taken from the earliest path at
+each load of the table, without the SDC's load or derates. The top's ECO and
+final stages, and the hand-off's timing test, read it with ``read_liberty
+-min``. The sign-off command reads one view a corner, the latest one, so its
+hold checks of slice outputs at the top are optimistic, and flat timing
+decides them.
+
+An output that is also read inside the slice carries that internal load as
+its pin capacitance in the model (3.46 fF on ``stl_out_valid``), which the
+timer counts into the load held to the output's limit. Each output's
+max_capacitance is therefore the 4 fF budget plus its own pin capacitance,
+so that the budget applies to the top's net alone.
+
 Minimum input and output delays are 0 at the slice, and hold across the
 boundary is checked in the flat timing of both levels. Hold must be met at
 SS and FF with 5% OCV on every slice-to-spine and partner path.
@@ -1447,6 +1466,18 @@ measurements are given below.
        view therefore carries a 60 ps max_transition (section 9.4), which
        the top's repair meets and sign-off checks. Where flat timing and
        the view-based sign-off differ, the flat figures stand
+   * - The sign-off command times the top with one slice view a corner,
+       whose clock-to-output tables follow the latest paths
+     - Its hold checks on slice-to-spine and partner paths are optimistic by
+       up to about 40 ps at SS (run T17). The flow's repair reads the min
+       views (section 9.4), and flat timing of both levels decides hold
+   * - The min view's tables are looked up at the top's net load plus the
+       output's own pin capacitance, while they were computed with that
+       capacitance inside the slice already
+     - The earliest path is read up to about 3.5 fF too heavily loaded, a
+       few picoseconds late, on the handful of outputs that are also read
+       inside the slice (``stl_out_valid``, ``stl_out_req``, ``enq_ready``).
+       Flat timing covers these paths
    * - Two hold arcs of ``scan_en`` to ``ring_clk`` keep the model's value,
        without the slice's 5% on-chip variation
      - The SDC sets these paths false, so ``flow/rqs_slice/view_derate.tcl``

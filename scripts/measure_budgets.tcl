@@ -118,6 +118,19 @@ if {$part eq "pins"} {
   }
   set clock_limit [dict get $budget clock_pin_transition]
   set load_limit  [dict get $budget output_load]
+
+  # The budget is the top's load on an output. The model gives an output
+  # that is also read inside the slice that internal load as its pin
+  # capacitance, which the net's capacitance includes, so it is taken off.
+  set own_loads [dict create]
+  set view_pin ""
+  foreach line [split $view_text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> view_pin]} {
+    } elseif {$view_pin ne "" && [regexp {^\s*capacitance\s*:\s*([0-9.]+)\s*;} $line -> value]} {
+      dict set own_loads $view_pin $value
+      set view_pin ""
+    }
+  }
   set scene       [sta::cmd_scene]
 
   puts $report "Slice pins at $corner, top with the slice view ([file tail $view_lib])\n"
@@ -172,7 +185,10 @@ if {$part eq "pins"} {
           set worst_input_pin $name
         }
       } else {
-        set load [expr {[sta::Net_capacitance $net $scene max] * 1e15}]
+        if {![dict exists $own_loads $name]} {
+          fail "budgets pins $corner: the view gives no capacitance for $name"
+        }
+        set load [expr {[sta::Net_capacitance $net $scene max] * 1e15 - [dict get $own_loads $name]}]
         regexp {^([a-z]+)_} $name -> group
         if {![dict exists $group_loads $group] || $load > [dict get $group_loads $group]} {
           dict set group_loads $group $load
