@@ -11,7 +11,7 @@ SIGNOFF       ?= signoff
 SLICE_THREADS ?= 8
 TOP_THREADS   ?= 8
 
-.PHONY: all help model sim bench coverage mutants early four-state own-tests stage-keys-test pictures ci ci-layout ci-mutants signoff clean
+.PHONY: all help model sim bench coverage mutants early four-state own-tests stage-keys-test pictures release-picture ci ci-layout ci-mutants signoff clean
 
 all: slice-place top-place
 
@@ -32,6 +32,7 @@ help:
 	@echo "measure          own measurements on the final data, the scan input proof among them"
 	@echo "slice-views-bad prove-scan-inputs-bad   the views' derate step and the scan input proof on bad inputs"
 	@echo "top-htree        the core clock's H-tree alone on the placed top, tap arrivals at SS"
+	@echo "release-picture  README picture of the routed top with slice macros and clock trees"
 	@echo "handoff handoff-test handoff-bad     hand-off views, their slack test and its bad inputs"
 	@echo "cross-report cross-report-bad        report of every cross-partition path, and its bad inputs"
 	@echo "measure-budgets measure-budgets-bad  slice budgets against the top, and its bad inputs"
@@ -99,6 +100,13 @@ pictures: slice-place slice-route-picture top-place top-final
 	cp build/rqs_top/reports/place.png doc/images/rqs_top_place.png
 	cp build/rqs_top/reports/route_congestion.png doc/images/rqs_top_congestion.png
 	cp build/rqs_top/reports/route.png doc/images/rqs_top_route.png
+
+# The release picture has no flow stage as prerequisite, so it never starts a
+# rebuild. It reads the final databases as they are and fails on a missing one.
+release-picture:
+	openroad -python -threads 2 -no_init -exit scripts/release_picture.py \
+	  --top $(TOP_BUILD)/final.odb --slice $(SLICE_BUILD)/final.odb \
+	  --output doc/images/rqs_top_release.png
 
 # ------------------------------------------------------------------------------
 # Own checks
