@@ -2975,30 +2975,34 @@ module rqs_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Refinement queue on slice 0: spaced samples, then sample bursts that
+  // Refinement queue on slice k: spaced samples, then sample bursts that
   // overflow the queue while a ring write to the method is performed
   // ---------------------------------------------------------------------------
   // Each burst measures exactly the cost of the word written during it, so
   // a refinement that reads after the write keeps the word, and one that read
   // before it must be cancelled. A stale write would leave the cost below the
   // measured value for good, since refinement from below never reaches it.
-  task automatic refine_queue();
+  task automatic refine_queue(input int k);
     int calls [16];
     int estimate;
     int measured;
     int dropped;
+    logic [7:0] slices;
+    int hop;
     logic [31:0] word;
     logic [31:0] drops_then;
     logic [31:0] drops_now;
-    write_methods(8'h01, 63, 1, 400, 0);
+    slices = 8'(1 << k);
+    hop = k + 1;
+    write_methods(slices, 63, 1, 400, 0);
     host_rule(63, 60000, 2);
-    ring_read(1, REG_DROP_SAMPLE, drops_then);
+    ring_read(hop, REG_DROP_SAMPLE, drops_then);
 
     // Spaced samples, each applied in turn
     measured = 1600;
     m_measure[63] = measured;
     for (int n = 0; n < 16; n++) begin
-      calls[n] = send(0, 63, 0);
+      calls[n] = send(k, 63, 0);
     end
     for (int n = 0; n < 16; n++) begin
       wait_dispatched(calls[n], 200, "spaced samples");
@@ -3012,10 +3016,10 @@ module rqs_tb;
       estimate = refined(estimate, measured);
     end
     word = {10'd0, 2'd1, 20'(estimate)};
-    ring_check(1, 16'd63, word, "refinement of spaced samples");
-    ring_check(1, REG_DROP_SAMPLE, drops_then, "DROP_SAMPLE after spaced samples");
-    mw_old[0][63] = mw[0][63];
-    mw[0][63] = word;
+    ring_check(hop, 16'd63, word, $sformatf("slice %0d refinement of spaced samples", k));
+    ring_check(hop, REG_DROP_SAMPLE, drops_then, $sformatf("slice %0d DROP_SAMPLE after spaced samples", k));
+    mw_old[k][63] = mw[k][63];
+    mw[k][63] = word;
 
     // Bursts with a ring write to the method
     for (int trial = 0; trial < 4; trial++) begin
@@ -3024,64 +3028,71 @@ module rqs_tb;
       m_measure[63] = measured;
       word = {10'(10'h1A5 + trial), 2'(2 + trial % 2), 20'(measured)};
       for (int n = 0; n < 16; n++) begin
-        calls[n] = send(0, 63, 0);
+        calls[n] = send(k, 63, 0);
       end
       for (int n = 0; n < 16; n++) begin
         wait_dispatched(calls[n], 200, "sample burst");
       end
       wait_cycles(20);
-      mw_old[0][63] = mw[0][63];
-      mw[0][63] = word;
-      mw_change[0][63] = NEVER;
-      id = ring_enqueue(1, 2, 16'd63, word);
+      mw_old[k][63] = mw[k][63];
+      mw[k][63] = word;
+      mw_change[k][63] = NEVER;
+      id = ring_enqueue(hop, 2, 16'd63, word);
 
-      // The write reaches the method table about 25 cycles after it is
-      // sent, so the burst released now still has samples queued then.
-      wait_cycles(1 + 5 * trial);
+      // The write reaches the method table of slice 0 about 25 cycles after
+      // it is sent, and each further hop adds about eight. The burst is
+      // released that much later, so it still has samples queued then.
+      wait_cycles(1 + 5 * trial + 8 * k);
       for (int n = 0; n < 16; n++) begin
         set_event_time(calls[n], now + 1);
       end
       ring_wait(id);
-      mw_change[0][63] = now + 40;
+      mw_change[k][63] = now + 40;
       wait_quiet(600, "sample burst");
-      ring_check(1, 16'd63, word, "ring write during a sample burst");
-      ring_read(1, REG_DROP_SAMPLE, drops_now);
+      ring_check(hop, 16'd63, word, $sformatf("slice %0d ring write during a sample burst", k));
+      ring_read(hop, REG_DROP_SAMPLE, drops_now);
       dropped = int'(drops_now - drops_then);
-      note($sformatf("sample burst %0d: %0d of 16 samples dropped", trial, dropped));
+      note($sformatf("sample burst slice %0d trial %0d: %0d of 16 samples dropped", k, trial, dropped));
       if (dropped < 1 || dropped > 12) begin
-        fail($sformatf("sample burst %0d: DROP_SAMPLE rose by %0d, expected 1 to 12 of 16 back-to-back samples", trial, dropped));
+        fail($sformatf("sample burst slice %0d trial %0d: DROP_SAMPLE rose by %0d, expected 1 to 12 of 16 back-to-back samples",
+                       k, trial, dropped));
       end
       drops_then = drops_now;
     end
   endtask
 
   // A refinement held between its read and its write by an enqueue stream
-  // on slice 0, with one idle cycle for the read. A ring write of the method
-  // sent after that cycle waits 16 cycles and then goes first, between the
-  // read and the write, so it cancels the refinement. Six samples reach the
-  // four-entry queue during the stream, so two are dropped, and the samples
-  // that follow the cancelled one refine the written word. Every sample is
-  // thus dropped, refines the written word (seen in the final estimate) or
-  // is cancelled, and the cancels are counted. The cores of slice 0 and its
-  // partner are disabled, so the stream only fills rings and nothing is
-  // stolen. Two trials send the write 0 and 12 cycles after the idle cycle.
-  task automatic refine_cancel_count();
+  // on slice k, with one idle cycle for the read. A ring write of the method
+  // sent after that cycle waits 16 cycles and then goes first while the
+  // refinement waits to write, so it cancels the refinement. Six samples
+  // reach the four-entry queue during the stream, so two are dropped, and the
+  // samples that follow the cancelled one refine the written word. Every
+  // sample is thus dropped, refines the written word (seen in the final
+  // estimate) or is cancelled, and the cancels are counted. The cores of
+  // slice k and its partner are disabled, so the stream only fills rings and
+  // nothing is stolen. Two trials send the write 0 and 12 cycles after the
+  // idle cycle, less the extra ring time to slice k.
+  task automatic refine_cancel_count(input int k);
     int methods [] = '{64, 65, 66, 67, 68, 69, 70, 71};
     int classes [] = '{0, 1, 2, 3, 0, 1, 2, 3};
     int costs   [] = '{1500, 1500, 1500, 1500, 3000, 3000, 3000, 3000};
+    logic [7:0] slices;
+    int hop;
     int measured;
     int cancels;
     logic [31:0] drops_then;
     logic [31:0] drops_now;
-    configure_batch(8'h01, methods, classes, costs);
+    slices = 8'(1 << k);
+    hop = k + 1;
+    configure_batch(slices, methods, classes, costs);
     for (int n = 0; n < 8; n++) begin
       host_rule(64 + n, 2, 2);
     end
     measured = 6000;
     host_rule(63, 60000, 2);
     m_measure[63] = measured;
-    write_methods(8'h01, 63, 1, 3000, 0);
-    ring_read(1, REG_DROP_SAMPLE, drops_then);
+    write_methods(slices, 63, 1, 3000, 0);
+    ring_read(hop, REG_DROP_SAMPLE, drops_then);
     cancels = 0;
     for (int trial = 0; trial < 2; trial++) begin
       int calls  [6];
@@ -3094,43 +3105,48 @@ module rqs_tb;
       logic [31:0] data;
 
       // Six calls of the method, then every core of the row disabled
-      set_enable(0, 16'h003F);
-      set_enable(4, 16'h0000);
+      set_enable(k, 16'h003F);
+      set_enable(partner(k), 16'h0000);
       for (int n = 0; n < 6; n++) begin
-        calls[n] = send(0, 63, 0);
+        calls[n] = send(k, 63, 0);
       end
       for (int n = 0; n < 6; n++) begin
         wait_dispatched(calls[n], 200, "cancel count");
       end
-      set_enable(0, 16'h0000);
+      set_enable(k, 16'h0000);
 
-      // Stream with one idle cycle ahead of descriptor 30; the samples
+      // Stream with one idle cycle ahead of descriptor 34; the samples
       // reach the queue before it
       for (int n = 0; n < 100; n++) begin
-        stream.push_back(send(0, 64 + n % 8, (n == 30) ? 1 : 0));
+        stream.push_back(send(k, 64 + n % 8, (n == 34) ? 1 : 0));
       end
       wait_accepted(stream[2], 100);
       for (int n = 0; n < 6; n++) begin
         set_event_time(calls[n], now + 1);
       end
-      wait_accepted(stream[30], 100);
+
+      // Each ring hop past slice 0 adds about eight cycles before the write
+      // reaches the method table, so the write leaves that much earlier in
+      // the stream. Sent later, it lands after the stream and a sample is
+      // applied to the old word before it.
+      wait_accepted(stream[34 - 8 * k], 100);
       wait_cycles(12 * trial);
       word = {10'(10'h2C3 + trial), 2'd2, 20'd4000};
-      mw_old[0][63] = mw[0][63];
-      mw[0][63] = word;
-      mw_change[0][63] = NEVER;
-      id = ring_enqueue(1, 2, 16'd63, word);
+      mw_old[k][63] = mw[k][63];
+      mw[k][63] = word;
+      mw_change[k][63] = NEVER;
+      id = ring_enqueue(hop, 2, 16'd63, word);
       wait_ingress_empty(200, "cancel count");
       ring_wait(id);
-      mw_change[0][63] = now + 40;
+      mw_change[k][63] = now + 40;
 
       // Samples applied to the written word, dropped and cancelled, read
       // before the stream's own calls give samples
-      ring_read(1, 16'd63, data);
-      ring_read(1, REG_DROP_SAMPLE, drops_now);
-      set_enable(0, 16'hFFFF);
+      ring_read(hop, 16'd63, data);
+      ring_read(hop, REG_DROP_SAMPLE, drops_now);
+      set_enable(k, 16'hFFFF);
       wait_quiet(1000, "cancel count");
-      set_enable(4, 16'hFFFF);
+      set_enable(partner(k), 16'hFFFF);
       applied = -1;
       estimate = 4000;
       for (int n = 0; n <= 6; n++) begin
@@ -3141,21 +3157,23 @@ module rqs_tb;
       end
       lost = 6 - int'(drops_now - drops_then) - applied;
       if (applied >= 0) begin
-        note($sformatf("cancel count %0d: %0d samples dropped, %0d applied after the ring write, %0d cancelled",
-                       trial, drops_now - drops_then, applied, lost));
+        note($sformatf("cancel count slice %0d trial %0d: %0d samples dropped, %0d applied after the ring write, %0d cancelled",
+                       k, trial, drops_now - drops_then, applied, lost));
       end
       if (applied < 0) begin
-        fail($sformatf("cancel count %0d: method word %h is not the written word %h refined by its samples", trial, data, word));
+        fail($sformatf("cancel count slice %0d trial %0d: method word %h is not the written word %h refined by its samples",
+                       k, trial, data, word));
       end else if (lost < 0 || lost > 1) begin
-        fail($sformatf("cancel count %0d: %0d samples neither dropped nor applied, at most one can be cancelled", trial, lost));
+        fail($sformatf("cancel count slice %0d trial %0d: %0d samples neither dropped nor applied, at most one can be cancelled",
+                       k, trial, lost));
       end else begin
         cancels += lost;
       end
-      mw[0][63] = data;
-      ring_read(1, REG_DROP_SAMPLE, drops_then);
+      mw[k][63] = data;
+      ring_read(hop, REG_DROP_SAMPLE, drops_then);
     end
     if (cancels == 0) begin
-      fail("cancel count: no ring write cancelled a refinement");
+      fail($sformatf("cancel count: no ring write cancelled a refinement on slice %0d", k));
     end
   endtask
 
@@ -3170,8 +3188,10 @@ module rqs_tb;
     int pending;
     watchdog_cycles = 30000;
     counter_write_check();
-    refine_queue();
-    refine_cancel_count();
+    refine_queue(0);
+    refine_queue(4);
+    refine_cancel_count(0);
+    refine_cancel_count(4);
 
     // Case S5: ring writes while the refinement engine works on the method
     write_methods(8'h04, 60, 0, 800, 0);
