@@ -128,6 +128,54 @@ if {$step eq "repair"} {
     # at SS against 320 ps once they were routed again, so the repair keeps
     # a margin
     repair_design -slew_margin 10
+
+    # Long nets over their slew limit
+    # repair_design estimates the wire of a net that it does not change, and
+    # in run T18 it left place13747/A at 325.5 ps against 320 ps, at the end
+    # of 150 um of wire from its driver. Each load that the extracted
+    # parasitics still put over the limit gets a repeater halfway to its
+    # driver.
+    report_check_types -max_slew -violators > $reports/eco_slews.rpt
+    set repeaters 0
+    set slews_file [open $reports/eco_slews.rpt]
+    foreach line [split [read $slews_file] \n] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - load_name load_pin]} {
+            continue
+        }
+        set load_inst [$block findInst $load_name]
+        if {$load_inst eq "NULL"} {
+            continue
+        }
+        set load_iterm [$load_inst findITerm $load_pin]
+        set net [$load_iterm getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [$net isDoNotTouch]} {
+            puts "eco: $load_name/$load_pin over its slew limit, no driver to repeat from"
+            continue
+        }
+        set driver_box [[$driver getInst] getBBox]
+        set load_box [$load_inst getBBox]
+        set x [expr {([$driver_box xMin] + [$load_box xMin]) / 2000.0}]
+        set y [expr {([$driver_box yMin] + [$load_box yMin]) / 2000.0}]
+        set sta_net [sta::find_net [$net getName]]
+        set sta_pin [sta::find_pin $load_name/$load_pin]
+        if {$sta_net eq "NULL" || $sta_pin eq "NULL"} {
+            utl::error FLW 96 "eco: the timer has no net or pin for $load_name/$load_pin"
+        }
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $sta_net \
+            -load_pins [list $sta_pin] -location [list $x $y] \
+            -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+        puts "eco: repeater at ($x, $y) for $load_name/$load_pin"
+        incr repeaters
+    }
+    close $slews_file
+    puts "eco: $repeaters repeaters on long nets over their slew limit"
+
     repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 
     # Slice outputs over their load limit
@@ -267,6 +315,18 @@ if {$step eq "repair"} {
         }
         if {!$found} {
             utl::error FLW 85 "eco: no free sites near $inst_name/$pin_name"
+        }
+        # At the crowded north end the nearest free sites can lie farther
+        # from the pin than the buffer already is (run T18: 19.6 um, and
+        # ring_out_data[14] of u_slice3 went from 4.46 to 5.30 fF)
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set old_box [$buffer getBBox]
+        set old_distance [expr {abs([$old_box xMin] - $pin_x) + abs([$old_box yMin] - $pin_y)}]
+        set new_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$new_distance >= $old_distance} {
+            puts "eco: [$buffer getName] left beside $inst_name/$pin_name, no free site nearer than [format %.1f [expr {$old_distance / 1000.0}]] um"
+            continue
         }
         $buffer setOrient $orient
         $buffer setLocation $x $y
