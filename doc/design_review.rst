@@ -20,7 +20,8 @@ Bench runs are named by their test, and flow runs by their run name (S1 for
 the first synthesis, S2 for the trial placement of the slice and T1 for the
 placement and first global route of the top).
 
-Rows C1 to C8 are faults that the results of runs S7 and T13 show, and rows
+Rows C1 to C8 are faults that the results of runs S7 and T13 show, rows C9
+to C11 faults that run T17 of the clean build showed, and rows
 H1 to H6 are parts of the hand-off that are not done. They come from those
 results and from the hand-off list, not from a review of the plan.
 
@@ -281,10 +282,8 @@ results and from the hand-off list, not from a review of the plan.
        The own insertion measurement now checks ``ring_clk`` insertion,
        skew and tap spread over both levels.
      - flat timing and ``scripts/measure_insertion.sh``
-     - open: at the tree stage of run T16 the ring taps spread 2.5 ps and
-       the spine's ring leaves sit at 394.0 to 416.1 ps against 403.0 ps;
-       the top of that build (run T16b) was in detailed route at this
-       record, so flat timing has not run on it
+     - done on run T18: ``ring_clk`` insertion 378.4 ps, skew 29.6 ps, tap
+       spread 7.2 ps, and flat hold passes on every ``ring_clk`` endpoint
    * - C2
      - Flat hold at FF misses on seven paths inside the ring node of slices
        2 and 6 (-2.6 ps at worst), which the slice alone passes (+7.7 ps at
@@ -299,10 +298,8 @@ results and from the hand-off list, not from a review of the plan.
        own insertion measurement checks each tap against it
        (``make measure-bad`` item ``clock_pins``).
      - flat timing and ``scripts/measure_insertion.sh``
-     - open: run S9 built the slice at the budget and passed its layout
-       sign-off, and run T16's tree stage delivered 40.9 to 44.1 ps at the
-       ``ring_clk`` taps and 36.6 to 37.1 ps at the ``clk`` taps; flat hold
-       not yet measured on a routed top
+     - done on run T18: the taps get at most 43.5 ps at SS, and flat hold
+       passes inside every slice at SS and FF
    * - C3
      - The 466 registers behind the early output ports are clocked at 257.6
        to 406.2 ps at SS against 360 ps, and two of them miss flat hold by
@@ -316,8 +313,9 @@ results and from the hand-off list, not from a review of the plan.
        The own measurement checks the branch, setup from the ``clk`` pin
        and hold against the mean.
      - ``scripts/measure_insertion.sh``
-     - open: 347.8 ps (max 353.2 ps) at the tree stage of run T16, 369.8
-       ps (max 374.6 ps) on the estimate of run T16b; not yet routed. The
+     - open after three attempts (runs T16, T16b, T17 and T18): 363.6 ps
+       at SS on run T18, 369.2 ps on run T17; flat hold at the dispatch
+       outputs passes (+15.3 ps at SS). The
        outputs' setup from the ``clk`` pin cannot be met together with
        their hold against the mean arrival while that mean is above 467 ps
        at SS (specification, section 9.2), and the built trees put it near
@@ -370,9 +368,10 @@ results and from the hand-off list, not from a review of the plan.
        the stages that read them; run T16b built the top again from its
        tree after a third.
      - ``make signoff`` from an empty build folder
-     - open: the slice (S9) passed its layout sign-off; the top's first
-       detailed route stalled on the early line's Rect Only markers
-       (fixed), and the second (T16b) was running at this record
+     - open: the clean build's slice (S9) passed its whole sign-off with
+       ``--record``, and its top (run T18) passes every flat measurement
+       but the early branch; the top's sign-off fails on an open clock net
+       (``clk_early_4``) that its ECO left and on two slice output loads
    * - C8
      - The README's status paragraph, table notes and list of weaknesses
        had grown into a run log, so the table of targets was no longer
@@ -384,6 +383,45 @@ results and from the hand-off list, not from a review of the plan.
        limitations (section 13).
      - none, a document change
      - done
+   * - C9
+     - Flat hold misses at SS (-5.9 ps, 21 endpoints) and FF (-8.2 ps, 42)
+       on ``u_slice6``'s dispatch outputs into the spine's FIFO, which the
+       top passed at +41.2 ps (run T17). The slice's timing view gives one
+       clock-to-output table per output, near the latest path with the
+       SDC's 4 fF load added, and the top reads it for hold too.
+     - high
+     - The slice writes a min view of each corner from its earliest paths
+       (``flow/rqs_slice/min_views.tcl``), which the top's ECO and final
+       stages and the hand-off test read with ``read_liberty -min``
+       (specification, section 9.4).
+     - flat timing (``scripts/measure_flat_timing.sh``)
+     - done: flat hold +15.3 ps at SS and +2.7 ps at FF on run T18 (T17:
+       -5.9 and -8.2 ps), +14.5 and +2.5 ps on run T17b
+   * - C10
+     - Sign-off failed capacitance at ``u_slice0/stl_out_valid`` (4.8 fF
+       against 4 fF, run T17), where the top's net had 1.35 fF. The model
+       gives the output its internal load (3.46 fF) as pin capacitance, and
+       the timer counts it into the load held to the limit.
+     - medium
+     - Each output's max_capacitance in the view is the 4 fF budget plus
+       its own pin capacitance, and the budget measurement takes the pin's
+       own capacitance off the net's load.
+     - sign-off ``electrical`` and ``scripts/measure_budgets.sh``
+     - done: ``u_slice0/stl_out_valid`` no longer over its limit in run
+       T18's sign-off
+   * - C11
+     - The timer does not hold members of a Liberty bus (``dsp_msg``,
+       ``scan_out``, ``ring_out_data``) to their max_capacitance, so the
+       flow and sign-off passed ``u_slice3/dsp_msg[34]`` at 4.72 fF of top
+       net (run T17b), which the budget measurement failed.
+     - medium
+     - The top's ECO counts every slice output's load itself and moves the
+       buffer of any output over 3.8 fF beside its pin.
+     - ``scripts/measure_budgets.sh``
+     - open: run T18 leaves ``u_slice3/ring_out_data[14]`` at 4.25 fF (no
+       free site nearer its pin) and ``u_slice4/dsp_msg[44]`` at 4.85 fF at
+       FF (more than one load); the timer's reason for passing bus members
+       was not found
    * - H1
      - No ``make`` target gathers the hand-off views of both levels (GDS,
        LEF, Liberty, netlist, SPEF, SDC) as one set.
@@ -393,8 +431,10 @@ results and from the hand-off list, not from a review of the plan.
        views within 1 ps, ``make handoff-bad`` fails on a moved arc and a
        changed SPEF value.
      - runs S7 and T13
-     - open: the top's setup differs on run T13, whose final stage predates
-       the scan input exception; not yet run on a release build
+     - open: ``make handoff`` passes on runs S9 and T18, but
+       ``make handoff-test`` fails: the slice's figures differ by up to
+       1.5 ps and the top's by up to 23.5 ps (setup at SS) from the final
+       stages'; cause not yet found
    * - H2
      - The slice's port budgets exist only in the slice SDC, which sources
        the sign-off command's SDC helper for the mean clock arrival, and in
@@ -451,8 +491,10 @@ results and from the hand-off list, not from a review of the plan.
        now sweeps rings with the victim held in the ring's bin. A new test
        meets a stolen entry with a requeue of its class. Two top survivors
        are equivalent at the ports, with the reasons beside the run list.
-       Coverage still counts the eight slices together, since the sign-off
-       command has no coverage of one instance.
-     - bench, coverage and mutants
+       The refinement queue and cancellation tests run on slices 0 and 4,
+       and ``make coverage-mirror`` measures one instance alone.
+     - bench, coverage, mutants and ``make coverage-mirror``
      - bench and coverage pass at both levels; top mutants 29 of 30 and 19
-       of 20 in control; a mirrored slice is not measured alone
+       of 20 in control; u_slice4 alone 120 of 120 lines and 338 of 340
+       branches (``rqs_ring_node.sv:129`` reached only outside the
+       slices, ``rqs_rx_fifo.sv:36`` not counted by Verilator)

@@ -475,6 +475,7 @@ The views handed over for each level are listed below.
      - Views
    * - ``rqs_slice``
      - LEF abstract, Liberty at SS, TT and FF with derated input checks,
+       a min Liberty view of each corner for hold (``rqs_slice_<corner>_min.lib``),
        Verilog netlist, SPEF per corner, SDC by mode (the budget SDCs of
        section 5.3), GDS
    * - ``rqs_top``
@@ -529,6 +530,20 @@ The limits of the views are given below.
    * - The slice's Liberty input arcs are scalars taken at an ideal slew
      - The 60 ps ``max_transition`` of every data input must be met, and
        where flat timing and the view differ the flat figures stand
+   * - The main Liberty view's clock-to-output tables follow the slice's
+       latest paths at the SDC's output load
+     - Read alone, they hide hold misses on the slice-to-spine paths (up to
+       41 ps at SS, run T17). Read the min view of the same corner with
+       ``read_liberty -min`` beside it
+   * - An output that is also read inside the slice carries that load as
+       its pin capacitance (3.46 fF on ``stl_out_valid``)
+     - Its max_capacitance is the 4 fF budget plus that capacitance, so the
+       budget applies to the top's net alone
+   * - The timer does not hold members of a Liberty bus to their
+       max_capacitance
+     - The 4 fF load budget of the bus outputs (``dsp_msg``, ``scan_out``,
+       ``ring_out_data`` and the others) is checked by the budget
+       measurement and met by the top's ECO, not by the timer's limit check
    * - Two hold arcs of ``scan_en`` to ``ring_clk`` keep the model's value
      - Those arcs lack the slice's 5% on-chip variation
    * - The budget SDCs hold the mean flop arrival of the views of run S7
@@ -538,8 +553,9 @@ The limits of the views are given below.
 ============
 
 The items that are still open are listed below with their figure and the
-run that made it. Several of them are being worked on, so the figures can
-change with the next runs.
+run that made it. Flat setup and hold of both levels at SS and FF, both
+clocks' insertion, skew and tap spread and the clock pin transitions pass
+on runs S9 and T18.
 
 .. list-table::
    :header-rows: 1
@@ -548,39 +564,23 @@ change with the next runs.
    * - Item
      - Figure
      - Run
-   * - ``ring_clk`` transition at the slice pins, against 45 ps
-     - 355.7 ps at ``u_slice6``, 340.0 ps at ``u_slice2`` (pin), 295.8 ps
-       at the first cell
-     - T13, budget measurement
-   * - Output loads, against 4.0 fF
-     - up to 23.72 fF on ``scan_out`` and 14.92 fF on ``ring_out``
-     - T13, budget measurement
-   * - Flat hold at FF at the ``ring_clk`` outputs
-     - -16.5 ps at ``ring_out_valid``, -5.5 ps at ``scan_out[143]``
-     - T13 measure
-   * - Flat hold at FF inside the ring node of slices 2 and 6
-     - -2.6 ps
-     - T13 measure
+   * - Open clock net ``clk_early_4`` after the closing ECO (sign-off
+       routing, lvs and parasitics)
+     - 1 net open at ``clk_early_leaf_4_driver/A``, 2 Min_Area markers on M6
+     - T18 sign-off
+   * - Slice output loads, against 4.0 fF of top net
+     - 4.25 fF at ``u_slice3/ring_out_data[14]`` (SS), 4.85 fF at FF on
+       ``u_slice4/dsp_msg[44]`` in sign-off
+     - T18 measure, T18 sign-off
    * - Early output branch, against 360 ps
-     - 257.6 to 406.2 ps, and -1.1 ps of flat hold on ``dsp7_msg[19]``
-       at SS
-     - T13 measure
-   * - Closing repair of the routed top that converges
-     - own extraction -7.4 ps, sign-off -22.3 ps at SS
-     - T13a sign-off
-   * - One ``make signoff`` from an empty build folder
+     - 363.6 ps at SS
+     - T18 measure
+   * - Early outputs' setup counted from the ``clk`` pin
+     - -445.0 ps (listed miss, specification section 9.2)
+     - T18 measure
+   * - Hand-off views against the final stages' slack, within 1 ps
+     - slice up to 1.5 ps, top up to 23.5 ps (setup at SS)
+     - T18, ``make handoff-test``
+   * - Release run from a clean checkout
      - not run
      - none
-   * - Stage keys free of thread counts and the checkout's path
-     - a build in another checkout repeats both levels
-     - T13
-   * - Hand-off set, H-tree script and per-path report
-     - not done
-     - none
-   * - Testbench items: requeue bins 0, 2, 4 and 6, preempt tests on slices
-       4 to 7, five top mutant survivors
-     - top mutants 28 of 30, 17 of 20 in control
-     - T13 sign-off
-   * - CI time, against 20 minutes
-     - 32 minutes
-     - last landing

@@ -366,15 +366,38 @@ this folder.
    * - T17
      - top
      - 258e1b5
-     - ECO, second pass routing at the record (first pass: 0 markers,
-       five slice outputs over 4 fF)
-     - +26.7 (ECO, extracted)
+     - GDS and measurement; flat hold -5.9 (SS), -8.2 (FF)
+     - +26.9 (final, extracted)
      - 0.0
-     - +4.0 (FF, ECO, extracted)
+     - +4.0 (FF, final, extracted)
      - 0
      - 0
      - \-
-     - s9_t16_clean_build.rst
+     - s9_t16_clean_build.rst, t17_t18_hold_views.rst
+   * - T17b
+     - top
+     - 258e1b5
+     - GDS and measurement (ECO again on the min views); flat hold +14.5
+       (SS), +2.5 (FF)
+     - +26.9 (final, extracted)
+     - 0.0
+     - +4.0 (FF, final, extracted)
+     - 0
+     - 0
+     - \-
+     - t17_t18_hold_views.rst
+   * - T18
+     - top
+     - 258e1b5
+     - GDS, measurement and sign-off; flat hold +15.3 (SS), +2.7 (FF);
+       one open clock net after the ECO
+     - +20.1 (final, extracted)
+     - 0.0
+     - +9.9 (FF, final, extracted)
+     - 0
+     - 0
+     - \-
+     - t17_t18_hold_views.rst
 
 2 Sign-off and measurement runs
 ===============================
@@ -424,6 +447,18 @@ the status of the design after each run are kept in Result history.
        -j 4 --record``, at commit 12af9db: SIGNOFF PASS, 28 checks, setup
        +19.0 ps, hold +6.3 ps
      - Layout of run S9
+   * - T18 sign-off
+     - The top's whole sign-off run, ``signoff run signoff/rqs_top.toml -j
+       8 --record``, in the clean checkout at commit 50938f3: SIGNOFF FAIL,
+       25 checks passed; routing, lvs and parasitics failed on the open
+       ``clk_early_4``, electrical on two slice output loads
+     - Layout of run T18 with run S9's slice
+   * - T18 measure
+     - ``make measure`` on the same data: flat timing, insertion, cross
+       hold, hold buffers and SLVT pass; the early branch, the outputs'
+       setup from the ``clk`` pin, one output load and the parasitics
+       check fail
+     - Final data of runs S9 and T18
    * - S9 flush
      - ``make slice-scan-flush-final``: all 16 chains of the final netlist
        passed

@@ -2,65 +2,56 @@
 
 Rockfowl-RQS is the preemptive shortest-remaining-first RPC scheduler of a 400G SmartNIC. A spine takes one 64-bit request descriptor per cycle from the NIC receive pipeline and steers it to one of eight slices. Each slice serves 16 of the host's 128 cores. It reads the method's service class and cost estimate from a method table, files the request into cost-ordered rings in four class SRAMs, dispatches the cheapest waiting request to an idle core, preempts the longest running call for a strictly cheaper one, and steals work from its partner across the spine. The slice is one hardened partition (`rqs_slice`) placed eight times around the spine in the top level (`rqs_top`), in ASAP7 at 850 MHz (SS, 0.63 V, 100 C). The design synthesizes to about 302,000 cells (runs S7 and T13) and has 40 SRAM macros.
 
-![Routed top level of run T13](doc/images/rqs_top_route.png)
+![Routed top level of run T18: slice outlines, their SRAM macros (blue and green), the clk H-tree (orange) and the ring_clk tree (magenta)](doc/images/rqs_top_release.png)
 
 ## Targets and results
 
-The table gives each target of the specification against its latest figure and the run that made it. The runs are named in `runs/` (Implementation runs, section 2), which also keeps the detail and history behind each figure. Timing is from extracted parasitics, and paths through the SRAMs are estimates because their timing views are typical-only.
+The table gives each target of the specification against the figures of the clean build: runs S9 (slice) and T18 (top), built in one build folder that began empty, with every stage up to date at commit 50938f3 (record: `runs/t17_t18_hold_views.rst`). Timing is from extracted parasitics, and paths through the SRAMs are estimates because their timing views are typical-only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| testbench runs | all pass | 12 of 12 at both levels, gatesim passes | S7 sign-off, T13 sign-off |
+| testbench runs | all pass | 12 of 12 at both levels, gatesim passes | S9 sign-off, T18 sign-off |
 | ingress throughput | at least 999 per 1000 cycles | 1000 | bench (workload) |
 | slice enqueue throughput | at least 999 per 1000 cycles | 1000 | bench (burst) |
 | idle latency, ingress to dispatch | at most 16 cycles | 14 | bench (latency) |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 28 of 30, 20 of 20; top 29 of 30, 19 of 20 | S7 sign-off, mutant check after finding H6 |
-| coverage | 90% of lines and branches | 100% at both levels | coverage |
-| slice size | planned about 35,800 cells, limit 44,000 | 35,765 synthesized, 40,391 routed | S7 sign-off |
-| spine size | planned about 16,100 cells, limit 28,000 | 16,139 synthesized, 24,033 routed | T13 sign-off |
-| setup at SS, 850 MHz | no negative slack | slice +9.3 ps, top +15.5 ps, flat +10.7 ps | S7 sign-off, T13 sign-off, T13 measure |
-| hold at FF and SS | no negative slack | at FF slice +7.7 ps, top +3.1 ps, flat -16.5 ps (open) | S7 sign-off, T13 sign-off, T13 measure |
-| port budgets (530, 470, 590 ps, ring 2.0 ns) | met from the mean clock arrival | met, port-register skew 35.9 ps of 58.8 ps | T13 sign-off |
-| insertion delay | at most 595 ps | 522.0 ps | T13 measure |
-| skew across both levels | at most 100 ps | 59.1 ps | T13 measure |
-| tap arrival spread | at most 20 ps at SS | 8.7 ps | T13 measure |
-| early output branch | at most 360 ps | 257.6 to 406.2 ps (open); 275.8 to 353.2 ps at the tree stage of T16 | T13 measure, T16 |
-| early outputs, setup from the `clk` pin | met | -479.8 ps at `dsp1_msg[0]` (open); about -33 ps is the best that hold against the mean allows at the built trees' mean arrival (specification, section 9.2) | T13 measure, T16 |
-| `ring_clk` skew and tap spread over both levels | 100 ps, 20 ps (the core clock's) | 202.7 ps, 123.8 ps (open); taps 2.5 ps apart at the tree stage of T16 | T13 measure, T16 |
-| clock pin transition at the slice taps | at most 45 ps at SS | 29.4 to 34.6 ps on `clk`, up to 295.8 ps on `ring_clk` (open); 36.6 to 37.1 ps and 40.9 to 44.1 ps at the tree stage of T16 | T13 measure, T16 |
-| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | +19.3 ps at SS, +1.7 ps at FF | T13 measure |
-| hold buffers | under 10% of cell area | slice 5.61%, top 4.93% | T13 measure |
-| SLVT cells | at most 28% | slice 11.66%, top 9.35% | T13 measure |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.33%, top 2.00% | S7 sign-off, T13 sign-off |
-| slice outline | 2:3 at 52% starting utilization | 87.912 x 131.76 um core at 51.9% | S7 |
-| slice die | at most 11,800 um2 | 11,793.0 um2 | S7 sign-off |
-| top die | at most 123,500 um2 | 123,430.3 um2 | T13 sign-off |
-| plain channels | at most 10 um | slice 9.24 um, top 8.0 um | S7, T2 |
-| scan chains | at most 500 flops, one clock each | longest 402 (slice), 429 (spine), flush passes | S7, T13 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | S7 sign-off, T13 sign-off |
+| coverage | 90% of lines and branches | 100% at both levels; one mirrored slice alone (u_slice4) 120 of 120 lines, 338 of 340 branches | sign-off, `make coverage-mirror` |
+| setup at SS, 850 MHz | no negative slack | slice +19.0 ps, top +17.7 ps, flat +21.4 ps | S9 sign-off, T18 sign-off, T18 measure |
+| hold at SS and FF | no negative slack | slice +6.3 ps, top +9.9 ps; flat +15.3 ps (SS), +2.7 ps (FF) | S9 sign-off, T18 sign-off, T18 measure |
+| insertion delay | at most 595 ps | 535.3 ps | T18 measure |
+| skew across both levels | at most 100 ps | 73.3 ps | T18 measure |
+| tap arrival spread | at most 20 ps at SS | 7.6 ps | T18 measure |
+| `ring_clk` insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 378.4 ps, 29.6 ps, 7.2 ps | T18 measure |
+| clock pin transition at the slice taps | at most 45 ps at SS | 43.5 ps | T18 measure |
+| early output branch | at most 360 ps | 363.6 ps (open, three attempts) | T18 measure |
+| early outputs, setup from the `clk` pin | met | -445.0 ps (listed miss, specification section 9.2) | T18 measure |
+| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | +15.3 ps at SS, +2.7 ps at FF | T18 measure |
+| slice output load | at most 4 fF | 4.25 fF at `u_slice3/ring_out_data[14]` (open), every other output within | T18 measure |
+| hold buffers | under 10% of cell area | slice 5.52%, top 3.37% | T18 measure |
+| SLVT cells | at most 28% | slice 11.68%, top 10.46% | T18 measure |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 90%, 100% in control; top 96.7%, 95% in control | S9 sign-off, T18 sign-off |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.33%, top 2.00% | S9 sign-off, T18 sign-off |
+| slice die | at most 11,800 um2 | 11,793.0 um2 | S9 sign-off |
+| top die | at most 123,500 um2 | 123,430.3 um2 | T18 sign-off |
+| scan chains | at most 500 flops, one clock each | longest 402 (slice), 429 (spine), flush passes on both final netlists | S9, T18 |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF FAIL, 25 checks passed, routing, lvs, parasitics and electrical failed | S9 sign-off, T18 sign-off |
 
 ## Status
 
-Both levels end in SIGNOFF PASS on runs S7 and T13, but the project's own flat measurements still fail there, so the design is not signed off. The causes of the flat misses are fixed in the flow (runs S8, T14 and T15 in `runs/`). The first build from an empty folder is under way (runs S9, T16 and T16b): its slice passed every layout check of its sign-off, and its whole sign-off passed with `--record` (S9 sign-off), and its top (run T17, built again from placement with a larger egress fence) routed with no marker and was in its closing ECO's second pass at this landing. The RTL is frozen (specification, section 12).
+The design is not signed off. The slice of the clean build passed its whole sign-off with `--record`, and every flat timing figure of the clean build now passes at SS and FF, since the top's repair reads the slice's new min views (runs T17 and T17b). The top of that build (run T18) misses sign-off on one open clock net of the early branch that its closing ECO left (`clk_early_4`) and on two slice output loads. The RTL is frozen (specification, section 12).
 
 Closed:
 
-- Sign-off of the slice (28 checks) and of the top (29 checks) (S7 sign-off, T13 sign-off).
-- Flat setup, insertion, skew, tap spread, cross-partition hold, hold buffers and SLVT share (T13 measure).
-- Scan flush through every chain of the final netlists (S7, T13).
-- The planned size and the built outline and die in the specification (design review, finding C6).
-- Stage keys from content, the README, the H-tree script and the integration notes (findings C5, C8, H3, H5).
-- A closing ECO that routes only the changed nets and agrees with sign-off within 1.2 ps on run T13's data (finding C4).
-- The top's global route after the new trees: 3 to 7 minutes without overflow, with hold repaired by the HB delay cells (runs T16 and T16b).
-- The bench's part of finding H6: preempt tests on all eight slices, the requeue sweep over every bin, a counted refinement cancel and tests for three top mutant survivors.
+- Flat setup and hold across both levels at SS and FF, cross-partition hold, both clocks' insertion, skew and tap spread, clock pin transition, hold buffers and SLVT share (T18 measure).
+- The slice's timing views for hold (min views) and its output load limits (design review, findings C9 and C10).
+- Scan flush through every chain of both final netlists (S9, T18).
+- Coverage of a mirrored slice alone, with the refinement tests on slice 4 (finding H6).
+- Stage keys from content, the planned size, the H-tree script and the integration notes (findings C5, C6, H3, H5).
 
 Open, each in `signoff/pending` or the design review:
 
-- Flat hold at FF at the `ring_clk` outputs (-16.5 ps) and inside the ring node of slices 2 and 6 (-2.6 ps), fixed in the flow by a `ring_clk` H-tree and a 45 ps clock pin budget, not yet routed (findings C1, C2).
-- The early output branch and flat hold of -1.1 ps at two dispatch outputs, fixed in the flow by an egress fence and port hold against the mean over both levels, not yet routed; the dispatch outputs' setup from the `clk` pin, which hold against the mean allows only at a mean clock arrival under 467 ps at SS (finding C3).
-- The slice outputs' load against the 4 fF budget (the views now carry it as a limit), not yet measured on a routed top.
-- One clean build (finding C7), and the hand-off set, budgets and per-path report from it (findings H1, H2, H4).
-- Coverage of one mirrored slice alone, which the sign-off command cannot measure (finding H6).
+- The open on `clk_early_4` in run T18 (sign-off routing, lvs and parasitics), and the loads of `u_slice3/ring_out_data[14]` and `u_slice4/dsp_msg[44]` (electrical; findings C7, C11).
+- The early branch at 363.6 ps against 360 ps after three attempts, and the early outputs' setup from the `clk` pin (finding C3).
+- The hand-off test on run T18's views: the top's slack from the views differs from the final stage's by up to 23.5 ps (finding H1); the release run (issue 15).
 
 The known limitations of the design, the bench and the flow are listed in the specification (section 13).
 
