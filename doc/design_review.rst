@@ -371,7 +371,8 @@ results and from the hand-off list, not from a review of the plan.
      - open: the clean build's slice (S9) passed its whole sign-off with
        ``--record``, and its top (run T18) passes every flat measurement
        but the early branch; the top's sign-off fails on an open clock net
-       (``clk_early_4``) that its ECO left and on two slice output loads
+       (``clk_early_4``, most likely from its detailed route) and on two
+       slice output loads
    * - C8
      - The README's status paragraph, table notes and list of weaknesses
        had grown into a run log, so the table of targets was no longer

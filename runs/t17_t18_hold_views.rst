@@ -349,8 +349,12 @@ they are listed in ``signoff/pending`` now.
 The open lies where run T17's ECO kept 3 markers on ``clk_early_3`` and
 ``clk_early_4`` for 15 iterations, near ``clk_delay_47_driver`` at the
 north end of the spine. The ECO's router ended with 0 markers, so the open
-is a connection that it did not make, not a rule it broke. Its cause was
-not found in this session.
+is a connection that was not made, not a rule that was broken. The net is
+not among the 304 that the ECO routed again (``eco_nets.rpt``), and the
+cells around the open pin (three hold buffers and an inverter) were all
+placed at the route stage, so the open most likely dates from the detailed
+route stage, whose check counts markers and not opens. That was not
+checked on the route stage's database in this session.
 
 7 Open after these runs
 =======================

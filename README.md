@@ -37,7 +37,7 @@ The table gives each target of the specification against the figures of the clea
 
 ## Status
 
-The design is not signed off. The slice of the clean build passed its whole sign-off with `--record`, and every flat timing figure of the clean build now passes at SS and FF, since the top's repair reads the slice's new min views (runs T17 and T17b). The top of that build (run T18) misses sign-off on one open clock net of the early branch that its closing ECO left (`clk_early_4`) and on two slice output loads. The RTL is frozen (specification, section 12).
+The design is not signed off. The slice of the clean build passed its whole sign-off with `--record`, and every flat timing figure of the clean build now passes at SS and FF, since the top's repair reads the slice's new min views (runs T17 and T17b). The top of that build (run T18) misses sign-off on one open clock net of the early branch (`clk_early_4`, most likely left by its detailed route) and on two slice output loads. The RTL is frozen (specification, section 12).
 
 Closed:
 
