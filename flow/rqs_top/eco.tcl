@@ -41,6 +41,31 @@ if {$step eq "all"} {
             >@ stdout 2>@ stderr
         set end_time($part) [clock seconds]
     }
+    # Open nets
+    # The detailed router counts markers, not opens. In run T18 it rerouted
+    # the tree net clk_early_4, which the repair had not touched, and left
+    # its M6 wire out between two vias (0 markers; sign-off's routing and
+    # lvs checks failed on the open). Each net that the extraction does not
+    # annotate in full is routed again, twice at most.
+    file delete $reports/eco_open_nets.rpt
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        exec env ECO_STEP=opens openroad -threads [thread_count] -no_init -exit [info script] \
+            >@ stdout 2>@ stderr
+        set opens_file [open $reports/eco_open_nets.rpt]
+        set open_nets [string trim [read $opens_file]]
+        close $opens_file
+        if {$open_nets eq ""} {
+            break
+        }
+        if {$pass == 3} {
+            utl::error FLW 98 "eco: nets still open after two more routes: [join [lrange [split $open_nets \n] 0 4] { }]"
+        }
+        puts "eco: pass $pass: [llength [split $open_nets \n]] open nets routed again"
+        file copy -force $reports/eco_open_nets.rpt $reports/eco_open_nets_$pass.rpt
+        exec env ECO_STEP=reconnect openroad -threads [thread_count] -no_init -exit [info script] \
+            >@ stdout 2>@ stderr
+    }
+    set end_time(route) [clock seconds]
 }
 
 # ------------------------------------------------------------------------------
@@ -176,34 +201,40 @@ if {$step eq "repair"} {
     close $slews_file
     puts "eco: $repeaters repeaters on long nets over their slew limit"
 
-    repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
-
     # Slice outputs over their load limit
     # The slice views carry the slice's 4 fF output budget as max_capacitance.
-    # A slice output drives one buffer in the spine, which the placement
+    # Most slice outputs drive one buffer in the spine, which the placement
     # stages put where their estimate allowed; on run T17's routed top five
     # stl_out_valid pins drove 10 to 15 um of wire to it (5.3 to 6.6 fF).
     # repair_design cannot size a slice's pin, so such a buffer is moved
-    # next to the pin here; its nets are then routed again.
+    # next to the pin here, and an output that drives several cells gets a
+    # new buffer there. Their nets are then routed again.
     #
     # The timer does not hold the members of a Liberty bus to their
     # max_capacitance (run T17b: u_slice3/dsp_msg[34] at 4.72 fF of top net
     # passed its check, which the own budget measurement failed), so each
-    # output's load is counted here: the net's capacitance at SS, where the
-    # budget stands, less the pin's own capacitance in the view, held to the
-    # budget less a margin for the route.
+    # output's load is counted here: the net's capacitance less the pin's
+    # own capacitance in the view, held to the budget less a margin for the
+    # route.
     set budget_text [read [open constraints/rqs_slice_func.sdc]]
     if {![regexp {\nset_load\s+([0-9.]+)\s+\[all_outputs\]} $budget_text -> load_budget]} {
         utl::error FLW 92 "eco: no set_load on all outputs in the slice constraints"
     }
     set move_load [expr {$load_budget - 0.2}]
-    set own_loads [dict create]
-    set view_pin ""
-    foreach line [split [read [open $views/rqs_slice_slow.lib]] \n] {
-        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> view_pin]} {
-        } elseif {$view_pin ne "" && [regexp {^\s*capacitance\s*:\s*([0-9.]+)\s*;} $line -> value]} {
-            dict set own_loads $view_pin $value
-            set view_pin ""
+    # Each corner's view gives the pin's own capacitance at that corner, and
+    # the net's capacitance is counted at both: sign-off read run T18's
+    # u_slice4/dsp_msg[44] at 4.85 fF at FF against 4.46 fF, while this count
+    # at SS alone gave it 3.94 fF of top net, since its loads' input pins
+    # weigh more at FF
+    foreach corner {slow fast} {
+        set own_loads($corner) [dict create]
+        set view_pin ""
+        foreach line [split [read [open $views/rqs_slice_$corner.lib]] \n] {
+            if {[regexp {^\s*pin\("([^"]+)"\)} $line -> view_pin]} {
+            } elseif {$view_pin ne "" && [regexp {^\s*capacitance\s*:\s*([0-9.]+)\s*;} $line -> value]} {
+                dict set own_loads($corner) $view_pin $value
+                set view_pin ""
+            }
         }
     }
     set loads_file [open $reports/eco_slice_loads.rpt w]
@@ -218,14 +249,18 @@ if {$step eq "repair"} {
                 continue
             }
             set pin_name [[$iterm getMTerm] getName]
-            if {![dict exists $own_loads $pin_name]} {
-                utl::error FLW 93 "eco: the slice view gives no capacitance for $pin_name"
-            }
             set sta_net [sta::find_net [$net getName]]
             if {$sta_net eq "NULL" || $sta_net eq ""} {
                 utl::error FLW 95 "eco: the timer has no net [$net getName]"
             }
-            set load [expr {[sta::Net_capacitance $sta_net [sta::find_scene slow] max] * 1e15 - [dict get $own_loads $pin_name]}]
+            set load 0.0
+            foreach corner {slow fast} {
+                if {![dict exists $own_loads($corner) $pin_name]} {
+                    utl::error FLW 93 "eco: the $corner slice view gives no capacitance for $pin_name"
+                }
+                set load [expr {max($load, [sta::Net_capacitance $sta_net [sta::find_scene $corner] max] * 1e15 -
+                                 [dict get $own_loads($corner) $pin_name])}]
+            }
             incr counted
             if {$load > $move_load} {
                 puts $loads_file [format "%s/%s %.2f %.2f %.2f (VIOLATED)" [$inst getName] $pin_name $move_load $load [expr {$move_load - $load}]]
@@ -236,7 +271,107 @@ if {$step eq "repair"} {
     if {$counted < 1000} {
         utl::error FLW 94 "eco: only $counted slice output loads counted"
     }
+
+    # Placed cells by row, as spans of x, for the free-site search
+    set row_spans [dict create]
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] getName] eq "rqs_slice" || ![$other isPlaced]} {
+            continue
+        }
+        set box [$other getBBox]
+        dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] $other]
+    }
+
+    # The buffer goes to the free run of sites nearest the pin, in the rows
+    # within 3 um of the pin's height: in run T18 the row at the pin's
+    # height alone had no free site nearer than 18.2 um to
+    # u_slice3/ring_out_data[14]. Where even those lie farther than the
+    # buffer already is, it goes onto the nearest sites all the same, locked
+    # there for the legaliser, and the cells that it covers are legalised
+    # round it.
+    proc pin_site {block row_spans pin_box orient_my width height exclude} {
+        if {$orient_my} {
+            set x [expr {[$pin_box xMin] - 500 - $width}]
+        } else {
+            set x [expr {[$pin_box xMax] + 500}]
+        }
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set nearest {}
+        set free {}
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {abs([$row_box yMin] + $height / 2 - $pin_y) > 3000 || [$row_box yMax] - [$row_box yMin] != $height} {
+                continue
+            }
+            set row_y [$row_box yMin]
+            set dy [expr {abs($row_y + $height / 2 - $pin_y)}]
+            set site_width [[$row getSite] getWidth]
+            set row_left [$row_box xMin]
+            set row_right [$row_box xMax]
+            set spans {}
+            if {[dict exists $row_spans $row_y]} {
+                foreach span [dict get $row_spans $row_y] {
+                    if {[lindex $span 2] ne $exclude} {
+                        lappend spans $span
+                    }
+                }
+            }
+            set spans [lsort -integer -index 0 $spans]
+            # Nearest sites, whatever covers them, as long as it can move
+            set start [expr {min(max($x, $row_left), $row_right - $width)}]
+            set start [expr {$row_left + (($start - $row_left) / $site_width) * $site_width}]
+            for {set step 0} {$step < 200} {incr step} {
+                set placed 0
+                foreach candidate [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+                    if {$candidate < $row_left || $candidate + $width > $row_right} {
+                        continue
+                    }
+                    set covered {}
+                    set movable 1
+                    foreach span $spans {
+                        if {[lindex $span 0] < $candidate + $width && [lindex $span 1] > $candidate} {
+                            lappend covered [lindex $span 2]
+                            if {[[lindex $span 2] getPlacementStatus] ne "PLACED"} {
+                                set movable 0
+                            }
+                        }
+                    }
+                    if {$movable} {
+                        set distance [expr {abs($candidate - $x) + $dy}]
+                        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                            set nearest [list $distance $candidate $row_y [$row getOrient] $covered]
+                        }
+                        set placed 1
+                        break
+                    }
+                }
+                if {$placed} {
+                    break
+                }
+            }
+            # Nearest free run of sites: the gaps between the placed cells
+            set gap_left $row_left
+            foreach span [concat $spans [list [list $row_right $row_right ""]]] {
+                set gap_right [lindex $span 0]
+                set low [expr {$row_left + (($gap_left - $row_left + $site_width - 1) / $site_width) * $site_width}]
+                set high [expr {$row_left + (($gap_right - $width - $row_left) / $site_width) * $site_width}]
+                if {$high >= $low} {
+                    set candidate [expr {min(max($start, $low), $high)}]
+                    set distance [expr {abs($candidate - $x) + $dy}]
+                    if {$free eq "" || $distance < [lindex $free 0]} {
+                        set free [list $distance $candidate $row_y [$row getOrient] {}]
+                    }
+                }
+                set gap_left [expr {max($gap_left, [lindex $span 1])}]
+            }
+        }
+        return [list $nearest $free]
+    }
+
     set moved_buffers 0
+    set pinned_buffers {}
+    set displaced [dict create]
+    set inserted_buffers 0
     set loads_file [open $reports/eco_slice_loads.rpt]
     foreach line [split [read $loads_file] \n] {
         if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - inst_name pin_name]} {
@@ -247,94 +382,86 @@ if {$step eq "repair"} {
             continue
         }
         set pin [$inst findITerm $pin_name]
-        set loads [lsearch -all -inline -not -exact [[$pin getNet] getITerms] $pin]
-        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-            puts "eco: $inst_name/$pin_name is over its load budget and drives no single buffer, left as it is"
-            continue
-        }
-        set buffer [[lindex $loads 0] getInst]
         set pin_box [$pin getBBox]
-        set width [[$buffer getMaster] getWidth]
-        if {[$inst getOrient] eq "MY"} {
-            set x [expr {[$pin_box xMin] - 500 - $width}]
+        set orient_my [expr {[$inst getOrient] eq "MY"}]
+        set loads [lsearch -all -inline -not -exact [[$pin getNet] getITerms] $pin]
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            set buffer [[lindex $loads 0] getInst]
+            set new_buffer 0
         } else {
-            set x [expr {[$pin_box xMax] + 500}]
+            # An output that drives more than one cell gets a buffer of its
+            # own beside the pin, which drives them all
+            set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+            set buffer ""
+            set new_buffer 1
         }
-        # The buffer goes to a free run of sites in the row at the pin's
-        # height, nearest the pin. The spine's rows start about 2 um from a
-        # slice's edge.
-        set y [$pin_box yMin]
-        set best {}
-        foreach row [$block getRows] {
-            set row_box [$row getBBox]
-            if {$y < [$row_box yMin] || $y >= [$row_box yMax]} {
-                continue
-            }
-            set site_width [[$row getSite] getWidth]
-            set row_x [expr {min(max($x, [$row_box xMin]), [$row_box xMax] - $width)}]
-            set row_x [expr {[$row_box xMin] + (($row_x - [$row_box xMin]) / $site_width) * $site_width}]
-            set distance [expr {abs($row_x - $x)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $row_x [$row_box yMin] [$row getOrient] [$row_box xMin] [$row_box xMax] $site_width]
-            }
+        if {$new_buffer} {
+            set width [$master getWidth]
+            set height [$master getHeight]
+            set exclude ""
+        } else {
+            set width [[$buffer getMaster] getWidth]
+            set height [[$buffer getMaster] getHeight]
+            set exclude $buffer
         }
-        if {$best eq ""} {
-            utl::error FLW 84 "eco: no row at the height of $inst_name/$pin_name"
+        lassign [pin_site $block $row_spans $pin_box $orient_my $width $height $exclude] nearest free
+        if {$nearest eq ""} {
+            utl::error FLW 84 "eco: no row near the height of $inst_name/$pin_name"
         }
-        lassign $best - x y orient row_left row_right site_width
-        # The legaliser leaves a moved cell where it is, off its site grid
-        # (DPL-0006) or overlapping (DPL-0005), so the free sites are found
-        # here
-        set row_height [[$buffer getMaster] getHeight]
-        set taken {}
-        foreach other [$block getInsts] {
-            set box [$other getBBox]
-            if {$other ne $buffer && [$box yMin] < $y + $row_height && [$box yMax] > $y} {
-                lappend taken [list [$box xMin] [$box xMax]]
-            }
-        }
-        set found 0
-        for {set step 0} {$step < 4000 && !$found} {incr step} {
-            foreach candidate [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
-                if {$candidate < $row_left || $candidate + $width > $row_right} {
-                    continue
-                }
-                set free 1
-                foreach span $taken {
-                    if {[lindex $span 0] < $candidate + $width && [lindex $span 1] > $candidate} {
-                        set free 0
-                        break
-                    }
-                }
-                if {$free} {
-                    set x $candidate
-                    set found 1
-                    break
-                }
-            }
-        }
-        if {!$found} {
-            utl::error FLW 85 "eco: no free sites near $inst_name/$pin_name"
-        }
-        # At the crowded north end the nearest free sites can lie farther
-        # from the pin than the buffer already is (run T18: 19.6 um, and
-        # ring_out_data[14] of u_slice3 went from 4.46 to 5.30 fF)
         set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
         set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        set old_box [$buffer getBBox]
-        set old_distance [expr {abs([$old_box xMin] - $pin_x) + abs([$old_box yMin] - $pin_y)}]
-        set new_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$new_distance >= $old_distance} {
-            puts "eco: [$buffer getName] left beside $inst_name/$pin_name, no free site nearer than [format %.1f [expr {$old_distance / 1000.0}]] um"
-            continue
+        if {$new_buffer} {
+            set old_distance 1e12
+        } else {
+            set old_box [$buffer getBBox]
+            set old_distance [expr {abs([$old_box xMin] - $pin_x) + abs([$old_box yMin] - $pin_y)}]
+        }
+        set choice $free
+        if {$choice eq "" || [lindex $choice 0] > [lindex $nearest 0] + 3000 ||
+            abs([lindex $choice 1] - $pin_x) + abs([lindex $choice 2] - $pin_y) >= $old_distance} {
+            set choice $nearest
+        }
+        lassign $choice - x y orient covered
+        if {$new_buffer} {
+            set sta_net [sta::find_net [[$pin getNet] getName]]
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $sta_net \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name eco_pin_buffer_$inserted_buffers -net_name eco_pin_net_$inserted_buffers
+            # insert_buffer appends a number to the names, so the buffer is
+            # found as the pin's one load
+            set loads [lsearch -all -inline -not -exact [[$pin getNet] getITerms] $pin]
+            if {[llength $loads] != 1} {
+                utl::error FLW 97 "eco: no buffer inserted at $inst_name/$pin_name"
+            }
+            set buffer [[lindex $loads 0] getInst]
+            incr inserted_buffers
+        } else {
+            set old_box [$buffer getBBox]
+            set old_spans [dict get $row_spans [$old_box yMin]]
+            set index [lsearch -index 2 -exact $old_spans $buffer]
+            dict set row_spans [$old_box yMin] [lreplace $old_spans $index $index]
         }
         $buffer setOrient $orient
         $buffer setLocation $x $y
-        puts "eco: [$buffer getName] moved beside $inst_name/$pin_name"
+        dict lappend row_spans $y [list $x [expr {$x + $width}] $buffer]
+        if {[llength $covered] > 0} {
+            $buffer setPlacementStatus LOCKED
+            lappend pinned_buffers $buffer
+            foreach other $covered {
+                dict set displaced [$other getName] 1
+            }
+            puts "eco: [$buffer getName] placed beside $inst_name/$pin_name over [llength $covered] cells, which are legalised round it"
+        } else {
+            puts "eco: [$buffer getName] placed beside $inst_name/$pin_name on free sites"
+        }
         incr moved_buffers
     }
     close $loads_file
-    puts "eco: $moved_buffers buffers moved beside slice outputs over their load limit"
+    puts "eco: $moved_buffers buffers beside slice outputs over their load limit ($inserted_buffers new, [llength $pinned_buffers] over other cells)"
+
+    # Setup repair follows the buffers beside the slice pins, which add a
+    # stage to the slice-to-spine paths of multi-load outputs
+    repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 
     # Hold buffers only: cells of the routed top stay where they are
     # The hold repair legalises its own buffers, and on run T13's top it
@@ -347,7 +474,7 @@ if {$step eq "repair"} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName] &&
-            [$inst getPlacementStatus] eq "PLACED"} {
+            [$inst getPlacementStatus] eq "PLACED" && ![dict exists $displaced $name]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -364,7 +491,7 @@ if {$step eq "repair"} {
 
     # Repeaters over a slice need more than the default reach of 27 um
     detailed_placement -max_displacement {150 150}
-    foreach inst $locked {
+    foreach inst [concat $locked $pinned_buffers] {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
@@ -437,6 +564,95 @@ if {$step eq "repair"} {
 if {$step eq "route"} {
     read_db $build/eco_placed.odb
     set_routing_layers -signal M2-M7 -clock M5-M7
+    detailed_route \
+        -output_drc $reports/eco_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    check_antennas -report_file $reports/eco_antenna.rpt
+    write_db $build/eco_routed.odb
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Open nets: the extraction's annotation of each driver
+# ------------------------------------------------------------------------------
+if {$step eq "opens"} {
+    read_db $build/eco_routed.odb
+    set block [ord::get_db_block]
+    source $::env(TOP_FLOW)/corners.tcl
+    extract_routed $build/eco_opens.spef
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set annotation_file [open $reports/eco_annotation.rpt w]
+    puts $annotation_file $annotation
+    close $annotation_file
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count] ||
+        ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count]} {
+        utl::error FLW 99 "eco: cannot read report_parasitic_annotation"
+    }
+    # A driver listed is open when its net has a wire and more than one pin
+    # (a partial annotation), or more than one pin and no wire at all
+    set open_nets [dict create]
+    set listed 0
+    # Drivers stand one space in, and a partially annotated driver's
+    # unreached loads below it further in
+    foreach line [split $annotation \n] {
+        if {![regexp {^ (\S+)\s*$} $line -> name]} {
+            if {[string trim $line] ne "" && ![string match Found* $line] && ![regexp {^  +\S+\s*$} $line]} {
+                utl::error FLW 99 "eco: unparsed line in report_parasitic_annotation: $line"
+            }
+            continue
+        }
+        incr listed
+        if {[regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL"} {
+            set iterm [[$block findInst $inst_name] findITerm $pin_name]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        } elseif {[$block findBTerm $name] ne "NULL"} {
+            set net [[$block findBTerm $name] getNet]
+        } else {
+            utl::error FLW 99 "eco: report_parasitic_annotation names $name, which the database does not hold"
+        }
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$terms > 1} {
+            dict set open_nets [$net getName] 1
+        }
+    }
+    if {$listed != $unannotated_count + $partial_count} {
+        utl::error FLW 99 "eco: report_parasitic_annotation lists $listed drivers, $unannotated_count + $partial_count expected"
+    }
+    puts "eco: $unannotated_count unannotated and $partial_count partially annotated drivers, [dict size $open_nets] open nets"
+    set opens_file [open $reports/eco_open_nets.rpt w]
+    puts $opens_file [join [dict keys $open_nets] \n]
+    close $opens_file
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Open nets routed again
+# ------------------------------------------------------------------------------
+if {$step eq "reconnect"} {
+    read_db $build/eco_routed.odb
+    set block [ord::get_db_block]
+    set_routing_layers -signal M2-M7 -clock M5-M7
+    global_route -start_incremental -allow_congestion
+    set opens_file [open $reports/eco_open_nets.rpt]
+    foreach name [split [string trim [read $opens_file]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 99 "eco: no net $name to route again"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "eco: $name routed again"
+    }
+    close $opens_file
+    global_route -end_incremental -allow_congestion
     detailed_route \
         -output_drc $reports/eco_drc.rpt \
         -drc_report_iter_step 5 \
