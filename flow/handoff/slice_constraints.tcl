@@ -25,7 +25,9 @@ read_spef -corner $corner $build_dir/extracted_$corner.spef
 # already read. This session does the same, so each corner gets its own file
 # and each Liberty view has the reference pins it was modelled with. The
 # driving cell is left out as in the views, because the top's own repeaters
-# drive the slice pins.
+# drive the slice pins, and the clock pins take the budget's transition as
+# there. Without it the clock pins had an ideal edge, and the view read
+# setup at SS 1.5 ps and hold at FF 1.0 ps above the views stage (run T18).
 set source_sdc [open $sdc_dir/rqs_slice_$mode.sdc]
 set plain_sdc  $work_dir/rqs_slice_${mode}_$corner.sdc
 set plain      [open $plain_sdc w]
@@ -36,6 +38,7 @@ foreach line [split $sdc_text \n] {
     puts $plain $line
   }
 }
+puts $plain {set_input_transition $clock_pin_transition [get_ports {clk ring_clk}]}
 close $source_sdc
 close $plain
 

@@ -40,11 +40,18 @@ if {$step eq "abstract"} {
 # ------------------------------------------------------------------------------
 # Constraints of one mode
 # ------------------------------------------------------------------------------
-# As in the final stage: both corners, and the constraints read before any
-# parasitics, so that the budgets' reference registers are the ones its
-# figures were timed with
+# As in the final stage: both corners, the slice's early views, and the
+# final extraction read ahead of the constraints, so that the budgets'
+# reference registers are the ones its figures were timed with. Without the
+# parasitics the core clock's reference fell on a register 23.5 ps later at
+# SS, and the view read setup at SS 23.5 ps and hold at FF 8.2 ps below the
+# final stage (run T18).
 set mode $::env(HANDOFF_MODE)
 source $flow_dir/rqs_top/corners.tcl
+source $flow_dir/rqs_top/min_views.tcl
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/final.spef
+}
 set ::clock_tree_built 1
 read_constraints $sdc_dir/rqs_top_$mode.sdc
 set_propagated_clock [all_clocks]
