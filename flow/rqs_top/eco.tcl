@@ -678,6 +678,45 @@ source $::env(TOP_FLOW)/corners.tcl
 source $::env(TOP_FLOW)/min_views.tcl
 write_routed_views $build eco
 source $::env(TOP_FLOW)/route_setup.tcl
+
+# Slew misses left by the route
+# A driver whose load is still over its slew limit on the extracted wires
+# takes the SLVT cell of its own size, which has the same footprint and
+# pins, so no wire changes. In run T19 repair_design's new BUFx2 drove
+# 164 um of spine wire to place13818/A at 338.9 ps against 320 ps, which
+# its SLVT twin cleared.
+report_check_types -max_slew -violators > $reports/eco_route_slews.rpt
+set swapped 0
+set slews_file [open $reports/eco_route_slews.rpt]
+foreach line [split [read $slews_file] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - load_name load_pin]} {
+        continue
+    }
+    set load_inst [$block findInst $load_name]
+    if {$load_inst eq "NULL"} {
+        continue
+    }
+    foreach iterm [[[$load_inst findITerm $load_pin] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set master_name [[$driver getMaster] getName]
+        if {![regexp {^(.+_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
+            continue
+        }
+        set twin [[ord::get_db] findMaster ${stem}SL]
+        if {$twin ne "NULL" && [$twin getWidth] == [[$driver getMaster] getWidth]} {
+            $driver swapMaster $twin
+            puts "eco: [$driver getName] from $master_name to ${stem}SL for $load_name/$load_pin"
+            incr swapped
+        }
+    }
+}
+close $slews_file
+if {$swapped > 0} {
+    write_routed_views $build eco
+}
 eco_slacks "after repair"
 
 report_checks -path_delay max -group_path_count 5 -corner slow \
