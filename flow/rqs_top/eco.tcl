@@ -36,19 +36,23 @@ set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
 if {$step eq "all"} {
     set start_time [clock seconds]
     file delete $reports/eco_slacks.rpt $reports/eco_drc.rpt
-    foreach part {repair route} {
-        exec env ECO_STEP=$part openroad -threads [thread_count] -no_init -exit [info script] \
-            >@ stdout 2>@ stderr
-        set end_time($part) [clock seconds]
-    }
     # Open nets
     # The detailed router counts markers, not opens. In run T18 it rerouted
     # the tree net clk_early_4, which the repair had not touched, and left
     # its M6 wire out between two vias (0 markers; sign-off's routing and
-    # lvs checks failed on the open). Each net that the extraction does not
-    # annotate in full is routed again, twice at most.
-    file delete $reports/eco_open_nets.rpt
-    for {set pass 1} {$pass <= 3} {incr pass} {
+    # lvs checks failed on the open). The repair and the route run again
+    # with each net that the extraction does not annotate in full on the
+    # list of nets to route again, twice at most. Routing the routed
+    # database once more instead (run T19) closed the open, but sign-off
+    # then found 19,000 Min_Area and spacing markers that the router had
+    # not reported.
+    file delete $reports/eco_open_nets.rpt $reports/eco_reroute_nets.rpt
+    for {set pass 0} {$pass <= 2} {incr pass} {
+        foreach part {repair route} {
+            exec env ECO_STEP=$part openroad -threads [thread_count] -no_init -exit [info script] \
+                >@ stdout 2>@ stderr
+            set end_time($part) [clock seconds]
+        }
         exec env ECO_STEP=opens openroad -threads [thread_count] -no_init -exit [info script] \
             >@ stdout 2>@ stderr
         set opens_file [open $reports/eco_open_nets.rpt]
@@ -57,13 +61,14 @@ if {$step eq "all"} {
         if {$open_nets eq ""} {
             break
         }
-        if {$pass == 3} {
+        if {$pass == 2} {
             utl::error FLW 98 "eco: nets still open after two more routes: [join [lrange [split $open_nets \n] 0 4] { }]"
         }
-        puts "eco: pass $pass: [llength [split $open_nets \n]] open nets routed again"
+        puts "eco: pass $pass: [llength [split $open_nets \n]] open nets, repair and route again"
         file copy -force $reports/eco_open_nets.rpt $reports/eco_open_nets_$pass.rpt
-        exec env ECO_STEP=reconnect openroad -threads [thread_count] -no_init -exit [info script] \
-            >@ stdout 2>@ stderr
+        set reroute_file [open $reports/eco_reroute_nets.rpt a]
+        puts $reroute_file $open_nets
+        close $reroute_file
     }
     set end_time(route) [clock seconds]
 }
@@ -526,6 +531,14 @@ if {$step eq "repair"} {
     }
     close $drc
     puts "eco: [dict size $marker_nets] nets in the route stage's markers"
+    if {[file exists $reports/eco_reroute_nets.rpt]} {
+        set reroute_file [open $reports/eco_reroute_nets.rpt]
+        foreach name [split [string trim [read $reroute_file]] \n] {
+            dict set marker_nets $name 1
+        }
+        close $reroute_file
+        puts "eco: the open nets of the last route are routed again as well"
+    }
     set rerouted {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
@@ -628,37 +641,6 @@ if {$step eq "opens"} {
     set opens_file [open $reports/eco_open_nets.rpt w]
     puts $opens_file [join [dict keys $open_nets] \n]
     close $opens_file
-    exit
-}
-
-# ------------------------------------------------------------------------------
-# Open nets routed again
-# ------------------------------------------------------------------------------
-if {$step eq "reconnect"} {
-    read_db $build/eco_routed.odb
-    set block [ord::get_db_block]
-    set_routing_layers -signal M2-M7 -clock M5-M7
-    global_route -start_incremental -allow_congestion
-    set opens_file [open $reports/eco_open_nets.rpt]
-    foreach name [split [string trim [read $opens_file]] \n] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            utl::error FLW 99 "eco: no net $name to route again"
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "eco: $name routed again"
-    }
-    close $opens_file
-    global_route -end_incremental -allow_congestion
-    detailed_route \
-        -output_drc $reports/eco_drc.rpt \
-        -drc_report_iter_step 5 \
-        -verbose 1
-    check_antennas -report_file $reports/eco_antenna.rpt
-    write_db $build/eco_routed.odb
     exit
 }
 
