@@ -70,6 +70,8 @@ if {$step eq "all"} {
         puts $reroute_file $open_nets
         close $reroute_file
     }
+    exec env ECO_STEP=slews openroad -threads [thread_count] -no_init -exit [info script] \
+        >@ stdout 2>@ stderr
     set end_time(route) [clock seconds]
 }
 
@@ -645,10 +647,82 @@ if {$step eq "opens"} {
 }
 
 # ------------------------------------------------------------------------------
+# Slew misses left by the route
+# ------------------------------------------------------------------------------
+# A driver whose load is still over its slew limit on the extracted wires
+# takes the SLVT cell of its own size, which has the same footprint and
+# pins, so no wire changes. In run T19 repair_design's new BUFx2 drove
+# 164 um of spine wire to place13818/A at 338.9 ps against 320 ps, which
+# its SLVT twin cleared.
+#
+# This session only lists the swaps, and the views session makes them
+# before its extraction. The extraction reorders the wires and drops the
+# router's patches, so a database written after it (run T19) held 1,004
+# patches of 36,157 and sign-off read 20,985 Min_Area and spacing markers.
+if {$step eq "slews"} {
+    read_db $build/eco_routed.odb
+    set block [ord::get_db_block]
+    source $::env(TOP_FLOW)/corners.tcl
+    source $::env(TOP_FLOW)/min_views.tcl
+    extract_routed $build/eco_slews.spef
+    source $::env(TOP_FLOW)/route_setup.tcl
+    report_check_types -max_slew -violators > $reports/eco_route_slews.rpt
+    set swaps [dict create]
+    set slews_file [open $reports/eco_route_slews.rpt]
+    foreach line [split [read $slews_file] \n] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - load_name load_pin]} {
+            continue
+        }
+        set load_inst [$block findInst $load_name]
+        if {$load_inst eq "NULL"} {
+            continue
+        }
+        foreach iterm [[[$load_inst findITerm $load_pin] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            set master_name [[$driver getMaster] getName]
+            if {![regexp {^(.+_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
+                continue
+            }
+            set twin [[ord::get_db] findMaster ${stem}SL]
+            if {$twin ne "NULL" && [$twin getWidth] == [[$driver getMaster] getWidth]} {
+                dict set swaps [$driver getName] ${stem}SL
+                puts "eco: [$driver getName] from $master_name to ${stem}SL for $load_name/$load_pin"
+            }
+        }
+    }
+    close $slews_file
+    set swaps_file [open $reports/eco_swaps.rpt w]
+    dict for {name master} $swaps {
+        puts $swaps_file "$name $master"
+    }
+    close $swaps_file
+    exit
+}
+
+# ------------------------------------------------------------------------------
 # Fill and final views
 # ------------------------------------------------------------------------------
 read_db $build/eco_routed.odb
 set block [ord::get_db_block]
+
+# SLVT swaps of the slews session
+set swaps_file [open $reports/eco_swaps.rpt]
+foreach line [split [string trim [read $swaps_file]] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line name master
+    set inst [$block findInst $name]
+    set twin [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $twin eq "NULL"} {
+        utl::error FLW 99 "eco: cannot swap $name to $master"
+    }
+    $inst swapMaster $twin
+}
+close $swaps_file
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -661,44 +735,6 @@ source $::env(TOP_FLOW)/min_views.tcl
 write_routed_views $build eco
 source $::env(TOP_FLOW)/route_setup.tcl
 
-# Slew misses left by the route
-# A driver whose load is still over its slew limit on the extracted wires
-# takes the SLVT cell of its own size, which has the same footprint and
-# pins, so no wire changes. In run T19 repair_design's new BUFx2 drove
-# 164 um of spine wire to place13818/A at 338.9 ps against 320 ps, which
-# its SLVT twin cleared.
-report_check_types -max_slew -violators > $reports/eco_route_slews.rpt
-set swapped 0
-set slews_file [open $reports/eco_route_slews.rpt]
-foreach line [split [read $slews_file] \n] {
-    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - load_name load_pin]} {
-        continue
-    }
-    set load_inst [$block findInst $load_name]
-    if {$load_inst eq "NULL"} {
-        continue
-    }
-    foreach iterm [[[$load_inst findITerm $load_pin] getNet] getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set driver [$iterm getInst]
-        set master_name [[$driver getMaster] getName]
-        if {![regexp {^(.+_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
-            continue
-        }
-        set twin [[ord::get_db] findMaster ${stem}SL]
-        if {$twin ne "NULL" && [$twin getWidth] == [[$driver getMaster] getWidth]} {
-            $driver swapMaster $twin
-            puts "eco: [$driver getName] from $master_name to ${stem}SL for $load_name/$load_pin"
-            incr swapped
-        }
-    }
-}
-close $slews_file
-if {$swapped > 0} {
-    write_routed_views $build eco
-}
 eco_slacks "after repair"
 
 report_checks -path_delay max -group_path_count 5 -corner slow \
