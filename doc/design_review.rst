@@ -21,7 +21,8 @@ the first synthesis, S2 for the trial placement of the slice and T1 for the
 placement and first global route of the top).
 
 Rows C1 to C8 are faults that the results of runs S7 and T13 show, rows C9
-to C11 faults that run T17 of the clean build showed, and rows
+to C11 faults that run T17 of the clean build showed, rows C12 to C15
+faults that runs T18 and T19 showed, and rows
 H1 to H6 are parts of the hand-off that are not done. They come from those
 results and from the hand-off list, not from a review of the plan.
 
@@ -369,10 +370,10 @@ results and from the hand-off list, not from a review of the plan.
        tree after a third.
      - ``make signoff`` from an empty build folder
      - open: the clean build's slice (S9) passed its whole sign-off with
-       ``--record``, and its top (run T18) passes every flat measurement
-       but the early branch; the top's sign-off fails on an open clock net
-       (``clk_early_4``, most likely from its detailed route) and on two
-       slice output loads
+       ``--record``, and its top (run T19) passes every flat measurement
+       but the early branch. The top's whole sign-off passed with ``--record`` on run T19b (SIGNOFF PASS, 29 checks). The top's last stages of run T19b were
+       run by hand at the ECO's fixed commit, and no ``make signoff`` from
+       an empty build folder has ended at one commit
    * - C8
      - The README's status paragraph, table notes and list of weaknesses
        had grown into a run log, so the table of targets was no longer
@@ -416,13 +417,63 @@ results and from the hand-off list, not from a review of the plan.
        flow and sign-off passed ``u_slice3/dsp_msg[34]`` at 4.72 fF of top
        net (run T17b), which the budget measurement failed.
      - medium
-     - The top's ECO counts every slice output's load itself and moves the
-       buffer of any output over 3.8 fF beside its pin.
+     - The top's ECO counts every slice output's load itself at SS and FF
+       and moves the buffer of any output over 3.8 fF beside its pin, onto
+       free sites within 3 um of the pin's row or over cells that are then
+       legalised round it; an output with several loads gets a new buffer
+       there.
      - ``scripts/measure_budgets.sh``
-     - open: run T18 leaves ``u_slice3/ring_out_data[14]`` at 4.25 fF (no
-       free site nearer its pin) and ``u_slice4/dsp_msg[44]`` at 4.85 fF at
-       FF (more than one load); the timer's reason for passing bus members
-       was not found
+     - done on run T19: every slice output within its budget at all eight
+       instances in the budget measurement, and sign-off's electrical check
+       passes; run T18 had left ``u_slice3/ring_out_data[14]`` (no free site
+       nearer its pin) and ``u_slice4/dsp_msg[44]`` (more than one load, and
+       counted at SS only). The timer's reason for passing bus members was
+       not found
+   * - C12
+     - The top's ECO router routed again ``clk_early_4``, which the repair
+       had not touched, and wrote its M6 wire between two vias as a point:
+       an open net with 0 markers (runs T18 and T19), which sign-off's
+       routing, lvs and parasitics checks failed.
+     - high
+     - After its route the ECO lists every net that the extraction does
+       not annotate in full, and its repair and route run again with those
+       nets' wires destroyed as well, twice at most.
+     - the ECO's own check (``eco_open_nets.rpt``), sign-off ``routing``,
+       ``lvs`` and ``parasitics``
+     - done: run T19's first round left ``clk_early_4`` open again and the
+       second round routed it with no open; sign-off's routing, lvs and
+       parasitics checks pass on run T19b
+   * - C13
+     - ``repair_design`` in the ECO split a long spine net with a BUFx2 that
+       then drove 164 um of routed wire to ``place13818/A`` at 338.9 ps
+       against 320 ps (run T19, pass 1).
+     - medium
+     - After the route, the driver of each load still over its slew limit
+       takes the SLVT cell of its own size, which has the same footprint,
+       so no wire changes.
+     - the ECO's electrical check, sign-off ``electrical``
+     - done: no slew miss after the ECO of run T19
+   * - C14
+     - The top's placement stage did not repeat its result at the same
+       thread count: rebuilt in run T19, it gave 21,194 cells against run
+       T16's 21,326, from the same netlist.
+     - medium
+     - None yet; the cause was not looked for. Every stage from the tree on
+       kept run T16's placement, and the release run from an empty build
+       folder will place afresh.
+     - none
+     - open
+   * - C15
+     - The ECO's slew step wrote the routed database again after an
+       extraction, which reorders the wires and drops the router's
+       patches: 1,004 of 36,157 kept, and sign-off read 20,985 Min_Area
+       and spacing markers and two M2 shapes missing from the GDS (run T19,
+       passes 2 and 3).
+     - high
+     - The slew step lists its swaps in a session of its own, and the views
+       session makes them before it extracts.
+     - sign-off ``routing`` and ``lvs``
+     - done: both pass on run T19b
    * - H1
      - No ``make`` target gathers the hand-off views of both levels (GDS,
        LEF, Liberty, netlist, SPEF, SDC) as one set.
@@ -433,9 +484,10 @@ results and from the hand-off list, not from a review of the plan.
        changed SPEF value.
      - runs S7 and T13
      - open: ``make handoff`` passes on runs S9 and T18, but
-       ``make handoff-test`` fails: the slice's figures differ by up to
-       1.5 ps and the top's by up to 23.5 ps (setup at SS) from the final
-       stages'; cause not yet found
+       ``make handoff-test`` passes on runs S9 and T19, every figure within
+       0.05 ps of the final stages' (run T18: up to 23.5 ps off, from the
+       top SDC's reference registers picked without parasitics and the
+       slice SDC's missing clock pin transition)
    * - H2
      - The slice's port budgets exist only in the slice SDC, which sources
        the sign-off command's SDC helper for the mean clock arrival, and in
@@ -446,8 +498,10 @@ results and from the hand-off list, not from a review of the plan.
        ``make measure-budgets`` (part of ``make measure``) with its bad-input
        test.
      - ``scripts/measure_budgets.sh`` on runs S7 and T13
-     - open: on T13 the ``ring_clk`` pin transition and the 4 fF output
-       load fail; the budget SDCs' two latency lines are typed from run S7
+     - done on run T19: every budget passes at all eight instances (clock
+       pin transitions at most 42.2 ps, tap arrivals at most 301.8 ps,
+       output loads at most 3.75 fF); the budget SDCs' two latency lines
+       are still typed from run S7
    * - H3
      - The H-tree is built inside the top's clock tree stage
        (``flow/rqs_top/cts.tcl``), together with the spine and ring trees
@@ -457,7 +511,9 @@ results and from the hand-off list, not from a review of the plan.
      - ``flow/rqs_top/htree.tcl`` with its parameters at the head, used for
        both clocks; ``make top-htree`` prints each tap's arrival at SS.
      - tree stage of run T14 (spread 0.4 ps)
-     - done in the flow; ``make top-htree`` not yet run on a clean build
+     - done: ``make top-htree`` on the clean build's placed top gives a tap
+       spread of 0.4 ps at SS over the 8 taps (run T19; that placement was
+       rebuilt in the run, finding C14)
    * - H4
      - The cross-partition report (``scripts/measure_cross_hold.sh``) gives
        the hold slack of the worst path to each endpoint at SS and FF, but
@@ -469,7 +525,9 @@ results and from the hand-off list, not from a review of the plan.
        ``runs/cross_partition/``; ``make cross-report-bad`` fails on a
        dropped net and a missing corner.
      - runs S7 and T13
-     - open: not yet from a release build
+     - done on runs S9 and T19b (``runs/cross_partition/``: 5,714 paths,
+       worst hold +15.3 ps at SS and +2.6 ps at FF, slice to spine); not
+       yet from a release run
    * - H5
      - No integration notes are written. How the top places, clocks,
        powers and checks the slice abstract stands only in the flow

@@ -554,8 +554,9 @@ The limits of the views are given below.
 
 The items that are still open are listed below with their figure and the
 run that made it. Flat setup and hold of both levels at SS and FF, both
-clocks' insertion, skew and tap spread and the clock pin transitions pass
-on runs S9 and T18.
+clocks' insertion, skew and tap spread, the clock pin transitions and every
+slice budget pass on runs S9 and T19, and the hand-off views reproduce the
+final stages' slack within 0.05 ps.
 
 .. list-table::
    :header-rows: 1
@@ -564,23 +565,19 @@ on runs S9 and T18.
    * - Item
      - Figure
      - Run
-   * - Open clock net ``clk_early_4`` after the closing ECO (sign-off
-       routing, lvs and parasitics)
-     - 1 net open at ``clk_early_leaf_4_driver/A``, 2 Min_Area markers on M6
-     - T18 sign-off
-   * - Slice output loads, against 4.0 fF of top net
-     - 4.25 fF at ``u_slice3/ring_out_data[14]`` (SS), 4.85 fF at FF on
-       ``u_slice4/dsp_msg[44]`` in sign-off
-     - T18 measure, T18 sign-off
    * - Early output branch, against 360 ps
-     - 363.6 ps at SS
-     - T18 measure
+     - 364.2 ps at SS (best 363.6 ps, run T18)
+     - T19 measure
    * - Early outputs' setup counted from the ``clk`` pin
-     - -445.0 ps (listed miss, specification section 9.2)
-     - T18 measure
-   * - Hand-off views against the final stages' slack, within 1 ps
-     - slice up to 1.5 ps, top up to 23.5 ps (setup at SS)
-     - T18, ``make handoff-test``
-   * - Release run from a clean checkout
+     - -444.2 ps (listed miss, specification section 9.2)
+     - T19 measure
+   * - Top sign-off
+     - SIGNOFF PASS (29 checks), on a run whose last stages ran by hand
+     - T19b sign-off
+   * - Release run from a clean checkout, and the cross-partition report
+       from it
      - not run
      - none
+   * - The budget SDCs' two latency lines typed from run S7
+     - 209.9 ps and 124.7 ps
+     - S7

@@ -1589,6 +1589,22 @@ The limits of the closing repair, of the build and of CI are given below.
        both, and its FF hold read 1.2 ps above sign-off's. It stops on a
        negative result instead of repairing again. The DRT-1231 stop of run
        T10 did not recur, and its cause is inferred from that form's code
+   * - The closing repair's router can leave a net open with 0 markers
+     - In runs T18 and T19 it routed ``clk_early_4`` again, untouched by
+       the repair, and left an M6 wire out. The repair therefore checks
+       every net's annotation after its route and, for an open net, runs
+       its repair and route again with that net on the list (about 21
+       minutes a round)
+   * - A database written after an extraction loses the router's patches
+     - The extraction reorders the routed wires. Run T19's repair wrote
+       its database again after extracting and kept 1,004 of 36,157
+       patches (20,985 markers in sign-off). Every stage now writes its
+       database before it extracts, and nothing checks this but sign-off
+   * - The top's placement stage did not repeat its result at the same
+       thread count (design review, finding C14)
+     - Rebuilt in run T19 from the same netlist, it gave 21,194 cells
+       against run T16's 21,326. The cause was not looked for, so a build
+       from an empty folder can differ from the recorded runs
    * - The global route and detailed route stages read the constraints
        before their parasitics, so the port budgets pick their reference
        register on estimates without wires

@@ -398,6 +398,30 @@ this folder.
      - 0
      - \-
      - t17_t18_hold_views.rst
+   * - T19
+     - top
+     - 258e1b5
+     - closing ECO again from T18's route (three passes); open nets routed
+       again, slice output loads and slew closed
+     - +20.0 (final, extracted)
+     - 0.0
+     - +9.9 (FF, final, extracted)
+     - 0
+     - 0
+     - \-
+     - t19_eco_opens_loads.rst
+   * - T19b
+     - top
+     - 258e1b5
+     - T19's route with the ECO's fixed views step, final stage and GDS by
+       hand; router patches kept
+     - +20.0 (final, extracted)
+     - 0.0
+     - +9.9 (FF, final, extracted)
+     - 0
+     - 0
+     - \-
+     - t19_eco_opens_loads.rst
 
 2 Sign-off and measurement runs
 ===============================
@@ -471,3 +495,25 @@ the status of the design after each run are kept in Result history.
        control logic (28 and 17 before), with two survivors equivalent at
        the ports
      - RTL of commit 258e1b5
+   * - T19 measure
+     - ``make measure`` on the final data of run T19's third pass: every
+       flat, tree, cross-partition and budget check passes; the early
+       branch (364.2 ps) and the early outputs' setup from the ``clk`` pin
+       miss
+     - Final data of runs S9 and T19
+   * - T19 hand-off
+     - ``make handoff SLICE_RUN=S9 TOP_RUN=T19`` and ``make
+       handoff-test``: every view written, every figure from the views
+       within 0.05 ps of the final stages'
+     - Final data of runs S9 and T19
+   * - T19b routing
+     - ``signoff run signoff/rqs_top.toml --only routing,lvs``: both pass
+       but for their pending rows, then taken out
+     - Layout of run T19b
+   * - T19b sign-off
+     - The top's whole sign-off run, ``signoff run signoff/rqs_top.toml -j
+       8 --record``, in the second checkout at commit 28083a8 with the
+       pending list of the next commit: SIGNOFF PASS, 29 checks, setup
+       +17.6 ps, hold +9.9 ps, IR drop 2.00%, mutants 96.7% (95% in
+       control), power 330.5 mW
+     - Layout of run T19b

@@ -24,7 +24,7 @@ rqs_top,bench_ingress_per_kcycle,1000
 rqs_top,bench_slice_enq_per_kcycle,1000
 rqs_top,bench_workload_end_ns,6389
 rqs_top,bench_workload_start_ns,3447
-rqs_top,cell_area_um2,4184.56
+rqs_top,cell_area_um2,4186.25
 rqs_top,core_area_um2,122918
 rqs_top,die_area_um2,123430
 rqs_top,excepted_endpoints,771
@@ -32,8 +32,8 @@ rqs_top,exceptions,15
 rqs_top,hold_slack_ns,0.009922
 rqs_top,max_delays_ns,1.576
 rqs_top,period_ns,1.176
-rqs_top,power_mw,330.489
-rqs_top,setup_slack_ns,0.01774
+rqs_top,power_mw,330.494
+rqs_top,setup_slack_ns,0.01764
 rqs_top,synth_cells,16139
 rqs_top,timed_endpoints,31071
-rqs_top,wire_length_um,378659
+rqs_top,wire_length_um,378635

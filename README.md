@@ -2,56 +2,58 @@
 
 Rockfowl-RQS is the preemptive shortest-remaining-first RPC scheduler of a 400G SmartNIC. A spine takes one 64-bit request descriptor per cycle from the NIC receive pipeline and steers it to one of eight slices. Each slice serves 16 of the host's 128 cores. It reads the method's service class and cost estimate from a method table, files the request into cost-ordered rings in four class SRAMs, dispatches the cheapest waiting request to an idle core, preempts the longest running call for a strictly cheaper one, and steals work from its partner across the spine. The slice is one hardened partition (`rqs_slice`) placed eight times around the spine in the top level (`rqs_top`), in ASAP7 at 850 MHz (SS, 0.63 V, 100 C). The design synthesizes to about 302,000 cells (runs S7 and T13) and has 40 SRAM macros.
 
-![Routed top level of run T18: slice outlines, their SRAM macros (blue and green), the clk H-tree (orange) and the ring_clk tree (magenta)](doc/images/rqs_top_release.png)
+![Routed top level of run T19: slice outlines, their SRAM macros (blue and green), the clk H-tree (orange) and the ring_clk tree (magenta)](doc/images/rqs_top_release.png)
 
 ## Targets and results
 
-The table gives each target of the specification against the figures of the clean build: runs S9 (slice) and T18 (top), built in one build folder that began empty, with every stage up to date at commit 50938f3 (record: `runs/t17_t18_hold_views.rst`). Timing is from extracted parasitics, and paths through the SRAMs are estimates because their timing views are typical-only.
+The table gives each target of the specification against the figures of the clean build: runs S9 (slice) and T19 (top), built in one build folder that began empty. Every stage of T19 ran through `make` at commit f195305; run T19b is its routed database with the closing repair's last step, the final stage and the GDS run again by hand at commit 28083a8, which fixed a database write that dropped the router's patches (records: `runs/t17_t18_hold_views.rst`, `runs/t19_eco_opens_loads.rst`). Measurements are from T19's final data, sign-off figures from T19b. Timing is from extracted parasitics, and paths through the SRAMs are estimates because their timing views are typical-only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| testbench runs | all pass | 12 of 12 at both levels, gatesim passes | S9 sign-off, T18 sign-off |
+| testbench runs | all pass | 12 of 12 at both levels, gatesim passes | S9 sign-off, T19b sign-off |
 | ingress throughput | at least 999 per 1000 cycles | 1000 | bench (workload) |
 | slice enqueue throughput | at least 999 per 1000 cycles | 1000 | bench (burst) |
 | idle latency, ingress to dispatch | at most 16 cycles | 14 | bench (latency) |
 | coverage | 90% of lines and branches | 100% at both levels; one mirrored slice alone (u_slice4) 120 of 120 lines, 338 of 340 branches | sign-off, `make coverage-mirror` |
-| setup at SS, 850 MHz | no negative slack | slice +19.0 ps, top +17.7 ps, flat +21.4 ps | S9 sign-off, T18 sign-off, T18 measure |
-| hold at SS and FF | no negative slack | slice +6.3 ps, top +9.9 ps; flat +15.3 ps (SS), +2.7 ps (FF) | S9 sign-off, T18 sign-off, T18 measure |
-| insertion delay | at most 595 ps | 535.3 ps | T18 measure |
-| skew across both levels | at most 100 ps | 73.3 ps | T18 measure |
-| tap arrival spread | at most 20 ps at SS | 7.6 ps | T18 measure |
-| `ring_clk` insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 378.4 ps, 29.6 ps, 7.2 ps | T18 measure |
-| clock pin transition at the slice taps | at most 45 ps at SS | 43.5 ps | T18 measure |
-| early output branch | at most 360 ps | 363.6 ps (open, three attempts) | T18 measure |
-| early outputs, setup from the `clk` pin | met | -445.0 ps (listed miss, specification section 9.2) | T18 measure |
-| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | +15.3 ps at SS, +2.7 ps at FF | T18 measure |
-| slice output load | at most 4 fF | 4.25 fF at `u_slice3/ring_out_data[14]` (open), every other output within | T18 measure |
-| hold buffers | under 10% of cell area | slice 5.52%, top 3.37% | T18 measure |
-| SLVT cells | at most 28% | slice 11.68%, top 10.46% | T18 measure |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 90%, 100% in control; top 96.7%, 95% in control | S9 sign-off, T18 sign-off |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.33%, top 2.00% | S9 sign-off, T18 sign-off |
+| setup at SS, 850 MHz | no negative slack | slice +19.0 ps, top +17.6 ps, flat +21.4 ps | S9 sign-off, T19b sign-off, T19 measure |
+| hold at SS and FF | no negative slack | slice +6.3 ps, top +9.9 ps; flat +15.3 ps (SS), +2.6 ps (FF) | S9 sign-off, T19b sign-off, T19 measure |
+| insertion delay | at most 595 ps | 535.3 ps | T19 measure |
+| skew across both levels | at most 100 ps | 73.3 ps | T19 measure |
+| tap arrival spread | at most 20 ps at SS | 7.6 ps | T19 measure |
+| `ring_clk` insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 378.4 ps, 29.6 ps, 7.2 ps | T19 measure |
+| clock pin transition at the slice taps | at most 45 ps at SS | 43.5 ps | T19 measure |
+| early output branch | at most 360 ps | 364.2 ps (best 363.6 ps in run T18) (open, three attempts) | T19 measure |
+| early outputs, setup from the `clk` pin | met | -444.2 ps (listed miss, specification section 9.2) | T19 measure |
+| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | +15.3 ps at SS, +2.6 ps at FF | T19 measure |
+| slice output load | at most 4 fF | at most 3.75 fF (`u_slice3/dsp_msg[39]`), every output of all eight instances within | T19 measure |
+| hold buffers | under 10% of cell area | slice 5.52%, top 3.36% | T19 measure |
+| SLVT cells | at most 28% | slice 11.68%, top 10.46% | T19 measure |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 90%, 100% in control; top 96.7%, 95% in control | S9 sign-off, T19b sign-off |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.33%, top 2.00% | S9 sign-off, T19b sign-off |
 | slice die | at most 11,800 um2 | 11,793.0 um2 | S9 sign-off |
-| top die | at most 123,500 um2 | 123,430.3 um2 | T18 sign-off |
-| scan chains | at most 500 flops, one clock each | longest 402 (slice), 429 (spine), flush passes on both final netlists | S9, T18 |
-| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF FAIL, 25 checks passed, routing, lvs, parasitics and electrical failed | S9 sign-off, T18 sign-off |
+| top die | at most 123,500 um2 | 123,430.3 um2 | T19b sign-off |
+| scan chains | at most 500 flops, one clock each | longest 402 (slice), 429 (spine), flush passes on both final netlists | S9, T19 |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF PASS, 29 checks passed (run T19b) | S9 sign-off, T19b sign-off |
 
 ## Status
 
-The design is not signed off. The slice of the clean build passed its whole sign-off with `--record`, and every flat timing figure of the clean build now passes at SS and FF, since the top's repair reads the slice's new min views (runs T17 and T17b). The top of that build (run T18) misses sign-off on one open clock net of the early branch (`clk_early_4`, most likely left by its detailed route) and on two slice output loads. The RTL is frozen (specification, section 12).
+Both levels are in SIGNOFF PASS, but not yet from one build at one commit, so the design is not released. The slice of the clean build passed its whole sign-off with `--record` (run S9). Its top passes every flat timing figure at SS and FF, both clocks' trees, cross-partition hold and every slice budget at all eight instances (run T19), and the hand-off test reproduces the final slack from the views within 0.05 ps. The top's whole sign-off with `--record` ended in SIGNOFF PASS on run T19b (setup +17.6 ps, hold +9.9 ps, DRC, LVS, IR drop 2.00%, mutants 96.7%). The RTL is frozen (specification, section 12).
 
 Closed:
 
-- Flat setup and hold across both levels at SS and FF, cross-partition hold, both clocks' insertion, skew and tap spread, clock pin transition, hold buffers and SLVT share (T18 measure).
-- The slice's timing views for hold (min views) and its output load limits (design review, findings C9 and C10).
-- Scan flush through every chain of both final netlists (S9, T18).
-- Coverage of a mirrored slice alone, with the refinement tests on slice 4 (finding H6).
-- Stage keys from content, the planned size, the H-tree script and the integration notes (findings C5, C6, H3, H5).
+- The open net and the output loads that failed run T18's sign-off, and the patches that run T19's repair lost (design review, findings C11, C12, C13 and C15).
+- Flat setup and hold across both levels, cross-partition hold, insertion, skew, tap spread, clock pin transitions, hold buffers and SLVT share (T19 measure).
+- The hand-off views and their test, the slice budgets and the H-tree script on the clean build (findings H1, H2, H3).
+- Scan flush through every chain of both final netlists (S9, T19).
+- Stage keys from content, the planned size, coverage of a mirrored slice and the integration notes (findings C5, C6, H5, H6).
 
-Open, each in `signoff/pending` or the design review:
+Open, each in `signoff/pending`, the design review or the release notes:
 
-- The open on `clk_early_4` in run T18 (sign-off routing, lvs and parasitics), and the loads of `u_slice3/ring_out_data[14]` and `u_slice4/dsp_msg[44]` (electrical; findings C7, C11).
-- The early branch at 363.6 ps against 360 ps after three attempts, and the early outputs' setup from the `clk` pin (finding C3).
-- The hand-off test on run T18's views: the top's slack from the views differs from the final stage's by up to 23.5 ps (finding H1); the release run (issue 15).
+- The early branch at 364.2 ps against 360 ps (best 363.6 ps, run T18) after three attempts, and the early outputs' setup from the `clk` pin (finding C3).
+- The release run: `make signoff` then `make handoff` from an empty build folder at one commit (finding C7, issue 15), and the cross-partition report from it (finding H4).
+- The top's placement did not repeat its result at the same thread count (finding C14).
+
+Release 1.0 is described, with its open items, in `doc/release_notes.rst`.
 
 The known limitations of the design, the bench and the flow are listed in the specification (section 13).
 
