@@ -47,13 +47,6 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 # ------------------------------------------------------------------------------
-# Clock offsets
-# ------------------------------------------------------------------------------
-[[timing.offset]]
-name   = ["u_egress_head/gen_dispatch*out_msg*", "u_egress_head/dsp_valid*", "u_egress_head/cpl_ready*", "u_ingress_head/ing_ready*"]
-reason = "the dispatch output registers and the cpl_ready and ing_ready flops are clocked from the early branch of at most 360 ps at SS, which the specification sets so that these outputs meet their budgets at the pin"
-
-# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 [[allow]]

@@ -39,22 +39,7 @@ set die_top    [[$block getDieArea] yMax]
 # ------------------------------------------------------------------------------
 # Sinks of clk
 # ------------------------------------------------------------------------------
-# The dispatch output registers, ing_ready and cpl_ready take the early
-# branch, and so does the clock gate in front of any of them
-source $::env(TOP_FLOW)/early_branch.tcl
-set early_sinks [early_clock_pins $block $clock_net]
-
-# The synthesized gates are RVT and take 110 ps at SS, more than the early
-# branch can spare, so the early ones become SLVT cells of four times the
-# drive
-foreach iterm $early_sinks {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
-    }
-}
-
-# Every other sink hangs off the row branch point nearest to it. The gates
+# Every sink hangs off the row branch point nearest to it. The gates
 # of the dispatch FIFOs' storage, which captures from the slices' dispatch
 # registers, form a third group per row that is clocked ahead of the rest
 # of the spine (see the balance below).
@@ -80,7 +65,7 @@ set row_ys [lsort -integer [dict keys $tap_rows]]
 set row_sinks [dict create]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [[$inst getMaster] getName] eq "rqs_slice" || $iterm in $early_sinks} {
+    if {[$iterm isOutputSignal] || [[$inst getMaster] getName] eq "rqs_slice"} {
         continue
     }
     lassign [centre_of [$inst getBBox]] x y
@@ -177,105 +162,21 @@ dict for {key iterms} $ring_sinks {
     lappend leaf_nets $leaf_net
 }
 
-# ------------------------------------------------------------------------------
-# Early output branch
-# ------------------------------------------------------------------------------
-# A straight M7 line up the spine from the pin, in SLVT buffers of at most
-# 150 um reach. Its last buffer sits among the dispatch registers and drives
-# them and their clock gates directly, with no leaf tree, because every stage
-# counts against the branch's 360 ps. ing_ready, near the pin, gets a leaf
-# driver of its own. Both are delayed to the branch's target below.
-set early_south {}
-set early_north {}
-set north_y 0
-foreach iterm $early_sinks {
-    lassign [centre_of [[$iterm getInst] getBBox]] x y
-    if {$y < $centre_y} {
-        lappend early_south $iterm
-    } else {
-        lappend early_north $iterm
-        set north_y [expr {$north_y + $y}]
-    }
-}
-set north_y [expr {$north_y / max(1, [llength $early_north])}]
-
-set early_cell BUFx24_ASAP7_75t_SL
-set early [tree_buffer clk_early_0 $early_cell $tree_x $root_y $clock_net]
-lappend tree_nets $early
-
-set south_net [tree_buffer clk_early_south $leaf_cell $tree_x $root_y $early]
-move_sinks $early_south $south_net
-lappend leaf_nets $south_net
-
-set stages [expr {int(ceil(($north_y - $root_y) / 150000.0))}]
-for {set stage 1} {$stage <= $stages} {incr stage} {
-    set y [expr {$root_y + $stage * ($north_y - $root_y) / $stages}]
-    set early [tree_buffer clk_early_$stage $early_cell $tree_x $y $early]
-    lappend tree_nets $early
-}
-
-# Leaf drivers near the sinks keep the clock slew at the dispatch registers
-# within its limit: one wire across the egress head gave 193 ps at TT.
-# Sinks within 20 um of a group's first one share a driver, four at most.
-set early_leaf_cell BUFx12f_ASAP7_75t_SL
-set early_groups {}
-foreach iterm [lsort -command {apply {{a b} {
-        expr {[lindex [centre_of [[$a getInst] getBBox]] 0] - [lindex [centre_of [[$b getInst] getBBox]] 0]}
-    }}} $early_north] {
-    lassign [centre_of [[$iterm getInst] getBBox]] x y
-    set last [lindex $early_groups end]
-    if {[llength $last] > 0 && [llength [lindex $last 2]] < 4 &&
-        abs($x - [lindex $last 0]) + abs($y - [lindex $last 1]) <= 20000} {
-        lset early_groups end 2 [concat [lindex $last 2] [list $iterm]]
-    } else {
-        lappend early_groups [list $x $y [list $iterm]]
-    }
-}
-set north_nets {}
-set group_index 0
-foreach group $early_groups {
-    set iterms [lindex $group 2]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-        lassign [centre_of [[$iterm getInst] getBBox]] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set count [llength $iterms]
-    set leaf_net [tree_buffer clk_early_leaf_$group_index $early_leaf_cell \
-        [expr {$sum_x / $count}] [expr {$sum_y / $count}] $early]
-    move_sinks $iterms $leaf_net
-    lappend north_nets $leaf_net
-    lappend tree_nets $leaf_net
-    incr group_index
-}
-set north_net $early
-
-puts [format "cts: %d early sinks (%d south, %d north in %d groups), %d tree nets" \
-    [llength $early_sinks] [llength $early_south] [llength $early_north] [llength $north_nets] [llength $tree_nets]]
+puts [format "cts: %d tree nets" [llength $tree_nets]]
 dict for {key iterms} $row_sinks {
     puts [format "cts: row %s %s: %d sinks" {*}$key [llength $iterms]]
 }
 
-# The router keeps these nets on M6 and M7, at double spacing. The
-# crossbars keep single spacing on M7: where they drop to a slice tap next
-# to an M7 supply strap, the router left two spacing markers against the
-# doubled rule in runs T6 and T7 (52 nm, which the deck allows).
-# The early line takes double width on M6 and M7 as well: at single width
-# its 123 um stages took 50 ps each at SS in run T13, mostly in the wire.
-# Below M6 the wider wire only reaches pins, and there the router could not
-# clear its jogs (run T16: 10 Rect Only markers on the early nets at M2 to
-# M5 that no later iteration removed).
+# Tree nets at double spacing. The crossbars and the tap drops keep single
+# spacing on M7: where a drop reaches a slice tap next to an M7 supply
+# strap, the router left two spacing markers against the doubled rule in
+# runs T6 and T7 (52 nm, which the deck allows).
 create_ndr -name clock_tree -spacing {*2}
 create_ndr -name clock_cross -spacing {M2:M6 *2}
-create_ndr -name clock_early -spacing {*2} -width {M6:M7 *2}
 foreach net $tree_nets {
     set name [$net getName]
-    if {[string match clk*_cross_* $name]} {
+    if {[string match clk*_cross_* $name] || [string match clk*_tap_* $name]} {
         set rule clock_cross
-    } elseif {[regexp {^clk_early_[0-9]+$} $name]} {
-        set rule clock_early
     } else {
         set rule clock_tree
     }
@@ -339,11 +240,6 @@ foreach net $leaf_nets {
         lappend cts_nets $net {*}[gated_nets $sinks]
     }
 }
-
-# The early north group is balanced in front of its last chain buffer
-set sinks [net_sinks $north_nets]
-dict set groups [$north_net getName] [register_pins $sinks]
-lappend cts_nets {*}[gated_nets $sinks]
 
 # ------------------------------------------------------------------------------
 # Legalization of the tree buffers
@@ -546,23 +442,17 @@ set ring_insertion [expr {([slice_insertion $views/rqs_slice_slow.lib ring_clk m
 set ring_tap_pins [htree_tap_names $ring_tree]
 set ring_tap_mean [mean_arrival $ring_tap_pins]
 
-# Spine registers land where the slices' flops do. The early branch stays
-# under 360 ps with room for repair, and as late as that allows, because
-# its output ports must also meet hold against the mean clock arrival.
-set early_target 340.0
-
-# The slice's max_clock_tree_path is its latest flop, and its dispatch
-# registers are clocked about 30 ps (SS) before that: in run T7 the slice to
-# FIFO paths took 1,959 hold buffers and still read -5.9 ps of FF hold in
-# flat timing. The capture groups are clocked 25 ps ahead of the spine
-# target. Their registers launch only into the dispatch output registers on
-# the early branch, so the earlier launch costs no hold there.
+# Spine registers land where the slices' flops do. The slice's
+# max_clock_tree_path is its latest flop, and its dispatch registers are
+# clocked about 30 ps (SS) before that: in run T7 the slice to FIFO paths
+# took 1,959 hold buffers and still read -5.9 ps of FF hold in flat timing.
+# The capture groups are therefore clocked 25 ps ahead of the spine target.
+# Their registers launch only into the dispatch output registers, so hold
+# repair covers those paths for the earlier launch.
 set capture_offset 25.0
 set targets [dict create]
 foreach name [dict keys $groups] {
-    if {[string match clk_early_* $name]} {
-        dict set targets $name $early_target
-    } elseif {[string match clk_ring_spine_* $name]} {
+    if {[string match clk_ring_spine_* $name]} {
         dict set targets $name [expr {$ring_tap_mean + $ring_insertion}]
     } elseif {[string match clk_spine_capture_* $name]} {
         dict set targets $name [expr {$tap_mean + $insertion - $capture_offset}]
@@ -590,8 +480,8 @@ proc add_delay {driver count} {
     }
 }
 
-# Delay for the gated leaves and the early branch first, then for the
-# other leaves on top of what their row already has
+# Delay for the gated leaves first, then for the other leaves on top of
+# what their row already has
 proc balance {names} {
     global block groups targets
     for {set round 0} {$round < 8} {incr round} {
@@ -624,16 +514,8 @@ dict for {name pins} $groups {
 }
 puts "cts: $delay_count delay buffers"
 
-# From here on repair leaves the scripted tree as it is, but for the early
-# branch's last net, which runs across the egress head to the leaf drivers
-# and may take repeaters
-set held_nets {}
-foreach net $tree_nets {
-    if {$net ne $north_net} {
-        lappend held_nets [$net getName]
-    }
-}
-set_dont_touch [get_nets $held_nets]
+# From here on repair leaves the scripted tree as it is
+set_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]
 
 # The ring tree's clusters can join registers far apart, so long leaf wires
 # get repeaters. The limit stands above the platform's 151 um: with the
@@ -671,9 +553,8 @@ tighten_port_hold $views
 repair_design -slew_margin 20
 repair_timing -setup -sequence "sizeup,swap,buffer,vt_swap"
 # Hold repair may use the platform's delay cells, which its *xp* pattern
-# bars with the rest. The early outputs, fenced beside their pins, need
-# about 150 ps each at SS to reach the mean clock arrival, and took 2,673
-# BUFx2 cells in run T14, whose incremental route then stalled.
+# bars with the rest. Long hold fixes in BUFx2 cells alone crowded the
+# spine in run T14, whose incremental route then stalled.
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5

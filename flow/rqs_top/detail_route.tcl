@@ -36,17 +36,10 @@ check_antennas -report_file $reports/route_antenna.rpt
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
-# Clocks may use M5 as the global route does. The clk pins of slices 4 and 6
-# lie under an M7 VSS strap with their M6 track blocked from the spine, and
-# with M6 and M7 alone the router reached them by an M7 jog 52 nm from the
-# strap (runs T6, T7 and T9: four M7 spacing markers); from M5 the pin is
-# reached by a via from below.
-#
 # The route ends after 25 iterations. Run T16b's went from 11,106 markers to
 # 2 by its 19th iteration (64 minutes) and kept those 2 through its 46th (32
 # minutes more). Markers left here are routed again by the ECO stage, whose
 # own markers decide (eco.tcl).
-set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route \
     -output_drc $reports/route_drc.rpt \
     -drc_report_iter_step 5 \

@@ -37,10 +37,10 @@ if {$step eq "all"} {
     set start_time [clock seconds]
     file delete $reports/eco_slacks.rpt $reports/eco_drc.rpt
     # Open nets
-    # The detailed router counts markers, not opens. In run T18 it rerouted
-    # the tree net clk_early_4, which the repair had not touched, and left
-    # its M6 wire out between two vias (0 markers; sign-off's routing and
-    # lvs checks failed on the open). The repair and the route run again
+    # The detailed router counts markers, not opens. It can route a held
+    # tree net again and leave its wire out between two vias with no marker,
+    # which sign-off's routing and lvs checks then fail. The repair and the
+    # route run again
     # with each net that the extraction does not annotate in full on the
     # list of nets to route again, twice at most. A second detailed route
     # of the routed database also closed the open, but took 35 minutes in
@@ -99,7 +99,6 @@ if {$step eq "repair"} {
         read_spef -corner $corner $build/route.spef
     }
     source $::env(TOP_FLOW)/route_setup.tcl
-    set_routing_layers -signal M2-M7 -clock M5-M7
     source $::env(TOP_FLOW)/port_hold.tcl
     tighten_port_hold $views
     eco_slacks "before repair"
@@ -577,7 +576,8 @@ if {$step eq "repair"} {
 # ------------------------------------------------------------------------------
 if {$step eq "route"} {
     read_db $build/eco_placed.odb
-    set_routing_layers -signal M2-M7 -clock M5-M7
+    source $::env(TOP_FLOW)/htree.tcl
+    set_routing_layers -signal M2-M7 -clock [lindex $htree_trunk_layers 0]-[lindex $htree_trunk_layers end]
     detailed_route \
         -output_drc $reports/eco_drc.rpt \
         -drc_report_iter_step 5 \

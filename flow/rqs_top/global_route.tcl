@@ -22,14 +22,6 @@ source $::env(TOP_FLOW)/route_setup.tcl
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
-# Signals use M2 to M7, with M8 and M9 left to the supply mesh. Clock nets
-# use M5 to M7. The slices' ring_clk pins are on M5 at their short edges.
-# M5 was opened to clocks while the detailed router found no access to those
-# pins (DRT-0073); a pin-access trial then showed M5 alone did not cure it.
-# The cause was the slice abstract, which drew each pin's own wire stub as an
-# obstruction over the pin, and the slice views stage now moves such stubs
-# into the pin. Clocks stay on M5 to M7, as in run T5.
-set_routing_layers -signal M2-M7 -clock M5-M7
 # The layers keep 18% of their tracks in reserve. With 25%, the repair
 # rounds of run T11's first attempt ran three gcells at the north end of the
 # spine one track over, and the incremental route sent a 52 um scan net of

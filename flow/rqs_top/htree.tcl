@@ -9,10 +9,19 @@
 # crossbars on M6 to the two partner taps. The branch points are found from
 # the taps: four rows of two, the bars at the midpoints between rows 0 and 1
 # and rows 2 and 3, and the centre between those.
+#
+# The routing stages give non-leaf clock nets the trunk layers. A net that
+# drives a slice's clock pin counts as a leaf and would take the signal
+# layers, so each tap gets a buffer of its own beside the slice edge, and
+# only its short drop to the pin leaves M6 and M7. A tree wire below those
+# layers must lie within the drop reach (um) of a pin of its net.
 set htree_trunk_cell   BUFx24_ASAP7_75t_L
 set htree_cross_cell   BUFx12f_ASAP7_75t_L
+set htree_tap_cell     BUFx12f_ASAP7_75t_L
+set htree_tap_offset   1.5
 set htree_root_offset  2.0
 set htree_trunk_layers {M6 M7}
+set htree_drop_reach   3.0
 set htree_rows         4
 
 # ------------------------------------------------------------------------------
@@ -55,7 +64,7 @@ proc move_sinks {iterms net} {
 # nets in order from the root, the half-bar net of each row, the tap pins by
 # row, and the rows' and branch points' y coordinates.
 proc htree_build {prefix port_name tap_pin {cross_cell ""}} {
-    global htree_trunk_cell htree_cross_cell htree_root_offset htree_rows
+    global htree_trunk_cell htree_cross_cell htree_tap_cell htree_tap_offset htree_root_offset htree_rows
     if {$cross_cell eq ""} {
         set cross_cell $htree_cross_cell
     }
@@ -101,8 +110,24 @@ proc htree_build {prefix port_name tap_pin {cross_cell ""}} {
         foreach row [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
             set y [lindex $row_ys $row]
             set cross_net [tree_buffer ${prefix}_cross_$row $cross_cell $tree_x $y $half_net]
-            move_sinks [dict get $taps $y] $cross_net
             lappend nets $cross_net
+
+            # Tap buffers in the spine, level with the pin
+            set side 0
+            foreach tap [dict get $taps $y] {
+                set slice_box [[$tap getInst] getBBox]
+                lassign [centre_of [$tap getBBox]] tap_x tap_y
+                set offset [ord::microns_to_dbu $htree_tap_offset]
+                if {$tap_x < $tree_x} {
+                    set buffer_x [expr {[$slice_box xMax] + $offset}]
+                } else {
+                    set buffer_x [expr {[$slice_box xMin] - $offset}]
+                }
+                set tap_net [tree_buffer ${prefix}_tap_${row}_$side $htree_tap_cell $buffer_x $tap_y $cross_net]
+                move_sinks [list $tap] $tap_net
+                lappend nets $tap_net
+                incr side
+            }
             dict set row_halves $row $half_net
             dict set row_taps $row [dict get $taps $y]
         }

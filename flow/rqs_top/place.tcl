@@ -8,7 +8,7 @@ source $build/synth/objects/vars.tcl
 source $::env(TOP_FLOW)/../common/checks.tcl
 source $::env(TOP_FLOW)/../common/scan.tcl
 source $::env(TOP_FLOW)/scan_order.tcl
-source $::env(TOP_FLOW)/early_branch.tcl
+source $::env(TOP_FLOW)/port_registers.tcl
 
 read_db $build/power.odb
 set block [ord::get_db_block]
@@ -62,21 +62,19 @@ check_pins_placed $block
 # The dispatch output registers, cpl_ready and their clock gates are fenced
 # at the north end of the spine, next to their pins, for global placement.
 # Placed freely in run T13 they spread 270 um down the spine towards the
-# dispatch FIFOs, so the early branch reached them through long gated trees
-# (406 ps at SS against 360) and their outputs through long wires
-# (dsp1_msg[0] 723 ps after the clk edge against 551). A band of 6 um stays
-# free for the port buffers and the outputs' hold delay cells, and the fence
-# is sized at 30% of its fenced cells' area. At 3 um and 45% (run T16b) the
-# hold repair's delay cells (about two HB4 an output) and the port buffers
-# filled the top 12 um of the spine to 80 to 109% in 4 x 2.2 um bins, and
-# detailed route kept two shorts there for 25 iterations. The pins are
-# placed before the fence, since with it the pin placer broke its own window
-# for cpl_msg[0] (PPL-0107). The fence is removed once the cells are legal,
-# so that the clock and repair buffers of these registers can join them.
+# dispatch FIFOs, and their outputs reached the pins over long wires. A
+# band of 6 um stays free for the port buffers, and the fence is sized at
+# 30% of its fenced cells' area. At 3 um and 45% (run T16b) the port
+# buffers and repair cells filled the top 12 um of the spine to 80 to 109%
+# in 4 x 2.2 um bins, and detailed route kept two shorts there for 25
+# iterations. The pins are placed before the fence, since with it the pin
+# placer broke its own window for cpl_msg[0] (PPL-0107). The fence is
+# removed once the cells are legal, so that the clock and repair buffers of
+# these registers can join them.
 set die_box     [$block getDieArea]
 set spine_left  [[[$block findInst u_slice0] getBBox] xMax]
 set spine_right [[[$block findInst u_slice4] getBBox] xMin]
-set fence_cells [early_port_cells $block {^(dsp[0-7]_valid|dsp[0-7]_msg\[|cpl_ready$)}]
+set fence_cells [port_output_cells $block {^(dsp[0-7]_valid|dsp[0-7]_msg\[|cpl_ready$)}]
 set fence_area  0.0
 foreach inst $fence_cells {
     set master [$inst getMaster]
@@ -107,10 +105,6 @@ for {set chain 128} {$chain < 143} {incr chain} {
     lappend chains [list $chain clk]
 }
 lappend chains {143 ring_clk}
-
-# No chain starts on the early clock branch
-set scan_early_registers [early_registers $block [[$block findBTerm clk] getNet]]
-puts "place: [dict size $scan_early_registers] registers on the early branch kept off chain heads"
 
 file mkdir $build/reports
 scan_stitch $block $chains $build/reports/scan_chains.rpt

@@ -14,6 +14,12 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Signals use M2 to M7, with M8 and M9 left to the supply mesh. Non-leaf
+# clock nets take the H-tree's layers.
+source $::env(TOP_FLOW)/htree.tcl
+set clock_layers [lindex $htree_trunk_layers 0]-[lindex $htree_trunk_layers end]
+set_routing_layers -signal M2-M7 -clock $clock_layers
+
 # The scripted tree stays as built
 set tree_nets {}
 foreach net [$block getNets] {

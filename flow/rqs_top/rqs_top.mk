@@ -97,7 +97,7 @@ top-floorplan: top-synth
 	$(call top_stage,power,$(TOP_BUILD)/floorplan.stamp $(TOP_FLOW)/power.tcl)
 
 top-place: top-floorplan
-	$(call top_stage,place,$(TOP_BUILD)/power.stamp $(TOP_FLOW)/place.tcl $(TOP_FLOW)/pins.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl flow/common/scan.tcl $(TOP_FLOW)/scan_order.tcl $(TOP_FLOW)/early_branch.tcl)
+	$(call top_stage,place,$(TOP_BUILD)/power.stamp $(TOP_FLOW)/place.tcl $(TOP_FLOW)/pins.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl flow/common/scan.tcl $(TOP_FLOW)/scan_order.tcl $(TOP_FLOW)/port_registers.tcl)
 	$(call top_stage,picture,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/picture.tcl $(TOP_FLOW)/picture_view.tcl)
 
 # Spine chains only: the slices are port-only models here
@@ -132,14 +132,14 @@ TOP_VIEW_LIBS := $(SLICE_VIEWS)/rqs_slice_slow.lib $(SLICE_VIEWS)/rqs_slice_fast
 
 .PHONY: top-cts top-route top-final top-eco top-gds
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/early_branch.tcl $(TOP_FLOW)/corners.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl $(TOP_VIEW_LIBS))
+	$(call top_stage,cts,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/corners.tcl constraints/rqs_top_func.sdc flow/common/checks.tcl $(TOP_VIEW_LIBS))
 
 top-route: top-cts
-	$(call top_stage,global_route,$(TOP_BUILD)/cts.stamp $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl constraints/rqs_top_func.sdc $(TOP_FLOW)/congestion_picture.tcl $(TOP_VIEW_LIBS))
-	$(call top_stage,detail_route,$(TOP_BUILD)/global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
+	$(call top_stage,global_route,$(TOP_BUILD)/cts.stamp $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/htree.tcl constraints/rqs_top_func.sdc $(TOP_FLOW)/congestion_picture.tcl $(TOP_VIEW_LIBS))
+	$(call top_stage,detail_route,$(TOP_BUILD)/global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/htree.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
 
 top-final: top-eco
-	$(call top_stage,final,$(TOP_BUILD)/eco.stamp $(TOP_FLOW)/final.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/min_views.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS) $(TOP_MIN_VIEWS))
+	$(call top_stage,final,$(TOP_BUILD)/eco.stamp $(TOP_FLOW)/final.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/min_views.tcl $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/htree.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS) $(TOP_MIN_VIEWS))
 	$(call top_stage,route_picture,$(TOP_BUILD)/final.stamp $(TOP_FLOW)/route_picture.tcl $(TOP_FLOW)/route_picture_view.tcl)
 
 # Closing repair of slew, setup and hold on the routed top (eco.tcl). It and
@@ -147,7 +147,7 @@ top-final: top-eco
 TOP_MIN_VIEWS := $(SLICE_VIEWS)/rqs_slice_slow_min.lib $(SLICE_VIEWS)/rqs_slice_fast_min.lib
 
 top-eco: top-route slice-min-views
-	$(call top_stage,eco,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/eco.tcl constraints/rqs_slice_func.sdc $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/min_views.tcl $(TOP_FLOW)/route_setup.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS) $(TOP_MIN_VIEWS))
+	$(call top_stage,eco,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/eco.tcl constraints/rqs_slice_func.sdc $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/min_views.tcl $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/htree.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS) $(TOP_MIN_VIEWS))
 
 # The slice's GDS is merged in. The SRAM views have no layout, so their
 # cells stay empty.

@@ -8,13 +8,6 @@
 # still starts from the scan input and goes to the nearest flop, but it
 # finishes the flops behind one clock driver before it moves on.
 # It replaces the distance-only scan_order of the common scan script.
-#
-# In run T10 chain 142 began on a dispatch output register, which the early
-# branch clocks about 200 ps ahead of the spine, 400 um from its south scan
-# input: that input missed setup by 75 ps in func. A chain's first flop is
-# therefore the nearest one off the early branch (scan_early_registers, set
-# by the caller from early_registers), where the chain has one.
-set scan_early_registers [dict create]
 
 proc scan_clock_driver {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -35,14 +28,6 @@ proc scan_order {flops start} {
   foreach entry $flops {
     lappend left [list {*}$entry [scan_clock_driver [lindex $entry 0]]]
   }
-  global scan_early_registers
-  set late_head 0
-  foreach entry $left {
-    if {![dict exists $scan_early_registers [[lindex $entry 0] getName]]} {
-      set late_head 1
-      break
-    }
-  }
   set order {}
   set group ""
   while {[llength $left] > 0} {
@@ -51,10 +36,6 @@ proc scan_order {flops start} {
     set best_distance -1
     set index 0
     foreach entry $left {
-      if {[llength $order] == 0 && $late_head && [dict exists $scan_early_registers [[lindex $entry 0] getName]]} {
-        incr index
-        continue
-      }
       if {!$in_group || [lindex $entry 3] eq $group} {
         set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
         if {$best_distance < 0 || $distance < $best_distance} {
