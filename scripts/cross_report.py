@@ -263,7 +263,7 @@ def main():
 
     level_rows = []
     group_names = {"spine": "spine registers", "slices": "registers inside the slices",
-                   "early_output": "early branch registers", "sram": "SRAM clock pins"}
+                   "sram": "SRAM clock pins"}
     for clock in ("clk", "ring_clk"):
         for group in group_names:
             if (clock, group) not in levels["SS"]:
@@ -382,9 +382,9 @@ def main():
 
     section(lines, "7 Clock insertion by level")
     lines.append(f"The registers of each level are grouped as the insertion measurement groups them. The "
-                 f"registers that launch the early branch's output ports and the SRAM clock pins are clocked "
-                 f"early on purpose and stand apart. Over the spine's and the slices' clk registers, the "
-                 f"insertion at SS is {insertion:.1f} ps and the skew {skew:.1f} ps.")
+                 f"SRAM clock pins are clocked early on purpose and stand apart. Over the clk registers of "
+                 f"the spine and the slices, the output port registers included, the insertion at SS is "
+                 f"{insertion:.1f} ps and the skew {skew:.1f} ps.")
     table(lines, ["Clock", "Registers", "Count", "SS least", "SS mean", "SS most", "SS spread",
                   "FF least", "FF most"], level_rows)
 

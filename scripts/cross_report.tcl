@@ -53,20 +53,8 @@ proc write_table {name header rows} {
 # ------------------------------------------------------------------------------
 # Register groups
 # ------------------------------------------------------------------------------
-# Grouped as scripts/measure_insertion.tcl groups them: the registers of the
-# early branch's output ports and the SRAM clock pins are clocked early on
-# purpose and stand apart from their level.
-set early_registers [dict create]
-set early_ports [get_ports {dsp*_valid dsp*_msg* ing_ready cpl_ready}]
-foreach end [find_timing_paths -to $early_ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set start [get_property $end startpoint]
-  if {![$start is_top_level_port]} {
-    dict set early_registers [get_full_name [$start instance]] 1
-  }
-}
-if {[dict size $early_registers] == 0} {
-  fail "cross_report $corner: no register launches the early branch's ports"
-}
+# Grouped as scripts/measure_insertion.tcl groups them. The SRAM clock pins
+# are clocked early on purpose and stand apart from their level.
 set sram_cells {fakeregfile_128x64 fakeram7_256x32}
 
 # ------------------------------------------------------------------------------
@@ -87,8 +75,6 @@ foreach clock {clk ring_clk} {
     dict set arrival $instance [list $clock $latency]
     if {[[[$pin instance] cell] name] in $sram_cells} {
       set group sram
-    } elseif {[dict exists $early_registers $instance]} {
-      set group early_output
     } elseif {[string match u_slice* $instance]} {
       set group slices
     } else {

@@ -8,12 +8,12 @@ export MEASURE_SLICE_DB MEASURE_SLICE_NETLIST MEASURE_SLICE_SPEF MEASURE_SLICE_V
 export MEASURE_TOP_DB MEASURE_TOP_NETLIST MEASURE_TOP_SPEF
 export MEASURE_OUT MEASURE_THREADS MEASURE_CORNERS MEASURE_MODES
 
-.PHONY: measure measure-bad
+.PHONY: measure measure-bad tree-layers-bad
 
 # Every script runs, so that one miss does not hide the others' figures
 measure:
 	@status=0; \
-	for script in flat_timing insertion cross_hold budgets; do \
+	for script in flat_timing insertion cross_hold budgets tree_layers; do \
 	    scripts/measure_$$script.sh || status=1; \
 	done; \
 	for item in hold_buffers slvt; do \
@@ -33,8 +33,13 @@ prove-scan-inputs-bad:
 
 measure-bad:
 	@status=0; \
-	for item in flat_timing insertion cross_hold clock_pins; do \
+	for item in flat_timing insertion port_skew cross_hold clock_pins; do \
 	    tests/measure_flat_bad.sh $$item || status=1; \
 	done; \
 	tests/measure_cells_bad.sh || status=1; \
+	tests/tree_layers_bad.sh || status=1; \
 	exit $$status
+
+# H-tree layers on the top's final database and on doctored copies of it
+tree-layers-bad:
+	tests/tree_layers_bad.sh

@@ -6,14 +6,15 @@ source [file dirname [info script]]/measure_flat.tcl
 # ------------------------------------------------------------------------------
 # Register groups
 # ------------------------------------------------------------------------------
-# The registers that launch the early branch's output ports, and the SRAM
-# clock pins, are clocked early on purpose and kept out of insertion and skew
-set early_registers [dict create]
-set early_ports [get_ports {dsp*_valid dsp*_msg* ing_ready cpl_ready}]
-foreach end [find_timing_paths -to $early_ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+# The registers that launch the output ports count in insertion and skew
+# with the rest of their level, and their range is reported as well. The
+# SRAM clock pins are clocked early on purpose and kept out.
+set port_registers [dict create]
+set output_ports [get_ports {dsp*_valid dsp*_msg* ing_ready cpl_ready}]
+foreach end [find_timing_paths -to $output_ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
   set start [get_property $end startpoint]
   if {![$start is_top_level_port]} {
-    dict set early_registers [get_full_name [$start instance]] 1
+    dict set port_registers [get_full_name [$start instance]] 1
   }
 }
 set sram_cells {fakeregfile_128x64 fakeram7_256x32}
@@ -26,21 +27,25 @@ if {![dict exists $latencies clk]} {
 }
 
 set groups [dict create]
+set port_latencies {}
 set lines {}
 dict for {pin corners} [dict get $latencies clk] {
   set latency [sta::time_sta_ui [lindex [dict values $corners] 0]]
   set instance [get_full_name [$pin instance]]
   if {[[[$pin instance] cell] name] in $sram_cells} {
     set group sram
-  } elseif {[dict exists $early_registers $instance]} {
-    set group early_output
   } elseif {[regexp {^(u_slice\d+)/} $instance -> slice]} {
     set group $slice
   } else {
     set group spine
   }
   dict lappend groups $group $latency
-  lappend lines [list $latency $group [get_full_name $pin]]
+  set label $group
+  if {[dict exists $port_registers $instance]} {
+    lappend port_latencies $latency
+    set label ${group}_port
+  }
+  lappend lines [list $latency $label [get_full_name $pin]]
 }
 
 set listing [open $reports/insertion_registers_$corner.rpt w]
@@ -77,17 +82,23 @@ puts [format "FIGURE insertion_ps %.1f" $insertion]
 puts [format "FIGURE insertion_least_ps %.1f" [tcl::mathfunc::min {*}$balanced]]
 puts [format "FIGURE skew_ps %.1f" $skew]
 
-# Planned offsets, reported apart
-foreach group {early_output sram} {
-  if {![dict exists $groups $group]} {
-    fail "insertion $mode $corner: no $group register found"
-  }
-  set values [dict get $groups $group]
-  puts [format "FIGURE %s_registers %d" $group [llength $values]]
-  puts [format "FIGURE %s_latency_least_ps %.1f" $group [tcl::mathfunc::min {*}$values]]
-  puts [format "FIGURE %s_latency_most_ps %.1f" $group [tcl::mathfunc::max {*}$values]]
-  puts [format "FIGURE %s_offset_ps %.1f" $group [expr {[mean $balanced] - [mean $values]}]]
+# Output port registers, within the figures above
+if {[llength $port_latencies] == 0} {
+  fail "insertion $mode $corner: no clk register launches the output ports"
 }
+puts [format "FIGURE port_registers %d" [llength $port_latencies]]
+puts [format "FIGURE port_latency_least_ps %.1f" [tcl::mathfunc::min {*}$port_latencies]]
+puts [format "FIGURE port_latency_most_ps %.1f" [tcl::mathfunc::max {*}$port_latencies]]
+
+# SRAM clock pins, a planned offset reported apart
+if {![dict exists $groups sram]} {
+  fail "insertion $mode $corner: no sram register found"
+}
+set values [dict get $groups sram]
+puts [format "FIGURE sram_registers %d" [llength $values]]
+puts [format "FIGURE sram_latency_least_ps %.1f" [tcl::mathfunc::min {*}$values]]
+puts [format "FIGURE sram_latency_most_ps %.1f" [tcl::mathfunc::max {*}$values]]
+puts [format "FIGURE sram_offset_ps %.1f" [expr {[mean $balanced] - [mean $values]}]]
 
 # ------------------------------------------------------------------------------
 # Ring clock over both levels
@@ -177,22 +188,6 @@ puts [format "FIGURE clock_pin_transition_worst_ps %.1f" $clock_pin_worst]
 puts [format "FIGURE clock_pin_transition_budget_ps %.1f" $clock_pin_budget]
 
 # ------------------------------------------------------------------------------
-# Early output branch
-# ------------------------------------------------------------------------------
-# Hold of the early outputs counts from the mean clock arrival, as the SDC
-# sets it. Their setup counts from the edge at the clk pin: the maximum
-# output delays are set again here without a reference pin, so that the
-# capture edge carries no clock latency.
-set early_latency [tcl::mathfunc::max {*}[dict get $groups early_output]]
-set early_hold [tcl::mathfunc::min {*}[lmap port $early_ports {get_property $port slack_min}]]
-set_output_delay -max 590 -clock clk [get_ports {dsp*_valid dsp*_msg*}]
-set_output_delay -max 470 -clock clk [get_ports cpl_ready]
-set_output_delay -max 530 -clock clk [get_ports ing_ready]
-set early_setup [tcl::mathfunc::min {*}[lmap port $early_ports {get_property $port slack_max}]]
-puts [format "FIGURE early_output_hold_slack_ps %.1f" $early_hold]
-puts [format "FIGURE early_output_setup_from_pin_slack_ps %.1f" $early_setup]
-
-# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 # ring_clk takes the core clock's limits. The verdicts end with the core
@@ -203,9 +198,6 @@ foreach {item value limit} [list \
     "ring_clk skew" $ring_skew 100 \
     "ring_clk tap spread" [dict get $tap_spreads ring_clk] 20 \
     "clock pin transition" $clock_pin_worst $clock_pin_budget \
-    "early branch latency" $early_latency 360 \
-    "early output setup from the clk pin" [expr {-$early_setup}] 0 \
-    "early output hold" [expr {-$early_hold}] 0 \
     insertion $insertion 595 \
     skew $skew 100 \
     "tap spread" $tap_spread 20] {
@@ -213,10 +205,6 @@ foreach {item value limit} [list \
   if {!$ok} {
     set failed 1
   }
-  if {[string match "early output *" $item]} {
-    puts [format "%s  %s %s: slack %.1f ps" [expr {$ok ? "PASS" : "FAIL"}] $item $corner [expr {-$value}]]
-  } else {
-    puts [format "%s  %s %s: %.1f ps (limit %g ps)" [expr {$ok ? "PASS" : "FAIL"}] $item $corner $value $limit]
-  }
+  puts [format "%s  %s %s: %.1f ps (limit %g ps)" [expr {$ok ? "PASS" : "FAIL"}] $item $corner $value $limit]
 }
 exit $failed

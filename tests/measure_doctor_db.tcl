@@ -3,6 +3,8 @@
 # ==============================================================================
 # hold_buffers adds unconnected BUFx2 cells named hold_doctored_<n> worth 15%
 # of the cell area; slvt swaps cells to their SLVT twins until 30% are SLVT.
+# tree_layer adds 20 um of M5 to clk_cross_1 from its driver's output pin;
+# tree_unrouted removes the wire of clk_ring_tap_2_1.
 
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
@@ -53,6 +55,39 @@ switch $::env(FAULT) {
       }
     }
     puts "doctor_db: $slvt of [llength $logic] cells SLVT"
+  }
+  tree_layer {
+    set net [$block findNet clk_cross_1]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "no routed net clk_cross_1"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "clk_cross_1 has no driver"
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath [[$db getTech] findLayer M5] ROUTED
+    $encoder addPoint $x $y
+    $encoder addPoint $x [expr {$y + 20 * $dbu}]
+    $encoder end
+    puts "doctor_db: 20 um of M5 on clk_cross_1 from [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  }
+  tree_unrouted {
+    set net [$block findNet clk_ring_tap_2_1]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "no routed net clk_ring_tap_2_1"
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "doctor_db: wire of clk_ring_tap_2_1 removed"
   }
   default {
     error "unknown fault $::env(FAULT)"

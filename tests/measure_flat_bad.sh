@@ -2,21 +2,27 @@
 # ------------------------------------------------------------------------------
 # measure_flat_bad.sh : a flat measurement rejects doctored parasitics
 # ------------------------------------------------------------------------------
-# Usage: tests/measure_flat_bad.sh flat_timing|insertion|cross_hold|clock_pins
+# Usage: tests/measure_flat_bad.sh flat_timing|insertion|port_skew|cross_hold|clock_pins
 # Runs at SS in func only. MEASURE_GOOD_REPORT names a report of the same
 # inputs to stand for the unchanged run, which is then skipped.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+# Instance names of the output port registers
+port_registers="u_egress_head/dsp_valid* u_egress_head/gen_dispatch*out_msg* u_egress_head/cpl_ready*
+    u_ingress_head/ing_ready*"
 
 item=${1:-}
 script=$item
 case $item in
     flat_timing) fault="slow_net u_slice0 stl_out_entry"; figure=setup_slack_func_SS_ps; worse=lower ;;
     insertion)   fault="late_tap u_slice5";               figure=tap_spread_ps;          worse=higher ;;
+    port_skew)   fault="late_register $port_registers";   figure=skew_ps;                worse=higher
+                 script=insertion ;;
     cross_hold)  fault="late_tap u_slice4";               figure=cross_hold_worst_SS_ps; worse=lower ;;
     clock_pins)  fault="late_tap u_slice2";               figure=clock_pin_transition_worst_ps; worse=higher
                  script=insertion ;;
-    *) echo "usage: $0 flat_timing|insertion|cross_hold|clock_pins"; exit 2 ;;
+    *) echo "usage: $0 flat_timing|insertion|port_skew|cross_hold|clock_pins"; exit 2 ;;
 esac
 
 work=${MEASURE_OUT:-build/measure}/bad/$item
@@ -56,7 +62,12 @@ if ! prepare_liberty || ! level_inputs top SS > "$work/inputs.log"; then
     echo "$passed passed, 1 failed"
     exit 1
 fi
-if ! python3 tests/measure_doctor_spef.py "$spef" "$work/top_doctored.spef" $fault > "$work/doctor.log" 2>&1; then
+# The fault's words are split but never expanded as file names
+set -f
+python3 tests/measure_doctor_spef.py "$spef" "$work/top_doctored.spef" $fault > "$work/doctor.log" 2>&1
+status=$?
+set +f
+if [ "$status" -ne 0 ]; then
     echo "could not write the doctored copy: $(tail -1 "$work/doctor.log")"
     echo "$passed passed, 1 failed"
     exit 1
@@ -67,7 +78,7 @@ status=$?
 bad=$(figure_of "$work/bad.log")
 moved=$(python3 -c "import sys; good, bad = float('$good'), float('${bad:-nan}'); print(int(bad < good - 100 if '$worse' == 'lower' else bad > good + 100))")
 if [ "$status" -ne 0 ] && [ "$moved" = 1 ]; then
-    echo "${fault%% *}: fails, as it must ($figure $bad against $good)"
+    echo "${fault%% *}: fails, as it must ($figure $bad against $good, $(cut -d' ' -f2- "$work/doctor.log"))"
     passed=$((passed + 1))
 else
     echo "${fault%% *}: exit $status, $figure ${bad:-missing} against $good, but must fail with the figure $worse"
