@@ -157,9 +157,28 @@ proc box_distance {point box} {
 # ------------------------------------------------------------------------------
 # Layers of each net
 # ------------------------------------------------------------------------------
-# A shape below or above the trunk layers is a drop when all its points lie
-# within the reach of one pin box of its net. Distances are in DBU until
-# printed.
+# A shape below or above the trunk layers is a drop when every point of it
+# lies within the reach of a pin box of its net, so that a tap buffer's drop
+# may run from its own pin to the slice pin. Wires are sampled every 50 nm.
+# Distances are in DBU until printed.
+set sample_step [expr {max(1, int(0.05 * $dbu))}]
+proc sample_points {points} {
+  global sample_step
+  if {[llength $points] != 2} {
+    return $points
+  }
+  lassign $points first last
+  lassign $first x1 y1
+  lassign $last x2 y2
+  set steps [expr {max(1, (abs($x2 - $x1) + abs($y2 - $y1)) / $sample_step)}]
+  set samples {}
+  for {set index 0} {$index <= $steps} {incr index} {
+    lappend samples [list [expr {$x1 + ($x2 - $x1) * $index / double($steps)}] \
+      [expr {$y1 + ($y2 - $y1) * $index / double($steps)}]]
+  }
+  return $samples
+}
+
 set failed_nets   0
 set outside_wires 0
 set outside_vias  0
@@ -225,10 +244,13 @@ foreach name $tree_nets {
       incr wires
       incr outside_length $length
     }
-    set nearest Inf
-    foreach box $boxes {
-      set distance [tcl::mathfunc::max {*}[lmap point $points {box_distance $point $box}]]
-      set nearest [expr {min($nearest, $distance)}]
+    set nearest 0.0
+    foreach point [sample_points $points] {
+      set point_nearest Inf
+      foreach box $boxes {
+        set point_nearest [expr {min($point_nearest, [box_distance $point $box])}]
+      }
+      set nearest [expr {max($nearest, $point_nearest)}]
     }
     set net_farthest [expr {max($net_farthest, $nearest)}]
     if {$nearest > $reach} {

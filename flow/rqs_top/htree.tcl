@@ -18,7 +18,6 @@
 set htree_trunk_cell   BUFx24_ASAP7_75t_L
 set htree_cross_cell   BUFx12f_ASAP7_75t_L
 set htree_tap_cell     BUFx12f_ASAP7_75t_L
-set htree_tap_offset   1.5
 set htree_root_offset  2.0
 set htree_trunk_layers {M6 M7}
 set htree_drop_reach   3.0
@@ -48,6 +47,79 @@ proc tree_buffer {name master x y input_net} {
     return $output_net
 }
 
+# Spans of the cells that legalization will not move, by row
+proc fixed_spans {} {
+    set spans [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    return $spans
+}
+
+# Moves a tap buffer to the free row site nearest its slice pin and fixes it
+# there. The other cells on that site are legalized round it.
+proc place_at_pin {inst pin_box spans_name} {
+    upvar $spans_name spans
+    set block  [ord::get_db_block]
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign [centre_of $pin_box] pin_x pin_y
+    set best {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set row_y [$row_box yMin]
+        if {[$row_box yMax] - $row_y != $height || abs($row_y + $height / 2 - $pin_y) > [ord::microns_to_dbu 10]} {
+            continue
+        }
+        set site  [[$row getSite] getWidth]
+        set left  [$row_box xMin]
+        set right [expr {[$row_box xMax] - $width}]
+        if {$right < $left} {
+            continue
+        }
+        set start [expr {min(max($pin_x - $width / 2, $left), $right)}]
+        set start [expr {$left + (($start - $left) / $site) * $site}]
+        set row_spans [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}]
+        for {set step 0} {$step < 400} {incr step} {
+            set found {}
+            foreach x [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                if {$x < $left || $x > $right} {
+                    continue
+                }
+                set free 1
+                foreach span $row_spans {
+                    if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+                        set free 0
+                    }
+                }
+                if {$free} {
+                    set found $x
+                    break
+                }
+            }
+            if {$found ne ""} {
+                set distance [expr {hypot($found + $width / 2 - $pin_x, $row_y + $height / 2 - $pin_y)}]
+                if {[llength $best] == 0 || $distance < [lindex $best 0]} {
+                    set best [list $distance $found $row]
+                }
+                break
+            }
+        }
+    }
+    if {[llength $best] == 0} {
+        utl::error FLW 42 "htree: no free row site within 10 um of the pin for [$inst getName]"
+    }
+    lassign $best distance x row
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    dict lappend spans [[$row getBBox] yMin] [list $x [expr {$x + $width}]]
+}
+
 proc move_sinks {iterms net} {
     foreach iterm $iterms {
         $iterm disconnect
@@ -64,7 +136,7 @@ proc move_sinks {iterms net} {
 # nets in order from the root, the half-bar net of each row, the tap pins by
 # row, and the rows' and branch points' y coordinates.
 proc htree_build {prefix port_name tap_pin {cross_cell ""}} {
-    global htree_trunk_cell htree_cross_cell htree_tap_cell htree_tap_offset htree_root_offset htree_rows
+    global htree_trunk_cell htree_cross_cell htree_tap_cell htree_root_offset htree_rows
     if {$cross_cell eq ""} {
         set cross_cell $htree_cross_cell
     }
@@ -102,6 +174,7 @@ proc htree_build {prefix port_name tap_pin {cross_cell ""}} {
     set nets [list $root $trunk_0 $trunk_1 $centre]
 
     # Bars to the row centres and crossbars to the taps
+    set spans [fixed_spans]
     set row_halves [dict create]
     set row_taps   [dict create]
     foreach half {0 1} {
@@ -112,18 +185,12 @@ proc htree_build {prefix port_name tap_pin {cross_cell ""}} {
             set cross_net [tree_buffer ${prefix}_cross_$row $cross_cell $tree_x $y $half_net]
             lappend nets $cross_net
 
-            # Tap buffers in the spine, level with the pin
+            # Tap buffers on the free sites nearest the pins
             set side 0
             foreach tap [dict get $taps $y] {
-                set slice_box [[$tap getInst] getBBox]
                 lassign [centre_of [$tap getBBox]] tap_x tap_y
-                set offset [ord::microns_to_dbu $htree_tap_offset]
-                if {$tap_x < $tree_x} {
-                    set buffer_x [expr {[$slice_box xMax] + $offset}]
-                } else {
-                    set buffer_x [expr {[$slice_box xMin] - $offset}]
-                }
-                set tap_net [tree_buffer ${prefix}_tap_${row}_$side $htree_tap_cell $buffer_x $tap_y $cross_net]
+                set tap_net [tree_buffer ${prefix}_tap_${row}_$side $htree_tap_cell $tap_x $tap_y $cross_net]
+                place_at_pin [$block findInst ${prefix}_tap_${row}_${side}_driver] [$tap getBBox] spans
                 move_sinks [list $tap] $tap_net
                 lappend nets $tap_net
                 incr side
