@@ -30,6 +30,7 @@ help:
 	@echo "stage-keys-test  stage keys hold neither the checkout's path nor build/'s target"
 	@echo "signoff          both levels to GDS, full sign-off runs and own measurements"
 	@echo "measure          own measurements on the final data, the scan input proof among them"
+	@echo "measure-bad tree-layers-bad  own measurements on doctored inputs, and the H-tree layer check alone"
 	@echo "slice-views-bad prove-scan-inputs-bad   the views' derate step and the scan input proof on bad inputs"
 	@echo "top-htree        the core clock's H-tree alone on the placed top, tap arrivals at SS"
 	@echo "release-picture  README picture of the routed top with slice macros and clock trees"

@@ -34,6 +34,29 @@ file mkdir $reports
 check_antennas -report_file $reports/route_antenna.rpt
 
 # ------------------------------------------------------------------------------
+# Tap drops on the tree's layers
+# ------------------------------------------------------------------------------
+# A net that drives a slice clock pin is a leaf, which the global router
+# gives the signal layers. The ring_clk pins lie 9 um inside the slice edge,
+# beyond the nearest row, and the global route of run T20 took those tap
+# nets 10 um along M2 and M4. They are routed again alone on the tree's
+# layers, so that only their pin access goes lower; every other net keeps
+# its guides.
+set tap_nets {}
+foreach net [$block getNets] {
+    if {[regexp {^clk(_ring)?_tap_[0-9]+_[01]$} [$net getName]]} {
+        lappend tap_nets [$net getName]
+    }
+}
+if {[llength $tap_nets] != 16} {
+    utl::error FLW 43 "detail_route: [llength $tap_nets] tap nets found, 16 expected"
+}
+set_routing_layers -signal $clock_layers -clock $clock_layers
+set_nets_to_route $tap_nets
+global_route
+set_routing_layers -signal M2-M7 -clock $clock_layers
+
+# ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 # The route ends after 25 iterations. Run T16b's went from 11,106 markers to
