@@ -567,6 +567,21 @@ if {$step eq "repair"} {
     # markers decide
     global_route -end_incremental -allow_congestion
 
+    # Held tree wires
+    # The detailed route of runs T18 to T20 routed held tree nets again,
+    # untouched by the repair: T20's clk_trunk_0 went from 139.9 um of M7
+    # to 87.0 um of M3 and 53.6 um of M5, off its guides. Every held tree
+    # net that keeps its wire is fixed as routed.
+    source $::env(TOP_FLOW)/fix_wires.tcl
+    set fixed_nets 0
+    foreach name [concat $tree_nets [list [[[$block findBTerm clk] getNet] getName] [[[$block findBTerm ring_clk] getNet] getName]]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [fix_wire $net] > 0} {
+            incr fixed_nets
+        }
+    }
+    puts "eco: $fixed_nets held tree nets fixed as routed"
+
     write_db $build/eco_placed.odb
     exit
 }

@@ -147,7 +147,7 @@ top-final: top-eco
 TOP_MIN_VIEWS := $(SLICE_VIEWS)/rqs_slice_slow_min.lib $(SLICE_VIEWS)/rqs_slice_fast_min.lib
 
 top-eco: top-route slice-min-views
-	$(call top_stage,eco,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/eco.tcl constraints/rqs_slice_func.sdc $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/min_views.tcl $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/htree.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS) $(TOP_MIN_VIEWS))
+	$(call top_stage,eco,$(TOP_BUILD)/detail_route.stamp $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/fix_wires.tcl constraints/rqs_slice_func.sdc $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/min_views.tcl $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/htree.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS) $(TOP_MIN_VIEWS))
 
 # The slice's GDS is merged in. The SRAM views have no layout, so their
 # cells stay empty.
