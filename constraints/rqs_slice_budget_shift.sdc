@@ -14,10 +14,10 @@ set output_load          4.0
 set setup_uncertainty    35
 set hold_uncertainty     8
 
-# Mean clock arrival at the slice's own flops at SS (views of run S7), as
+# Mean clock arrival at the slice's own flops at SS (views of run S10), as
 # in the functional budgets
-set core_insertion 209.9
-set ring_insertion 124.7
+set core_insertion 222.7
+set ring_insertion 136.2
 
 # ------------------------------------------------------------------------------
 # Clocks
