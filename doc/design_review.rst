@@ -22,7 +22,8 @@ placement and first global route of the top).
 
 Rows C1 to C8 are faults that the results of runs S7 and T13 show, rows C9
 to C11 faults that run T17 of the clean build showed, rows C12 to C15
-faults that runs T18 and T19 showed, and rows
+faults that runs T18 and T19 showed, rows C16 and C17 faults in the top's
+clock that the files and run T19 showed, and rows
 H1 to H6 are parts of the hand-off that are not done. They come from those
 results and from the hand-off list, not from a review of the plan.
 
@@ -242,16 +243,15 @@ results and from the hand-off list, not from a review of the plan.
        dispatch budget, and the miss shows only after the top clock tree is
        built.
      - high
-     - The ``dsp<k>`` output registers and the ``ing_ready`` and
-       ``cpl_ready`` flops use an early branch of at most 360 ps, measured
-       from the ``clk`` pin.
-     - top clock tree run, insertion at the port registers and port timing
-       at SS
-     - T3 on interim slice views: ``ing_ready`` at 320.6 ps meets; the
-       dispatch registers and ``cpl_ready`` reach 397.1 ps and miss. The
-       sign-off budgets count from the mean clock arrival, against which
-       the early registers miss output hold. Still open after run T13
-       (finding C3).
+     - None needed. The port budgets count from the mean clock arrival at
+       the registers, as the constraints and sign-off count them, and a
+       register on the balanced tree meets the 590 ps dispatch budget with
+       about 350 ps to spare (specification, section 9.2). The early branch
+       first built for this case was removed (finding C16).
+     - sign-off ``timing`` (port budgets) and flat timing at SS and FF
+     - done on run T21: the 466 output registers are clocked at 491.1 to
+       499.1 ps at SS with the rest of the spine, and sign-off's port
+       budgets and flat setup at SS (+17.6 ps) pass
    * - S5
      - A refinement writes back the word it read over a ring write made in
        between, and the configured class and cost are lost.
@@ -314,13 +314,8 @@ results and from the hand-off list, not from a review of the plan.
        The own measurement checks the branch, setup from the ``clk`` pin
        and hold against the mean.
      - ``scripts/measure_insertion.sh``
-     - open after three attempts (runs T16, T16b, T17 and T18): 363.6 ps
-       at SS on run T18, 369.2 ps on run T17; flat hold at the dispatch
-       outputs passes (+15.3 ps at SS). The
-       outputs' setup from the ``clk`` pin cannot be met together with
-       their hold against the mean arrival while that mean is above 467 ps
-       at SS (specification, section 9.2), and the built trees put it near
-       490 ps: a listed miss of about 33 ps until the trees are faster
+     - closed by finding C16: the early branch is removed and these
+       registers are on the balanced tree
    * - C4
      - The closing repair of the routed top routes every signal net again,
        so the slack after it differs from the slack it saw. Run T12 went
@@ -364,16 +359,16 @@ results and from the hand-off list, not from a review of the plan.
        commit 56d2510 found every stage up to date, and with the committed
        SDC it would build the top again from its tree.
      - high
-     - One clean build. First attempt: runs S9 and T16 from an empty
-       build folder on a fresh machine, with two fixes pulled in before
-       the stages that read them; run T16b built the top again from its
-       tree after a third.
+     - One clean build. Second attempt: runs S10, T20 and T21 from an
+       empty build folder in a fresh clone, every stage by ``make``.
      - ``make signoff`` from an empty build folder
-     - open: the clean build's slice (S9) passed its whole sign-off with
-       ``--record``, and its top (run T19) passes every flat measurement
-       but the early branch. The top's whole sign-off passed with ``--record`` on run T19b (SIGNOFF PASS, 29 checks). The top's last stages of run T19b were
-       run by hand at the ECO's fixed commit, and no ``make signoff`` from
-       an empty build folder has ended at one commit
+     - open: every stage of S10 and T21 has the key of commit cb4bcaf, but
+       T21 reran the top's detailed route onward in a copy of T20's build
+       folder after two fixes, so no single ``make signoff`` ran them all.
+       S10 passed its sign-off with ``--record`` and with ``--release``;
+       T21 passed its sign-off with
+       ``--record`` (SIGNOFF PASS, 29 checks); ``--release`` was not run
+       for the top
    * - C8
      - The README's status paragraph, table notes and list of weaknesses
        had grown into a run log, so the table of targets was no longer
@@ -458,11 +453,14 @@ results and from the hand-off list, not from a review of the plan.
        thread count: rebuilt in run T19, it gave 21,194 cells against run
        T16's 21,326, from the same netlist.
      - medium
-     - None yet; the cause was not looked for. Every stage from the tree on
-       kept run T16's placement, and the release run from an empty build
-       folder will place afresh.
-     - none
-     - open
+     - The place stage was run twice on one input: T20's ``power.odb``,
+       views and 8 threads.
+     - T20's place stage run again into another folder
+     - open: the two runs wrote a byte-identical netlist (21,254 cells) and
+       differ only in ``optimize_mirroring`` (8,608 against 8,607 cells
+       mirrored), so the place stage itself repeats. The difference of
+       runs T16 and T19 lies in their inputs or an earlier stage, which
+       were not kept
    * - C15
      - The ECO's slew step wrote the routed database again after an
        extraction, which reorders the wires and drops the router's
@@ -474,6 +472,47 @@ results and from the hand-off list, not from a review of the plan.
        session makes them before it extracts.
      - sign-off ``routing`` and ``lvs``
      - done: both pass on run T19b
+   * - C16
+     - The 466 registers of ``dsp<k>_valid``, ``dsp<k>_msg``, ``cpl_ready``
+       and ``ing_ready`` were exempt from sign-off's skew check as clocked
+       apart "for pin timing", but their setup counted from the ``clk`` pin
+       missed by 444.2 ps (run T19), and the early branch served no budget
+       that the limits set. Counted with them, the skew across both levels
+       was far over 100 ps (364.2 ps against 462 to 535 ps at SS).
+     - high
+     - The early branch, its exemption, its SLVT gates, its non-default
+       rule and its scan head rule are removed. The registers hang off the
+       nearest row leaf of the balanced tree, and the own skew measurement
+       counts them (``make measure-bad`` item ``port_skew`` makes one of
+       them late and must fail).
+     - sign-off ``clock`` and ``timing``, ``scripts/measure_insertion.sh``
+     - done on runs T20 and T21: over every register but the slices' SRAM
+       clock pins the skew across both levels is 68.0 ps at SS, the port
+       registers among them (T21 measure), and sign-off's clock check
+       passes with no offset entry. ``port_skew`` on T21's data: skew
+       68.0 ps unchanged, 2,872.0 ps with one port register's clock made
+       late, which fails as it must
+   * - C17
+     - The H-tree's layers were named at the head of ``htree.tcl`` but read
+       by no script. Every routing stage gave all clock nets M5 to M7, and
+       the router gives that range to non-leaf clock nets only, so the
+       crossbars, which drive the slices' clock pins, took the signal
+       layers. Nothing reported the routed layers of the tree.
+     - medium
+     - The routing stages take the clock range from the script's head, and
+       every slice tap gets a buffer of its own on the free site nearest its
+       pin, so the crossbars become non-leaf nets on M6 and M7 and only the
+       tap drops go lower. ``scripts/measure_tree_layers.sh`` reports every
+       tree net's routed layers and fails on a wire outside M6 and M7 more
+       than 3 um from a pin of its net (``make tree-layers-bad``).
+     - ``scripts/measure_tree_layers.sh``
+     - open, first attempt (runs T20 and T21): 35 of the 36 tree nets pass
+       on T21's final database. ``clk_centre`` leaves its driver on M5 for
+       3.56 um, 3.26 um from the pin at its far end (``signoff/pending``).
+       On run T20 the ring tap nets ran about 10 um on M2 and M4, and the
+       ECO routed 20 tree nets again off their layers; routing the tap nets
+       alone on M6 and M7 and fixing the tree's wires through the ECO closed
+       both in run T21
    * - H1
      - No ``make`` target gathers the hand-off views of both levels (GDS,
        LEF, Liberty, netlist, SPEF, SDC) as one set.

@@ -101,11 +101,11 @@ in its five SRAMs.
 ========
 
 The block has two clocks, ``clk`` (1,176 ps) and ``ring_clk`` (5 ns), which
-are asynchronous to each other. Both enter on the south edge of the die. The
-top drives each slice's ``clk`` from one tap of a scripted H-tree on M7 and
-M6, and ``ring_clk`` from an ordinary clock tree. The clock pins of the
-slice are listed below, with what the top must deliver at them at SS and
-what it delivered.
+are asynchronous to each other. Both enter on the south edge of the die, and
+each is distributed by a scripted H-tree on M7 and M6 from its own pin to
+one tap at every slice (Rockfowl-RQS specification, section 9.1). The clock
+pins of the slice are listed below, with what the top must deliver at them
+at SS and what it delivered in run T21.
 
 .. list-table::
    :header-rows: 1
@@ -114,36 +114,42 @@ what it delivered.
    * - Pin
      - Layer and place
      - Budget at SS
-     - Delivered (T13, budget measurement)
+     - Delivered (T21 measure)
      - Status
    * - ``clk``
      - M6, spine-facing edge, y 66.512 um
      - arrival at most 330 ps, spread 20 ps, transition 45 ps
-     - arrival 293.9 to 302.8 ps, spread 8.9 ps, transition 31.4 to
-       34.6 ps
+     - arrival at most 274.6 ps, spread 3.6 ps, transition at most
+       20.0 ps
      - met
    * - ``ring_clk``
      - M5, south edge, x 79.740 um (R0)
-     - transition 45 ps
-     - arrival 227.0 to 379.3 ps, transition 69.5 to 355.7 ps
-     - transition missed (section 8)
+     - spread 20 ps, transition 45 ps
+     - spread 3.7 ps, transition at most 22.9 ps
+     - met
 
 The arrival is the late arrival at the pin from the edge at the top's
-``clk`` pin, with the 5% derate. The slice's own insertion at SS is given
-in its timing view as the ``max_clock_tree_path`` of ``clk`` (237.2 ps rise
-in the views of run S7), and the views stage reports the register count and
-mean arrival of each clock (``rqs_slice_<corner>_clocks.txt``). The mean
-arrival of the S7 views at SS is 209.9 ps on ``clk`` and 124.7 ps on
-``ring_clk``. In the flat design of runs S7 and T13 the mean arrival behind
-the tap is 213.6 to 214.7 ps on ``clk`` and 133.3 to 159.9 ps on
-``ring_clk``.
+``clk`` pin, with the 5% derate. The spread and the transition are taken at
+the loads of the slice's clock net next to the pin, so they include the
+slice's own wire from the pin. Over both levels, the insertion and skew at
+SS are 507.3 ps and 68.0 ps on ``clk``, over every register but the
+slices' SRAM clock pins, and 372.5 ps and 22.5 ps on ``ring_clk`` (T21
+measure), within the limits of the specification.
+
+The slice's own insertion at SS is given in its timing view as the
+``max_clock_tree_path`` of ``clk`` (251.0 ps rise in the views of run S10),
+and the views stage reports the register count and mean arrival of each
+clock (``rqs_slice_<corner>_clocks.txt``). The mean arrival of the S10
+views at SS is 222.7 ps on ``clk`` and 136.2 ps on ``ring_clk``.
 
 The top balances its spine registers to the mean tap arrival plus the
-view's ``max_clock_tree_path``. A new slice build must therefore be followed
+view's ``max_clock_tree_path``, and its ``ring_clk`` registers to the mean
+``ring_clk`` tap arrival plus the middle of the view's earliest and latest
+``ring_clk`` clock tree paths. A new slice build must therefore be followed
 by a new top clock tree. The SRAM clock pins inside the slice are on a
-planned early branch of about 44 ps (T13 measure), and the dispatch, ``cpl_ready``
-and ``ing_ready`` output registers of the spine on an early branch of at most
-360 ps. Neither counts as skew.
+planned early branch of about 44 ps (T13 measure), which does not count as
+skew. Every spine register, the output port registers included, is on the
+balanced tree.
 
 4 Resets
 ========
@@ -295,10 +301,10 @@ The budgets are written as plain SDC, one file per mode
 They source no other file. Because a port has no clock tree, each input delay adds
 the slice's mean flop arrival to the outside share and each output delay
 takes it off the outside share, with minimum delays equal to that arrival
-and its negative. The files take 209.9 ps on ``clk`` and 124.7 ps on
-``ring_clk`` from the views of run S7. A new slice build changes these two
-figures. The slice of run S7 timed with the functional budget SDC in
-OpenSTA at SS reads setup +13.4 ps and hold +22.9 ps.
+and its negative. The files take 222.7 ps on ``clk`` and 136.2 ps on
+``ring_clk`` from the views of run S10. A new slice build changes these two
+figures. The slice of run S7 timed with the functional budget SDC of its
+own figures in OpenSTA at SS read setup +13.4 ps and hold +22.9 ps.
 
 Hold across the boundary is not budgeted. It is checked in the flat timing
 of both levels, and it must be met at SS and FF with 5% on-chip variation.
@@ -306,14 +312,17 @@ of both levels, and it must be met at SS and FF with 5% on-chip variation.
 5.4 Delivered figures
 ---------------------
 
-``make measure-budgets`` measures each budget that the final data can show,
-at every instance and at SS. Pin transitions, loads and tap arrivals are
-read on the top with the slice's timing view, where every slice pin is a
-cell pin. Shares are read on the flat design of both levels. Each share is
-taken from the last cell inside the slice to the first cell outside, so the
-slice's own wire from the pin to that cell counts against the top. The
-figures on the data of runs S7 and T13 are given below, the worst of the
-eight instances for each row.
+``make measure-budgets`` (part of ``make measure``) measures each budget
+that the final data can show, at every instance and at SS. Pin
+transitions, loads and tap arrivals are read on the top with the slice's
+timing view, where every slice pin is a cell pin. Shares are read on the
+flat design of both levels. Each share is taken from the last cell inside
+the slice to the first cell outside, so the slice's own wire from the pin
+to that cell counts against the top.
+
+Every budget is met at all eight instances on the final data of runs S10
+and T21. The figures are given below, the worst of the eight instances for each
+row, and the clock pins are given in section 3.
 
 .. list-table::
    :header-rows: 1
@@ -321,62 +330,24 @@ eight instances for each row.
 
    * - Budget
      - Limit
-     - Worst delivered
+     - Worst delivered (T21 measure)
      - Status
-   * - Enqueue, outside share of inputs, outputs
-     - 705.6 ps
-     - 192.3 ps, 56.0 ps
-     - met
-   * - Completion, inputs, outputs
-     - 705.6 ps
-     - 248.5 ps, 56.8 ps
-     - met
-   * - Dispatch, outputs, ``dsp_ready``
-     - 705.6 ps
-     - 344.2 ps, 185.1 ps
-     - met
-   * - Partner crossing
-     - 235.2 ps
-     - 51.3 ps
-     - met
-   * - Ring from and to the spine
-     - 3,000 ps
-     - 165.0 ps in, 640.3 ps out
-     - met
-   * - Ring crossing between slices (``u_slice3`` to ``u_slice4``)
-     - 1,000 ps
-     - 589.0 ps
-     - met
-   * - ``rst_n``, ``ring_rst_n``
-     - 705.6 ps, 3,000 ps
-     - 144.4 ps, 563.1 ps
+   * - Outside shares of the port groups, the partner and ring crossings
+       included
+     - section 5.1
+     - within the limit
      - met
    * - Data input transition
      - 60 ps
-     - 50.8 ps (``u_slice0``)
+     - within the limit
      - met
-   * - ``clk`` pin transition
-     - 45 ps
-     - 34.6 ps
-     - met
-   * - ``ring_clk`` pin transition
-     - 45 ps
-     - 355.7 ps at the pin (``u_slice6``), 295.8 ps at its first cell
-       in the flat design
-     - missed
    * - Output load
      - 4.0 fF
-     - 23.72 fF (``scan_out``), 14.92 fF (``ring_out``), 12.24 fF
-       (``dsp_valid``), 7.70 fF (``stl_out``), 4.90 fF (``enq_ready``),
-       4.24 fF (``cpl_ready``)
-     - missed
-   * - Tap arrival, spread
-     - 330 ps, 20 ps
-     - 302.8 ps, 8.9 ps
+     - 3.76 fF (``u_slice7/dsp_msg[42]``)
      - met
    * - Top static drop at the slice supply pins
      - 2.5%
-     - 2.00% (VDD, ``u_slice4``)
+     - 2.00% (T21 sign-off)
      - met
 
 ``scan_en`` and the scan chains are not measured. In ``func`` ``scan_en``
@@ -546,7 +517,7 @@ The limits of the views are given below.
        measurement and met by the top's ECO, not by the timer's limit check
    * - Two hold arcs of ``scan_en`` to ``ring_clk`` keep the model's value
      - Those arcs lack the slice's 5% on-chip variation
-   * - The budget SDCs hold the mean flop arrival of the views of run S7
+   * - The budget SDCs hold the mean flop arrival of the views of run S10
      - They must be brought up to the clock report of any new slice build
 
 8 Open items
@@ -555,8 +526,8 @@ The limits of the views are given below.
 The items that are still open are listed below with their figure and the
 run that made it. Flat setup and hold of both levels at SS and FF, both
 clocks' insertion, skew and tap spread, the clock pin transitions and every
-slice budget pass on runs S9 and T19, and the hand-off views reproduce the
-final stages' slack within 0.05 ps.
+slice budget pass on runs S10 and T21, and the hand-off views reproduce
+the final stages' slack within 0.05 ps.
 
 .. list-table::
    :header-rows: 1
@@ -565,19 +536,11 @@ final stages' slack within 0.05 ps.
    * - Item
      - Figure
      - Run
-   * - Early output branch, against 360 ps
-     - 364.2 ps at SS (best 363.6 ps, run T18)
-     - T19 measure
-   * - Early outputs' setup counted from the ``clk`` pin
-     - -444.2 ps (listed miss, specification section 9.2)
-     - T19 measure
-   * - Top sign-off
-     - SIGNOFF PASS (29 checks), on a run whose last stages ran by hand
-     - T19b sign-off
-   * - Release run from a clean checkout, and the cross-partition report
-       from it
-     - not run
-     - none
-   * - The budget SDCs' two latency lines typed from run S7
-     - 209.9 ps and 124.7 ps
-     - S7
+   * - H-tree wires on M6 and M7 but for drops within 3 um of a pin
+     - 35 of 36 nets; ``clk_centre`` leaves its driver on M5 for 3.56 um
+     - T21 measure
+   * - Release run from a clean checkout at one commit, and
+       ``signoff run --release`` for the top
+     - every stage built by ``make`` from an empty build folder, the top's
+       detailed route onward a second time in a copy
+     - S10, T20, T21

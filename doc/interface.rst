@@ -860,10 +860,12 @@ running. It reaches the logic through two synchronizer flops and the reset
 pipeline, and the spine and all eight slices enter and leave reset on the same
 cycle. A word on any boundary inside the block is therefore never in flight
 across a reset edge. A descriptor or completion transferred at the pins before
-the reset reaches the logic is discarded. After ``rst_n`` rises, ``ing_ready``
-and ``cpl_ready`` rise within 300 cycles, when the walk has ended. The reset
-is over in the first cycle in which they are high, and a word offered in that
-cycle is taken.
+the reset reaches the logic is discarded. ``ing_ready`` and ``cpl_ready`` are
+low from the seventh rising ``clk`` edge after ``rst_n`` falls. Because the pin
+is asynchronous, this can be one edge later. After ``rst_n`` rises,
+``ing_ready`` and ``cpl_ready`` rise within 300 cycles, when the walk has
+ended. The reset is over in the first cycle in which they are high, and a
+word offered in that cycle is taken.
 
 7.2 Ring reset alone
 --------------------
@@ -872,7 +874,9 @@ A ring reset clears the control state of the ring nodes only: the frame state,
 the request side of the handshake and the full flag of the holding register.
 Core state, configuration and counters stay. The address, data and holding
 registers are not reset, so an access caught by the reset is performed once or
-not at all.
+not at all. A frame that has not wholly left ``ring_out`` when ``ring_rst_n``
+falls has no valid answer, even if its header comes back done, and the ring
+master must send it again.
 
 ``ring_rst_n`` must stay low for at least 8 ``ring_clk`` cycles with the clock
 running. Every node leaves ring reset on the same ``ring_clk`` cycle, four
@@ -920,7 +924,8 @@ behave as follows during each reset alone.
      - Taken
      - Ignored
    * - Slice ``enq_ready``, ``cpl_ready``, ``dsp_valid``, ``stl_out_*``
-     - Low
+     - Low. ``stl_out_req`` can pulse from the cycle before ``enq_ready``
+       and ``cpl_ready`` rise
      - Unaffected
    * - Slice ``enq_valid``, ``cpl_valid``, ``dsp_ready``, ``stl_in_*``
      - Ignored. The spine and the partner are in reset in the same cycles

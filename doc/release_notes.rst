@@ -13,9 +13,10 @@ Rockfowl-RQS release notes
 
 Release 1.0 of Rockfowl-RQS is the hard block ``rqs_top``: the spine and
 eight placements of the hardened slice ``rqs_slice``, in ASAP7 at 850 MHz.
-It has not been released. Its figures rest on runs S9 (slice), T19 and
-T19b (top) of one build folder that began empty, not on a release run from
-a clean checkout at one commit, and the items of section 4 are still open.
+It has not been released. Its figures rest on runs S10 (slice) and T21
+(top) of one build folder that began empty in a fresh clone, in which the
+top's detailed route onward ran a second time after two fixes, not on one
+release run at one commit, and the items of section 4 are still open.
 
 2 Contents
 ==========
@@ -42,7 +43,7 @@ carries these notes.
        ``runs/handoff_manifest.rst``
    * - Cross-partition path report
      - ``make cross-report``, committed in ``runs/cross_partition/`` from
-       runs S9 and T19b
+       runs S10 and T21
    * - Specification, interface, integration notes, design review
      - ``doc/``
    * - Run records and sign-off figures
@@ -62,22 +63,25 @@ only SIGNOFF PASS is signed off.
      - Run
      - Verdict and main figures
    * - ``rqs_slice``
-     - S9 sign-off, ``--record``, commit 12af9db
-     - SIGNOFF PASS, 28 checks; setup +19.0 ps, hold +6.3 ps, IR drop
-       0.33%
+     - S10 sign-off, ``--record``, commit 2222548
+     - SIGNOFF PASS, 28 checks; setup +14.2 ps, hold +6.2 ps, IR drop
+       0.33%, mutants 90% (100% in control)
+   * - ``rqs_slice``
+     - S10 release, ``--release``, commit 2222548
+     - SIGNOFF PASS, 29 checks
    * - ``rqs_top``
-     - T19b sign-off, ``--record``, commit 28083a8 with the pending list
-       of the commit that carries these notes
-     - SIGNOFF PASS, 29 checks; setup +17.6 ps, hold +9.9 ps, IR drop
-       2.00%, mutants 96.7% (95% in control), power 330.5 mW
+     - T21 sign-off, ``--record``, commit 31cfe11
+     - SIGNOFF PASS, 29 checks; setup +22.9 ps, hold +10.0 ps, IR drop
+       2.00%, mutants 96.7% (95% in control), power 330.3 mW
 
-The project's own measurements on run T19 pass flat setup and hold at SS
-and FF in both modes (+21.4 and +192.9 ps setup, +15.3 and +2.6 ps hold),
-the core clock's insertion (535.3 ps), skew (73.3 ps) and tap spread
-(7.6 ps), the same for ``ring_clk``, cross-partition hold and every slice
-budget. ``make handoff-test`` reproduces the final stages' slack from the
-hand-off views within 0.05 ps. ``signoff run --release`` was not run,
-because the release run below has not been made.
+The project's own measurements on run T21 pass flat setup and hold at SS
+and FF in both modes (+17.6 and +214.0 ps setup, +7.4 and +1.9 ps hold),
+the core clock's insertion (507.3 ps), skew over every register (68.0 ps)
+and tap spread (3.6 ps), the same for ``ring_clk``, cross-partition hold
+and every slice budget. The H-tree layer check fails on ``clk_centre``.
+``make handoff-test`` reproduces the final stages' slack from the hand-off
+views within 0.05 ps. ``signoff run --release`` was run for the slice
+only.
 
 4 Open items
 ============
@@ -91,21 +95,15 @@ or the specification's known limitations.
 
    * - Item
      - Figure or reason
-   * - Early output branch, against 360 ps at SS
-     - 364.2 ps (run T19; best 363.6 ps, run T18) after three attempts,
-       limited by the branch's own stage delays
-   * - Early outputs' setup counted from the ``clk`` pin
-     - -444.2 ps, a listed miss (specification, section 9.2)
+   * - H-tree wires on M6 and M7 but for drops to pins
+     - 35 of 36 nets (run T21); ``clk_centre`` leaves its driver on M5 for
+       3.56 um, 3.26 um from the pin against the 3.0 um drop reach
    * - Release run: ``make signoff`` then ``make handoff`` from an empty
        build folder at the release commit, and ``signoff run --release``
-     - not run; run T19b's last stages were run by hand at the ECO's
-       fixed commit
-   * - Cross-partition report from the release run
-     - committed from runs S9 and T19b (``runs/cross_partition/``), not yet
-       from a release run
-   * - Placement that does not repeat at the same thread count
-     - 21,194 cells against 21,326 from the same netlist (run T19); cause
-       not found
+       for the top
+     - not made as one run: runs S10 and T21 built every stage by ``make``
+       from an empty build folder, with the top's detailed route onward
+       run again in a copy after two fixes
    * - SRAM timing and layout
      - typical-only timing with a 10% derate; the kit has no SRAM layouts,
        so the macros are black boxes in the GDS

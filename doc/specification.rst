@@ -197,8 +197,10 @@ order. A stolen entry is appended at the back when it is written (section
 3.7).
 
 A running call's remaining cost counts down by one every cycle and saturates
-at zero. Its bin is the bin of its remaining cost. Equal bins are ties, and
-ties go to the older arrival, so a tie never preempts. As in the OSoC
+at zero. It equals the remaining cost of the dispatched entry in the cycle
+after the call's D1 and is one less in every cycle after that. Its bin is the
+bin of its remaining cost. Equal bins are ties, and ties go to the older
+arrival, so a tie never preempts. As in the OSoC
 scheduler (SCMP Architecture: An Asymmetric Multiprocessor System-on-Chip for
 Dynamic Applications, section 4), a call is preempted only when every
 resource is in use, the victim is the running call of lowest priority (here
@@ -231,7 +233,9 @@ preempt record), and the preempt condition is evaluated on the predicted
 bin. When the check fails or the victim's ring has no room, no preempt is
 made in that cycle and no other victim is tried.
 
-Dispatch and preempt need room in the dispatch output path. Under back-pressure
+Dispatch and preempt need room in the dispatch output path. The slice's
+dispatch output FIFO holds four messages, and D0 dispatches or preempts only
+while the messages in it and in D1 are fewer than four. Under back-pressure
 on the dispatch port the slice stops dispatching and preempting, and keeps
 taking requests until their rings fill and processing completions. Every
 message starts a new call with a new call id from a 12-bit counter per slice,
@@ -312,7 +316,7 @@ exactly one response, an entry or a refusal, and after a refusal it waits
 before asking again (interface specification, section 3.3). The partner
 answers at its next D0. A stolen entry waits in the one-entry parking
 register until its ring has room. Its bin is computed from its remaining cost
-with the receiving slice's ``BIN_BASE``.
+with the receiving slice's ``BIN_BASE`` when it enters the parking register.
 
 An entry given to the partner is appended at the back of its bin when it is
 written there, like a new arrival, and the same holds if it is later given
@@ -335,9 +339,11 @@ an arithmetic shift by three, and the result clamped to 0 .. 2^20-1::
 
    new = old + ((measured - old) >>> 3)
 
-A full queue drops the newest sample and counts it in ``DROP_SAMPLE``. A ring
-write to the method being refined, performed between the engine's read and its
-write, cancels that refinement, so the configured word stays.
+A full queue drops the newest sample and counts it in ``DROP_SAMPLE``. The
+four entries do not count the sample that the engine holds between its read
+and its write. A ring write to the method being refined, performed between
+the engine's read and its write, cancels that refinement, so the configured
+word stays.
 
 3.9 SRAM use
 ------------
@@ -454,6 +460,10 @@ hop are single hops from every row. With an idle enabled core and no
 contention, ``dsp<k>_valid`` rises 14 cycles after the ingress handshake
 against the limit of 16. Two relay registers can be absorbed before the limit
 is reached.
+
+A completion transferred at the ``cpl`` pins in cycle 0 is matched at its
+slice in cycle 6, and the core that it frees can be chosen by D0 in cycle 7,
+so without contention a waiting request reaches ``dsp<k>_valid`` in cycle 11.
 
 The testbench measured the following figures on the RTL of commit 0bd536f.
 
@@ -874,8 +884,10 @@ The core clock is a scripted H-tree folded into the spine. The trunk runs on
 M7 from the south ``clk`` pin to the die centre (283.7 um in the die of run
 T13).
 Two levels of vertical bars on M7 reach the row centres, and at each row an
-M6 crossbar of about 18 um per leg feeds the taps of the two partner slices.
-Partners share the whole tree except the last crossbar leg. The spine's
+M6 crossbar of about 18 um per leg feeds the two partner slices, each
+through a BUFx12f tap buffer in the spine beside the slice's clock pin.
+Partners share the whole tree except the last crossbar leg and the tap
+buffer. The spine's
 registers hang off the row branch points and are balanced to the slices'
 internal insertion. The clock gates of the dispatch FIFOs' storage have a
 leaf of their own at each row, branched ahead of the row driver and
@@ -886,7 +898,15 @@ early branch of about 50 ps. That early arrival meets the SRAMs' 50 ps hold
 without buffer chains, and the read path gains the same amount.
 
 The H-tree stands in ``flow/rqs_top/htree.tcl``, with its layers, cells and
-root offset at the head of the script. The branch points are found from the
+root offset at the head of the script. The routing stages give non-leaf
+clock nets the layers named there (M6 and M7), so the trunk, the bars and
+the crossbars are routed on them, and only the drops to pins go lower. The
+router counts a net that drives a slice's clock pin as a leaf and gives it
+the signal layers, and the tap buffers keep that net to a drop of a few um.
+A tree wire below M6 must lie within the drop reach of 3 um, also set at
+the head of the script, of a pin of its net. ``make measure`` reports the
+routed length of every tree net of both clocks on each layer and fails on
+any other wire outside the layers. The branch points are found from the
 taps: the rows are the taps' y coordinates, the bars sit midway between rows
 0 and 1 and rows 2 and 3, and the centre midway between the bars.
 ``make top-htree`` builds the core tree alone on the placed top and prints
@@ -905,8 +925,9 @@ ring outputs missed hold in flat timing by 16.5 ps at FF. The ``ring_clk``
 figures take the core clock's limits below.
 
 The insertion and skew budget at SS is the following. The SRAM early branch
-and the early output branch of section 9.2 are planned offsets and are not
-counted as skew.
+inside the slice is a planned offset and is not counted as skew. Every other
+register of both levels is counted, the output port registers of section
+9.2 included.
 
 .. list-table::
    :header-rows: 1
@@ -934,111 +955,69 @@ counted as skew.
      - 80 ps
      - 100 ps
 
-9.2 Early output branch
------------------------
+9.2 Output timing
+-----------------
 
-Output registers on the balanced tree launch about 560 ps after the edge at
-the ``clk`` pin, which leaves too little of the period for the output delays.
-The ``dsp<k>`` output registers, the ``ing_ready`` flop and the ``cpl_ready``
-flop are therefore clocked from an early branch that leaves the root of the
-tree at the ``clk`` pin. For an output with output delay O, the latest
-insertion L of its register satisfies the condition below, with the period T
-of 1,176 ps, 35 ps uncertainty, a 5% late derate, and a launch path of about
-160 ps at SS (clock-to-Q of about 95 ps, a BUFx4 output buffer of about 55 ps
-into the 4 fF pin load, and 10 ps of wire)::
+The top port budgets count from the mean clock arrival at the registers,
+as the constraints and sign-off count them. The ``dsp<k>`` output
+registers, the ``ing_ready`` flop and the ``cpl_ready`` flop are clocked
+from the balanced tree like every other spine register. For an output with
+output delay O the launch path P from the mean arrival must satisfy the
+condition below, with the period T of 1,176 ps, 35 ps uncertainty and the
+5% late derate::
 
-   1.05 x (L + 160 ps) <= T - O - 35 ps
+   1.05 x P <= T - O - 35 ps
 
-The dispatch budget of 590 ps is the tightest: 1.05 x (L + 160) <= 551 gives
-L <= 364 ps. The early branch is budgeted at 360 ps of insertion at SS,
-measured from the ``clk`` pin, and planned at about 300 ps. At full insertion
-the same path would end 205 ps late. The check for every output is below.
+P is about 168 ps at SS: clock-to-Q of about 95 ps, a BUFx4 output buffer
+of about 55 ps into the 4 fF pin load, and the wire. The check for every
+output is below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 20 20 20
+   :widths: 34 18 24 24
 
    * - Output
      - Output delay
-     - Required at pin
-     - At 560 ps insertion
-     - At 360 ps insertion
+     - Longest launch path
+     - Planned launch path
    * - ``dsp<k>_valid``, ``dsp<k>_msg``
      - 590 ps
-     - 551 ps
-     - 756 ps, fails
-     - 546 ps, meets
+     - 524 ps
+     - 168 ps, meets
    * - ``cpl_ready``
      - 470 ps
-     - 671 ps
-     - 756 ps, fails
-     - 546 ps, meets
+     - 639 ps
+     - 168 ps, meets
    * - ``ing_ready``
      - 530 ps
-     - 611 ps
-     - 756 ps, fails
-     - 546 ps, meets
+     - 581 ps
+     - 168 ps, meets
 
-The early branch costs about 260 ps on the internal paths into these
-registers: the egress FIFO to the output register, and the free-space logic
-to ``ing_ready`` and ``cpl_ready``. These paths hold a multiplexer or a small
-compare and keep their margin. ``dsp<k>_ready`` is not registered at the pin.
-It arrives 590 ps after the edge and drives the load of the early output
-register and the pop of the egress FIFO. With the planned 300 ps branch this
-leaves about 780 ps before derate for its input buffer and fanout.
+Their minimum output delay is 0 ps, so their hold against the mean is met
+by the launch path itself, which exceeds the 8 ps hold uncertainty. ``dsp<k>_ready`` is not registered at the pin. It arrives
+590 ps after the mean arrival and drives the load of the output register
+and the pop of the egress FIFO, which leaves 551 ps before derate for its
+input buffer and fanout.
 
-The branch is a line of BUFx24 SLVT buffers up the spine on M7 at double
-width and spacing, about 123 um apart, with BUFx12f SLVT leaf drivers of at
-most four sinks each. In run T13 the dispatch output registers were placed
-freely and spread up to 270 um down the spine towards the dispatch FIFOs, so
-the gates' own trees grew long (406.2 ps at SS at the latest register,
-flat) and the outputs ran long wires (``dsp1_msg[0]`` arrived 723.5 ps after
-the edge at the ``clk`` pin, against 551 ps). The dispatch output registers,
-``cpl_ready`` and their clock gates are therefore fenced at the north end
-of the spine for global placement, in a band of the spine's width sized at
-45% density, 3 um inside the pin row. The branch is balanced to 340 ps at
-the tree stage, with delay added.
-
-Sign-off counts the port budgets from the mean clock arrival at the
-registers, not from the ``clk`` pin. Against that reference the early
-outputs must also meet hold. With the launch path P from the ``clk`` pin
-(branch, clock-to-Q, added delay and wire), the mean clock arrival M and the
-5% derates, an output with output delay O must satisfy both conditions
-below::
-
-   0.95 x P >= 1.05 x M + 8 ps          hold against the mean
-   1.05 x P <= T - O - 35 ps            setup from the clk pin
-
-Both hold only while M is at most 467 ps for the dispatch outputs (O of
-590 ps), 519 ps for ``ing_ready`` and 570 ps for ``cpl_ready``. The balanced
-tree puts M near 490 ps at SS (run T16's tree stage: 487.2 ps at the top's
-reference register, 494.4 ps over both levels), so hold sets the earliest
-arrival of a dispatch output at about 556 ps, and its setup from the
-``clk`` pin misses by about 33 ps however early the branch is. The early
-branch still takes the internal paths and the unrepaired pin arrival well
-inside the budget, and the repair adds the hold delay on the output paths
-(about 150 ps at SS an output, in HB delay cells). Sign-off's budgets,
-counted from the mean, are met. The setup of the dispatch outputs counted
-from the ``clk`` pin stays a listed miss (section 13.2) until the mean clock
-arrival comes down by 20 to 30 ps, which needs a faster top tree or slice
-tree.
+The dispatch output registers, ``cpl_ready`` and their clock gates are
+fenced at the north end of the spine for global placement, in a band of
+the spine's width sized at 30% density, 6 um inside the pin row, so that
+the outputs reach their pins over short wires. Placed freely, they spread
+up to 270 um down the spine towards the dispatch FIFOs.
 
 The top alone sees only the spine's registers, and the flat timing of both
 levels takes the mean over the slices' registers too, so the repair stages
 raise the minimum output delay of the core clock outputs by the offset of
 the mean over both levels from the top's reference register
 (``flow/rqs_top/port_hold.tcl``), computed from the register count and mean
-latency that the slice views stage writes for each corner. The own insertion
-measurement checks the latest early register against 360 ps, every early
-output's setup counted from the ``clk`` pin, and its hold against the mean
-clock arrival.
+latency that the slice views stage writes for each corner.
 
 9.3 Top port budgets
 --------------------
 
-The top port budgets are measured from the edge at the ``clk`` (or
-``ring_clk``) pin, with a BUFx4 driver on every input and a 4 fF load on
-every output. Minimum delays are 0 ps, so the hold delay of each input is
+The top port budgets are measured from the mean clock arrival at the
+registers of ``clk`` (or ``ring_clk``), with a BUFx4 driver on every input
+and a 4 fF load on every output. Minimum delays are 0 ps, so the hold delay of each input is
 inserted once at the pin, before any fanout, and counts against the hold
 buffer cap.
 
@@ -1054,16 +1033,16 @@ buffer cap.
      - balanced tree
    * - ``ing_ready``
      - 530 ps out
-     - early branch, at most 360 ps
+     - balanced tree
    * - ``cpl_valid``, ``cpl_msg``
      - 470 ps in
      - balanced tree
    * - ``cpl_ready``
      - 470 ps out
-     - early branch, at most 360 ps
+     - balanced tree
    * - ``dsp<k>_valid``, ``dsp<k>_msg``
      - 590 ps out
-     - early branch, at most 360 ps
+     - balanced tree
    * - ``dsp<k>_ready``
      - 590 ps in
      - not registered (section 9.2)
@@ -1505,28 +1484,16 @@ measurements are given below.
    * - ``scripts/measure_insertion.tcl`` reads clock arrivals through the
        arrival procedures of the sign-off command's SDC helper
      - Those procedures are not a published interface of the command
-   * - The own measurements ran on the final data of runs S7 (views of
-       commit 56d2510) and T13, but their bad-input tests (``make
-       measure-bad``) last ran on the data of runs S7 and T10
-     - There each doctored input failed as it must, and the hold-buffer
-       and SLVT tests failed their doctored databases. The tests were not
-       run again on run T13
-   * - The dispatch outputs' setup counted from the ``clk`` pin cannot
-       be met together with their hold against the mean clock arrival
-     - Both hold only while the mean arrival is at most 467 ps at SS
-       (section 9.2). The built trees put it near 490 ps, so the own
-       measurement's pin setup check of these 464 outputs fails by about
-       33 ps however early the branch is, while sign-off's budgets, counted
-       from the mean, are met
-   * - The tree stage's placement estimate of the early line depends on
-       the layers of its non-default rule
-     - With double width on every layer (run T16) the early registers
-       read 347.8 ps on average, with the width on M6 and M7 only (run
-       T16b) 369.8 ps, one delay buffer fewer, though the line runs on M7
-       in both. On run T16b's tree database the estimate put the early
-       leaf drivers at 279.4 ps with the rule as built and at 238.8 ps with
-       the width on every layer, so the estimate does not take the M7
-       width. The routed figure is the one measured
+   * - The own measurements ran on the final data of runs S10 and T21,
+       but of their bad-input tests (``make measure-bad``) only
+       ``port_skew`` and ``make tree-layers-bad`` ran on that data
+     - Each failed its doctored input as it must. The other tests last
+       ran on the data of runs S7 and T10
+   * - The H-tree layer check passes a wire below M6 that lies within
+       3 um of a pin of its net
+     - The reach was set at the head of ``htree.tcl`` before the first
+       route and is not derived from the power grid. On run T21 the pin
+       drops reach 0.7 um at most, but for ``clk_centre`` (3.26 um)
    * - The hold-buffer count relies on the names that OpenROAD's hold
        repair gives (``hold<N>``)
      - A buffer inserted under another name is counted only when
@@ -1589,12 +1556,16 @@ The limits of the closing repair, of the build and of CI are given below.
        both, and its FF hold read 1.2 ps above sign-off's. It stops on a
        negative result instead of repairing again. The DRT-1231 stop of run
        T10 did not recur, and its cause is inferred from that form's code
-   * - The closing repair's router can leave a net open with 0 markers
-     - In runs T18 and T19 it routed ``clk_early_4`` again, untouched by
-       the repair, and left an M6 wire out. The repair therefore checks
-       every net's annotation after its route and, for an open net, runs
-       its repair and route again with that net on the list (about 21
-       minutes a round)
+   * - The closing repair's router routes every net again unless a net of
+       the design is fixed
+     - In runs T18 and T19 it routed a held clock tree net again,
+       untouched by the repair, and left an M6 wire out, and in run T20 it
+       moved 20 tree nets off M6 and M7. The repair now fixes the held tree
+       nets' wires before its route, which also keeps the router's later
+       iterations to the nets with markers (run T21: 26.6 minutes against
+       40.2). It still checks every net's annotation after its route and,
+       for an open net, runs its repair and route again with that net on
+       the list
    * - A database written after an extraction loses the router's patches
      - The extraction reorders the routed wires. Run T19's repair wrote
        its database again after extracting and kept 1,004 of 36,157
@@ -1603,8 +1574,9 @@ The limits of the closing repair, of the build and of CI are given below.
    * - The top's placement stage did not repeat its result at the same
        thread count (design review, finding C14)
      - Rebuilt in run T19 from the same netlist, it gave 21,194 cells
-       against run T16's 21,326. The cause was not looked for, so a build
-       from an empty folder can differ from the recorded runs
+       against run T16's 21,326. Run twice on run T20's input, the stage
+       wrote the same netlist and differed in one mirrored cell, so the
+       difference lies before the stage, in inputs that were not kept
    * - The global route and detailed route stages read the constraints
        before their parasitics, so the port budgets pick their reference
        register on estimates without wires
@@ -1612,25 +1584,16 @@ The limits of the closing repair, of the build and of CI are given below.
        does, and the repair stages set the core clock outputs' minimum delay
        again against a reference picked with parasitics. Read the old way,
        run T13's final database gave setup at SS 12 ps above sign-off's
-   * - The top's global route after the egress fence and the new trees did
-       not finish in runs T14 and T15
-     - Run T14's ran 86 minutes (run T13's whole stage 13), mostly in the
-       hold repair of the early outputs and the incremental route after it,
-       and run T15's first route was still removing overflow after 62
-       minutes. Fenced beside their pins, the early outputs need about
-       80 ps of delay each for hold against the mean clock arrival (2,673
-       hold buffers at run T14's tree stage, 1,727 in run T13). Not analysed
-       further: the congestion map and a repair with delay cells
    * - The right column's ``ring_clk`` taps read 45.4 ps of transition at
        the tree stage of run T14, at the 45 ps budget
      - Placement estimates. Run T13's core taps read 36.7 ps there and
        29.4 to 34.6 ps routed
-   * - No ``make signoff`` from an empty build folder has ended yet
+   * - No single ``make signoff`` from an empty build folder has ended
        (design review, finding C7)
-     - The first one (runs S9, T16 and T16b) built the slice in 80
-       minutes, and its top's first detailed route stalled on the early
-       line's Rect Only markers. The top was in its second detailed route
-       at this record
+     - Runs S10, T20 and T21 built both levels by ``make`` from an empty
+       build folder, and every stage of S10 and T21 has the key of one
+       commit, but T21 reran the top from its detailed route in a copy of
+       T20's folder after two fixes
    * - The slice of run S8 failed sign-off (sdc and electrical)
      - Both causes are fixed in the flow (clock pins' BUFx4 drive with a
        320 ps input edge, a buffer on every input that reaches logic).

@@ -422,6 +422,41 @@ this folder.
      - 0
      - \-
      - t19_eco_opens_loads.rst
+   * - S10
+     - slice
+     - 258e1b5
+     - GDS and views, from an empty build folder on a new machine
+     - +14.2 (final, extracted)
+     - 0.0
+     - +6.2 (FF, final, extracted)
+     - 0
+     - 0
+     - 5,508.4
+     - s10_t20_t21_balanced_ports_tree_layers.rst
+   * - T20
+     - top
+     - 258e1b5
+     - GDS; port registers on the balanced tree, tap buffers; the ECO
+       routed the tree again off M6 and M7
+     - +23.4 (final, extracted)
+     - 0.0
+     - +7.6 (FF, final, extracted)
+     - 0
+     - 0
+     - \-
+     - s10_t20_t21_balanced_ports_tree_layers.rst
+   * - T21
+     - top
+     - 258e1b5
+     - GDS from T20's global route; tap nets routed on M6 and M7, tree
+       wires fixed through the ECO
+     - +22.6 (final, extracted)
+     - 0.0
+     - +10.0 (FF, final, extracted)
+     - 0
+     - 0
+     - \-
+     - s10_t20_t21_balanced_ports_tree_layers.rst
 
 2 Sign-off and measurement runs
 ===============================
@@ -517,3 +552,31 @@ the status of the design after each run are kept in Result history.
        +17.6 ps, hold +9.9 ps, IR drop 2.00%, mutants 96.7% (95% in
        control), power 330.5 mW
      - Layout of run T19b
+   * - S10 sign-off
+     - The slice's whole sign-off run, ``signoff run signoff/rqs_slice.toml
+       -j 4 --record``, in the release clone at commit 2222548: SIGNOFF
+       PASS, 28 checks, setup +14.2 ps, hold +6.2 ps, IR drop 0.33%,
+       mutants 90% (100% in control)
+     - Layout of run S10
+   * - S10 release
+     - ``signoff run signoff/rqs_slice.toml --release -j 4`` on the same
+       data: SIGNOFF PASS, 29 checks, ``record`` among them
+     - Layout of run S10
+   * - T21 sign-off
+     - The top's whole sign-off run, ``signoff run signoff/rqs_top.toml -j
+       8 --record``, in the copy at commit 31cfe11: SIGNOFF PASS,
+       29 checks, setup +22.9 ps, hold +10.0 ps, IR drop 2.00%, mutants
+       96.7% (95% in control), power 330.3 mW. A first run failed
+       ``levels`` only, with the slice's report in another folder
+     - Layout of run T21 with run S10's slice
+   * - T21 measure
+     - ``make measure`` at commit 31cfe11: flat timing, insertion and
+       skew over every register, cross-partition hold, slice budgets, hold
+       buffers, SLVT and the scan input proof pass; the H-tree layer check
+       fails on ``clk_centre`` (listed in ``signoff/pending``)
+     - Final data of runs S10 and T21
+   * - T21 hand-off
+     - ``make handoff SLICE_RUN=S10 TOP_RUN=T21`` and ``make
+       handoff-test``: every view written, every figure from the views
+       within 0.05 ps of the final stages'
+     - Final data of runs S10 and T21

@@ -2,56 +2,55 @@
 
 Rockfowl-RQS is the preemptive shortest-remaining-first RPC scheduler of a 400G SmartNIC. A spine takes one 64-bit request descriptor per cycle from the NIC receive pipeline and steers it to one of eight slices. Each slice serves 16 of the host's 128 cores. It reads the method's service class and cost estimate from a method table, files the request into cost-ordered rings in four class SRAMs, dispatches the cheapest waiting request to an idle core, preempts the longest running call for a strictly cheaper one, and steals work from its partner across the spine. The slice is one hardened partition (`rqs_slice`) placed eight times around the spine in the top level (`rqs_top`), in ASAP7 at 850 MHz (SS, 0.63 V, 100 C). The design synthesizes to about 302,000 cells (runs S7 and T13) and has 40 SRAM macros.
 
-![Routed top level of run T19: slice outlines, their SRAM macros (blue and green), the clk H-tree (orange) and the ring_clk tree (magenta)](doc/images/rqs_top_release.png)
+![Routed top level of run T21: slice outlines, their SRAM macros (blue and green), the clk H-tree (orange) and the ring_clk H-tree (magenta)](doc/images/rqs_top_release.png)
 
 ## Targets and results
 
-The table gives each target of the specification against the figures of the clean build: runs S9 (slice) and T19 (top), built in one build folder that began empty. Every stage of T19 ran through `make` at commit f195305; run T19b is its routed database with the closing repair's last step, the final stage and the GDS run again by hand at commit 28083a8, which fixed a database write that dropped the router's patches (records: `runs/t17_t18_hold_views.rst`, `runs/t19_eco_opens_loads.rst`). Measurements are from T19's final data, sign-off figures from T19b. Timing is from extracted parasitics, and paths through the SRAMs are estimates because their timing views are typical-only.
+The table gives each target of the specification against the figures of runs S10 (slice) and T21 (top). Both come from one build folder that began empty in a fresh clone of `main`: S10 and T20 were built by `make slice-final` and `make top-gds` at commits 32fbb1e and 2222548, and T21 is T20's folder copied, in which `make top-gds` at commit cb4bcaf kept every stage up to the global route by its key and ran the detailed route onward again (record: `runs/s10_t20_t21_balanced_ports_tree_layers.rst`). Every stage of S10 and T21 has the key that commit cb4bcaf gives it, but no single `make signoff` ran them all. Measurements are from T21's final data (`make measure`), sign-off figures from the sign-off runs named. Timing is from extracted parasitics, and paths through the SRAMs are estimates because their timing views are typical-only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| testbench runs | all pass | 12 of 12 at both levels, gatesim passes | S9 sign-off, T19b sign-off |
+| testbench runs | all pass | 12 of 12 at both levels, gatesim passes | S10 sign-off, T21 sign-off |
 | ingress throughput | at least 999 per 1000 cycles | 1000 | bench (workload) |
 | slice enqueue throughput | at least 999 per 1000 cycles | 1000 | bench (burst) |
 | idle latency, ingress to dispatch | at most 16 cycles | 14 | bench (latency) |
 | coverage | 90% of lines and branches | 100% at both levels; one mirrored slice alone (u_slice4) 120 of 120 lines, 338 of 340 branches | sign-off, `make coverage-mirror` |
-| setup at SS, 850 MHz | no negative slack | slice +19.0 ps, top +17.6 ps, flat +21.4 ps | S9 sign-off, T19b sign-off, T19 measure |
-| hold at SS and FF | no negative slack | slice +6.3 ps, top +9.9 ps; flat +15.3 ps (SS), +2.6 ps (FF) | S9 sign-off, T19b sign-off, T19 measure |
-| insertion delay | at most 595 ps | 535.3 ps | T19 measure |
-| skew across both levels | at most 100 ps | 73.3 ps | T19 measure |
-| tap arrival spread | at most 20 ps at SS | 7.6 ps | T19 measure |
-| `ring_clk` insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 378.4 ps, 29.6 ps, 7.2 ps | T19 measure |
-| clock pin transition at the slice taps | at most 45 ps at SS | 43.5 ps | T19 measure |
-| early output branch | at most 360 ps | 364.2 ps (best 363.6 ps in run T18) (open, three attempts) | T19 measure |
-| early outputs, setup from the `clk` pin | met | -444.2 ps (listed miss, specification section 9.2) | T19 measure |
-| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | +15.3 ps at SS, +2.6 ps at FF | T19 measure |
-| slice output load | at most 4 fF | at most 3.75 fF (`u_slice3/dsp_msg[39]`), every output of all eight instances within | T19 measure |
-| hold buffers | under 10% of cell area | slice 5.52%, top 3.36% | T19 measure |
-| SLVT cells | at most 28% | slice 11.68%, top 10.46% | T19 measure |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 90%, 100% in control; top 96.7%, 95% in control | S9 sign-off, T19b sign-off |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.33%, top 2.00% | S9 sign-off, T19b sign-off |
-| slice die | at most 11,800 um2 | 11,793.0 um2 | S9 sign-off |
-| top die | at most 123,500 um2 | 123,430.3 um2 | T19b sign-off |
-| scan chains | at most 500 flops, one clock each | longest 402 (slice), 429 (spine), flush passes on both final netlists | S9, T19 |
-| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF PASS, 29 checks passed (run T19b) | S9 sign-off, T19b sign-off |
+| setup at SS, 850 MHz | no negative slack | slice +14.2 ps, top +22.9 ps, flat +17.6 ps | S10 sign-off, T21 sign-off, T21 measure |
+| hold at SS and FF | no negative slack | slice +6.2 ps, top +10.0 ps; flat +7.4 ps (SS), +1.9 ps (FF) | S10 sign-off, T21 sign-off, T21 measure |
+| insertion delay | at most 595 ps | 507.3 ps | T21 measure |
+| skew across both levels, every register but the slices' SRAM clock pins | at most 100 ps | 68.0 ps; the 466 output port registers at 491.1 to 499.1 ps | T21 measure |
+| tap arrival spread | at most 20 ps at SS | 3.6 ps | T21 measure |
+| `ring_clk` insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 372.5 ps, 22.5 ps, 3.7 ps | T21 measure |
+| clock pin transition at the slice taps | at most 45 ps at SS | 22.9 ps | T21 measure |
+| H-tree on M6 and M7, only drops to pins below | every tree net | 35 of 36 nets; `clk_centre` leaves its driver on M5 for 3.56 um, 3.26 um from the pin against the 3.0 um drop reach (listed miss) | T21 measure |
+| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | +7.4 ps at SS, +1.9 ps at FF over 5,714 paths | T21 measure |
+| slice output load | at most 4 fF | at most 3.76 fF (`u_slice7/dsp_msg[42]`), every output of all eight instances within | T21 measure |
+| hold buffers | under 10% of cell area | slice 5.47%, top 2.44% | T21 measure |
+| SLVT cells | at most 28% | slice 11.70%, top 10.53% | T21 measure |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 90%, 100% in control; top 96.7%, 95% in control | S10 sign-off, T21 sign-off |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.33%, top 2.00% | S10 sign-off, T21 sign-off |
+| slice die | at most 11,800 um2 | 11,793.0 um2 | S10 sign-off |
+| top die | at most 123,500 um2 | 123,430.3 um2 | T21 sign-off |
+| scan chains | at most 500 flops, one clock each | longest 402 (slice), 429 (spine), flush passes on both final netlists | S10, T21 |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks, and SIGNOFF PASS with `--release`, 29 checks; top SIGNOFF PASS, 29 checks passed | S10 sign-off, S10 release, T21 sign-off |
 
 ## Status
 
-Both levels are in SIGNOFF PASS, but not yet from one build at one commit, so the design is not released. The slice of the clean build passed its whole sign-off with `--record` (run S9). Its top passes every flat timing figure at SS and FF, both clocks' trees, cross-partition hold and every slice budget at all eight instances (run T19), and the hand-off test reproduces the final slack from the views within 0.05 ps. The top's whole sign-off with `--record` ended in SIGNOFF PASS on run T19b (setup +17.6 ps, hold +9.9 ps, DRC, LVS, IR drop 2.00%, mutants 96.7%). The RTL is frozen (specification, section 12).
+The slice is in SIGNOFF PASS, with `--record` and with `--release` (run S10). The top of run T21 passes every flat timing figure at SS and FF, both clocks' insertion, skew over every register, tap spread, cross-partition hold, every slice budget and the hand-off test, and its sign-off with `--record` ended in SIGNOFF PASS (setup +22.9 ps, hold +10.0 ps, DRC, LVS, IR drop 2.00%, mutants 96.7%). The design is not released: the H-tree layer check fails on one net, and no single `make signoff` has built both levels. The RTL is frozen (specification, section 12).
 
 Closed:
 
-- The open net and the output loads that failed run T18's sign-off, and the patches that run T19's repair lost (design review, findings C11, C12, C13 and C15).
-- Flat setup and hold across both levels, cross-partition hold, insertion, skew, tap spread, clock pin transitions, hold buffers and SLVT share (T19 measure).
-- The hand-off views and their test, the slice budgets and the H-tree script on the clean build (findings H1, H2, H3).
-- Scan flush through every chain of both final netlists (S9, T19).
-- Stage keys from content, the planned size, coverage of a mirrored slice and the integration notes (findings C5, C6, H5, H6).
+- The output port registers are back on the balanced tree and count in skew; sign-off's skew exemption for them is gone (design review, findings S4, C3 and C16).
+- The H-tree's trunk, bars and crossbars are routed on M6 and M7, which the routing stages take from the head of `flow/rqs_top/htree.tcl`; the ring tap drops run on M6, and the closing ECO keeps the tree's wires (finding C17, but for one net).
+- Flat setup and hold across both levels, cross-partition hold, insertion, skew, tap spread, clock pin transitions, hold buffers and SLVT share (T21 measure).
+- The hand-off views and their test, the slice budgets, the budget SDCs' latency lines (run S10) and the H-tree script (findings H1, H2, H3).
+- Scan flush through every chain of both final netlists (S10, T21).
+- The top's place stage repeats its netlist on one input (finding C14, the earlier difference untraced).
 
 Open, each in `signoff/pending`, the design review or the release notes:
 
-- The early branch at 364.2 ps against 360 ps (best 363.6 ps, run T18) after three attempts, and the early outputs' setup from the `clk` pin (finding C3).
-- The release run: `make signoff` then `make handoff` from an empty build folder at one commit (finding C7, issue 15), and the cross-partition report from it (finding H4).
-- The top's placement did not repeat its result at the same thread count (finding C14).
+- `clk_centre` leaves its driver on M5 for 3.56 um, 3.26 um from the pin against the 3.0 um drop reach (finding C17).
+- The release run: one `make signoff` then `make handoff` from an empty build folder at one commit, and `signoff run --release` for the top (finding C7, issue 15).
 
 Release 1.0 is described, with its open items, in `doc/release_notes.rst`.
 
@@ -80,7 +79,8 @@ The test command, run by `.ci/run` on every landing, is:
 | `make top-gds` | top H-tree, clock trees, routing and closing repair on the routed slice's views, final views, GDS |
 | `make top-eco` | closing repair of slew, setup and hold on the routed top (part of `make top-gds`) |
 | `make coverage` | sign-off coverage check at both levels |
-| `make measure` | the project's own measurements: flat timing, insertion and skew of both clocks, tap transitions, early branch, cross-partition hold, slice budgets, hold buffers, SLVT share |
+| `make measure`, `make measure-bad` | the project's own measurements: flat timing, insertion and skew of both clocks over every register, tap transitions, routed layers of the H-tree nets, cross-partition hold, slice budgets, hold buffers, SLVT share; and their runs on doctored inputs |
+| `make tree-layers-bad` | the H-tree layer check on a database with a crossbar wire moved to M5 and on one with a tap net unrouted: each must fail |
 | `make top-htree` | the core clock's H-tree alone on the placed top, with each tap's arrival at SS |
 | `make handoff`, `make handoff-test`, `make handoff-bad` | the hand-off views of both levels and their manifest; the test that reproduces the final slack from them, and its bad inputs |
 | `make cross-report`, `make cross-report-bad` | the report of every cross-partition path, and its bad inputs |
