@@ -40,7 +40,7 @@ The slice is in SIGNOFF PASS, with `--record` and with `--release` (run S10). Th
 
 Closed:
 
-- The output port registers are back on the balanced tree and count in skew; sign-off's skew exemption for them is gone (design review, findings S4, C3 and C16).
+- The output port registers are back on the balanced tree and count in skew; sign-off's skew exemption for them is gone (design review, findings S4, C3 and C16). The early output branch that clocked them before is in `flow/rqs_top/cts.tcl` and `early_branch.tcl` at commit 32fbb1e, which built runs T16 to T19.
 - The H-tree's trunk, bars and crossbars are routed on M6 and M7, which the routing stages take from the head of `flow/rqs_top/htree.tcl`; the ring tap drops run on M6, and the closing ECO keeps the tree's wires (finding C17, but for one net).
 - Flat setup and hold across both levels, cross-partition hold, insertion, skew, tap spread, clock pin transitions, hold buffers and SLVT share (T21 measure).
 - The hand-off views and their test, the slice budgets, the budget SDCs' latency lines (run S10) and the H-tree script (findings H1, H2, H3).
