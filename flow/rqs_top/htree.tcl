@@ -21,6 +21,7 @@ set htree_tap_cell     BUFx12f_ASAP7_75t_L
 set htree_root_offset  2.0
 set htree_trunk_layers {M6 M7}
 set htree_drop_reach   3.0
+set htree_strap_layer  M5
 set htree_rows         4
 
 # ------------------------------------------------------------------------------
@@ -120,6 +121,50 @@ proc place_at_pin {inst pin_box spans_name} {
     dict lappend spans [[$row getBBox] yMin] [list $x [expr {$x + $width}]]
 }
 
+# Moves a buffer west by whole sites until it stands at least one track
+# pitch clear of every supply wire of the layer that crosses its row, so
+# that its pins rise to the trunk layers without stepping round the straps.
+proc clear_of_supply {inst layer_name} {
+    set block  [ord::get_db_block]
+    set layer  [[ord::get_db_tech] findLayer $layer_name]
+    set pitch  [$layer getPitch]
+    set box    [$inst getBBox]
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set spans {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
+                    continue
+                }
+                if {[$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax]} {
+                    lappend spans [list [expr {[$wire xMin] - $pitch}] [expr {[$wire xMax] + $pitch}]]
+                }
+            }
+        }
+    }
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < 200} {incr step} {
+        set x_low [expr {$x - $step * $site}]
+        set free 1
+        foreach span $spans {
+            if {[lindex $span 0] < $x_low + $width && [lindex $span 1] > $x_low} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            $inst setLocation $x_low $y
+            return $step
+        }
+    }
+    utl::error FLW 44 "htree: no place clear of the $layer_name supply within 200 sites west of [$inst getName]"
+}
+
 proc move_sinks {iterms net} {
     foreach iterm $iterms {
         $iterm disconnect
@@ -136,7 +181,7 @@ proc move_sinks {iterms net} {
 # nets in order from the root, the half-bar net of each row, the tap pins by
 # row, and the rows' and branch points' y coordinates.
 proc htree_build {prefix port_name tap_pin {cross_cell ""}} {
-    global htree_trunk_cell htree_cross_cell htree_tap_cell htree_root_offset htree_rows
+    global htree_trunk_cell htree_cross_cell htree_tap_cell htree_root_offset htree_rows htree_strap_layer
     if {$cross_cell eq ""} {
         set cross_cell $htree_cross_cell
     }
@@ -172,6 +217,14 @@ proc htree_build {prefix port_name tap_pin {cross_cell ""}} {
     set trunk_1 [tree_buffer ${prefix}_trunk_1 $htree_trunk_cell $tree_x [expr {($root_y + $centre_y) / 2}] $trunk_0]
     set centre  [tree_buffer ${prefix}_centre $htree_trunk_cell $tree_x $centre_y $trunk_1]
     set nets [list $root $trunk_0 $trunk_1 $centre]
+
+    # The centre buffer's output runs both north and south along the trunk.
+    # Under the spine's M5 supply pair, its pin was reached on M4 west of
+    # the pair, and the second branch's vias, kept apart from the first's by
+    # the cut spacing, came up 3.6 um further north on M5 (runs T20 and T21).
+    # West of the pair, the output pin spans the bar buffers' inputs.
+    set shift [clear_of_supply [$block findInst ${prefix}_centre_driver] $htree_strap_layer]
+    utl::info FLW 45 "htree: ${prefix}_centre_driver stands $shift sites west of the trunk line"
 
     # Bars to the row centres and crossbars to the taps
     set spans [fixed_spans]

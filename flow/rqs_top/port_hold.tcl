@@ -3,9 +3,8 @@
 # ==============================================================================
 
 # Port budgets count from the mean clock arrival at the registers. The top
-# alone sees only the spine's registers, whose mean the early branch and the
-# capture leaves pull ahead, while flat timing of both levels takes the mean
-# over the slices' registers too. In run T13 the top's reference stood 19.4
+# alone sees only the spine's registers, while flat timing of both levels
+# takes the mean over the slices' registers too. In run T13 the top's reference stood 19.4
 # ps (SS) and 16.7 ps (FF) ahead of the flat one, so its hold repair left
 # dsp7_msg[19] at -1.1 ps in flat timing. The repair stages therefore raise
 # the minimum output delay of the core clock outputs by that offset.
