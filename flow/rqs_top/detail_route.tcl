@@ -57,6 +57,22 @@ global_route
 set_routing_layers -signal M2-M7 -clock $clock_layers
 
 # ------------------------------------------------------------------------------
+# M7 lanes of the trees' vertical nets
+# ------------------------------------------------------------------------------
+source $::env(TOP_FLOW)/tree_lanes.tcl
+set lane_nets {}
+foreach prefix {clk clk_ring} {
+    foreach level {trunk_0 trunk_1 centre half_0 half_1} {
+        lappend lane_nets ${prefix}_$level
+    }
+}
+set lane_lines [tree_lane_guides $lane_nets]
+set lane_report [open $reports/tree_lanes.rpt w]
+puts $lane_report [join $lane_lines \n]
+close $lane_report
+puts [join $lane_lines \n]
+
+# ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 # The route ends after 25 iterations. Run T16b's went from 11,106 markers to

@@ -136,7 +136,7 @@ top-cts: top-place
 
 top-route: top-cts
 	$(call top_stage,global_route,$(TOP_BUILD)/cts.stamp $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/port_hold.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/htree.tcl constraints/rqs_top_func.sdc $(TOP_FLOW)/congestion_picture.tcl $(TOP_VIEW_LIBS))
-	$(call top_stage,detail_route,$(TOP_BUILD)/global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/htree.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
+	$(call top_stage,detail_route,$(TOP_BUILD)/global_route.stamp $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/tree_lanes.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/htree.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS))
 
 top-final: top-eco
 	$(call top_stage,final,$(TOP_BUILD)/eco.stamp $(TOP_FLOW)/final.tcl $(TOP_FLOW)/write_views.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/min_views.tcl $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/htree.tcl flow/common/extraction.tcl constraints/rqs_top_func.sdc $(TOP_VIEW_LIBS) $(TOP_MIN_VIEWS))
