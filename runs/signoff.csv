@@ -10,14 +10,14 @@ rqs_slice,core_area_um2,11583.3
 rqs_slice,die_area_um2,11793
 rqs_slice,excepted_endpoints,1764
 rqs_slice,exceptions,9
-rqs_slice,hold_slack_ns,0.006234
+rqs_slice,hold_slack_ns,0.007133
 rqs_slice,max_delays_ns,11.176
 rqs_slice,period_ns,1.176
-rqs_slice,power_mw,40.6245
-rqs_slice,setup_slack_ns,0.014222
+rqs_slice,power_mw,40.6257
+rqs_slice,setup_slack_ns,0.010955
 rqs_slice,synth_cells,35765
 rqs_slice,timed_endpoints,32268
-rqs_slice,wire_length_um,209690
+rqs_slice,wire_length_um,209667
 rqs_top,bench_cycles,7311
 rqs_top,bench_idle_latency_cycles,14
 rqs_top,bench_ingress_per_kcycle,1000
