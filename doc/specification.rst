@@ -903,8 +903,19 @@ clock nets the layers named there (M6 and M7), so the trunk, the bars and
 the crossbars are routed on them, and only the drops to pins go lower. The
 router counts a net that drives a slice's clock pin as a leaf and gives it
 the signal layers, and the tap buffers keep that net to a drop of a few um.
-A tree wire below M6 must lie within the drop reach of 3 um, also set at
-the head of the script, of a pin of its net. ``make measure`` reports the
+The centre buffer, whose output runs both north and south along the trunk,
+stands west of the spine's M5 supply pair (``htree_strap_layer``), so that
+its output pin rises to M7 without stepping round the straps. Before the
+detailed route, ``flow/rqs_top/tree_lanes.tcl`` gives each of the ten
+vertical tree nets (the two trunk nets, the centre net and the two bars of
+each tree) guides of one M7 gcell column over its whole span: at least one
+column from every other lane, within four columns of its driver, with the
+least M7 of other nets' guides, joined on M6 to each pin's stack
+(``reports/tree_lanes.rpt``). The global router had otherwise put two tree
+nets in one column, or a tree net among the spine's leaf clock nets, and
+the detailed router, moving one aside, ran a few um of M5 across an M6
+supply pair. A tree wire below M6 must lie within the drop reach of 3 um,
+also set at the head of the script, of a pin of its net. ``make measure`` reports the
 routed length of every tree net of both clocks on each layer and fails on
 any other wire outside the layers. The branch points are found from the
 taps: the rows are the taps' y coordinates, the bars sit midway between rows

@@ -25,6 +25,70 @@ proc eco_slacks {label} {
     close $summary
 }
 
+# Slice output loads
+# The slice views carry the slice's 4 fF output budget as max_capacitance,
+# but the timer does not hold the members of a Liberty bus to their
+# max_capacitance (run T17b: u_slice3/dsp_msg[34] at 4.72 fF of top net
+# passed its check, which the own budget measurement failed), so each
+# output's load is counted here: the net's capacitance less the pin's own
+# capacitance in the view. Each corner's view gives the pin's own
+# capacitance at that corner, and the net's capacitance is counted at both:
+# sign-off read run T18's u_slice4/dsp_msg[44] at 4.85 fF at FF against
+# 4.46 fF, while a count at SS alone gave it 3.94 fF of top net, since its
+# loads' input pins weigh more at FF. Returns a dict of inst/pin to load
+# (fF), the largest of both corners, for every slice output.
+proc output_load_budget {} {
+    set budget_text [read [open constraints/rqs_slice_func.sdc]]
+    if {![regexp {\nset_load\s+([0-9.]+)\s+\[all_outputs\]} $budget_text -> load_budget]} {
+        utl::error FLW 92 "eco: no set_load on all outputs in the slice constraints"
+    }
+    return $load_budget
+}
+
+proc slice_output_loads {block views} {
+    foreach corner {slow fast} {
+        set own_loads($corner) [dict create]
+        set view_pin ""
+        foreach line [split [read [open $views/rqs_slice_$corner.lib]] \n] {
+            if {[regexp {^\s*pin\("([^"]+)"\)} $line -> view_pin]} {
+            } elseif {$view_pin ne "" && [regexp {^\s*capacitance\s*:\s*([0-9.]+)\s*;} $line -> value]} {
+                dict set own_loads($corner) $view_pin $value
+                set view_pin ""
+            }
+        }
+    }
+    set loads [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "rqs_slice"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin_name [[$iterm getMTerm] getName]
+            set sta_net [sta::find_net [$net getName]]
+            if {$sta_net eq "NULL" || $sta_net eq ""} {
+                utl::error FLW 95 "eco: the timer has no net [$net getName]"
+            }
+            set load 0.0
+            foreach corner {slow fast} {
+                if {![dict exists $own_loads($corner) $pin_name]} {
+                    utl::error FLW 93 "eco: the $corner slice view gives no capacitance for $pin_name"
+                }
+                set load [expr {max($load, [sta::Net_capacitance $sta_net [sta::find_scene $corner] max] * 1e15 -
+                                 [dict get $own_loads($corner) $pin_name])}]
+            }
+            dict set loads "[$inst getName]/$pin_name" $load
+        }
+    }
+    if {[dict size $loads] < 1000} {
+        utl::error FLW 94 "eco: only [dict size $loads] slice output loads counted"
+    }
+    return $loads
+}
+
 # ------------------------------------------------------------------------------
 # Sessions
 # ------------------------------------------------------------------------------
@@ -45,7 +109,7 @@ if {$step eq "all"} {
     # list of nets to route again, twice at most. A second detailed route
     # of the routed database also closed the open, but took 35 minutes in
     # run T19 against 21 for a repair and route.
-    file delete $reports/eco_open_nets.rpt $reports/eco_reroute_nets.rpt
+    file delete $reports/eco_open_nets.rpt $reports/eco_reroute_nets.rpt $reports/eco_load_pins.rpt
     for {set pass 0} {$pass <= 2} {incr pass} {
         foreach part {repair route} {
             exec env ECO_STEP=$part openroad -threads [thread_count] -no_init -exit [info script] \
@@ -57,17 +121,28 @@ if {$step eq "all"} {
         set opens_file [open $reports/eco_open_nets.rpt]
         set open_nets [string trim [read $opens_file]]
         close $opens_file
-        if {$open_nets eq ""} {
+        set over_file [open $reports/eco_load_pins_new.rpt]
+        set over_pins [string trim [read $over_file]]
+        close $over_file
+        if {$open_nets eq "" && $over_pins eq ""} {
             break
         }
         if {$pass == 2} {
-            utl::error FLW 98 "eco: nets still open after two more routes: [join [lrange [split $open_nets \n] 0 4] { }]"
+            utl::error FLW 98 "eco: after two more routes, open nets: [join [lrange [split $open_nets \n] 0 4] { }]; outputs over their budget: [join [lrange [split $over_pins \n] 0 4] {, }]"
         }
-        puts "eco: pass $pass: [llength [split $open_nets \n]] open nets, repair and route again"
-        file copy -force $reports/eco_open_nets.rpt $reports/eco_open_nets_$pass.rpt
-        set reroute_file [open $reports/eco_reroute_nets.rpt a]
-        puts $reroute_file $open_nets
-        close $reroute_file
+        if {$open_nets ne ""} {
+            puts "eco: pass $pass: [llength [split $open_nets \n]] open nets, repair and route again"
+            file copy -force $reports/eco_open_nets.rpt $reports/eco_open_nets_$pass.rpt
+            set reroute_file [open $reports/eco_reroute_nets.rpt a]
+            puts $reroute_file $open_nets
+            close $reroute_file
+        }
+        if {$over_pins ne ""} {
+            puts "eco: pass $pass: [llength [split $over_pins \n]] slice outputs over their budget, repair and route again"
+            set forced_file [open $reports/eco_load_pins.rpt a]
+            puts $forced_file $over_pins
+            close $forced_file
+        }
     }
     exec env ECO_STEP=slews openroad -threads [thread_count] -no_init -exit [info script] \
         >@ stdout 2>@ stderr
@@ -215,67 +290,27 @@ if {$step eq "repair"} {
     # next to the pin here, and an output that drives several cells gets a
     # new buffer there. Their nets are then routed again.
     #
-    # The timer does not hold the members of a Liberty bus to their
-    # max_capacitance (run T17b: u_slice3/dsp_msg[34] at 4.72 fF of top net
-    # passed its check, which the own budget measurement failed), so each
-    # output's load is counted here: the net's capacitance less the pin's
-    # own capacitance in the view, held to the budget less a margin for the
-    # route.
-    set budget_text [read [open constraints/rqs_slice_func.sdc]]
-    if {![regexp {\nset_load\s+([0-9.]+)\s+\[all_outputs\]} $budget_text -> load_budget]} {
-        utl::error FLW 92 "eco: no set_load on all outputs in the slice constraints"
-    }
-    set move_load [expr {$load_budget - 0.2}]
-    # Each corner's view gives the pin's own capacitance at that corner, and
-    # the net's capacitance is counted at both: sign-off read run T18's
-    # u_slice4/dsp_msg[44] at 4.85 fF at FF against 4.46 fF, while this count
-    # at SS alone gave it 3.94 fF of top net, since its loads' input pins
-    # weigh more at FF
-    foreach corner {slow fast} {
-        set own_loads($corner) [dict create]
-        set view_pin ""
-        foreach line [split [read [open $views/rqs_slice_$corner.lib]] \n] {
-            if {[regexp {^\s*pin\("([^"]+)"\)} $line -> view_pin]} {
-            } elseif {$view_pin ne "" && [regexp {^\s*capacitance\s*:\s*([0-9.]+)\s*;} $line -> value]} {
-                dict set own_loads($corner) $view_pin $value
-                set view_pin ""
+    # An output goes to a buffer beside it when its load is over the budget
+    # less a margin for the route, or when the extraction after an earlier
+    # pass's route found it over the budget itself (opens step below)
+    set move_load [expr {[output_load_budget] - 0.2}]
+    set forced [dict create]
+    if {[file exists $reports/eco_load_pins.rpt]} {
+        set forced_file [open $reports/eco_load_pins.rpt]
+        foreach line [split [read $forced_file] \n] {
+            if {[llength $line] > 0} {
+                dict set forced [lindex $line 0] 1
             }
         }
+        close $forced_file
     }
     set loads_file [open $reports/eco_slice_loads.rpt w]
-    set counted 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "rqs_slice"} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            set pin_name [[$iterm getMTerm] getName]
-            set sta_net [sta::find_net [$net getName]]
-            if {$sta_net eq "NULL" || $sta_net eq ""} {
-                utl::error FLW 95 "eco: the timer has no net [$net getName]"
-            }
-            set load 0.0
-            foreach corner {slow fast} {
-                if {![dict exists $own_loads($corner) $pin_name]} {
-                    utl::error FLW 93 "eco: the $corner slice view gives no capacitance for $pin_name"
-                }
-                set load [expr {max($load, [sta::Net_capacitance $sta_net [sta::find_scene $corner] max] * 1e15 -
-                                 [dict get $own_loads($corner) $pin_name])}]
-            }
-            incr counted
-            if {$load > $move_load} {
-                puts $loads_file [format "%s/%s %.2f %.2f %.2f (VIOLATED)" [$inst getName] $pin_name $move_load $load [expr {$move_load - $load}]]
-            }
+    dict for {name load} [slice_output_loads $block $views] {
+        if {$load > $move_load || [dict exists $forced $name]} {
+            puts $loads_file [format "%s %.2f %.2f %.2f (VIOLATED)" $name $move_load $load [expr {$move_load - $load}]]
         }
     }
     close $loads_file
-    if {$counted < 1000} {
-        utl::error FLW 94 "eco: only $counted slice output loads counted"
-    }
 
     # Placed cells by row, as spans of x, for the free-site search
     set row_spans [dict create]
@@ -657,6 +692,22 @@ if {$step eq "opens"} {
     set opens_file [open $reports/eco_open_nets.rpt w]
     puts $opens_file [join [dict keys $open_nets] \n]
     close $opens_file
+
+    # Slice outputs over their budget on the routed wires. The route's new
+    # neighbours add coupling: in run T23 u_slice5/dsp_msg[32], under the
+    # repair's margin before the route, read 4.238 fF at FF in sign-off
+    # against 4.087 fF after it.
+    set load_budget [output_load_budget]
+    set over {}
+    dict for {name load} [slice_output_loads $block $views] {
+        if {$load > $load_budget} {
+            lappend over [format "%s %.2f" $name $load]
+        }
+    }
+    puts "eco: [llength $over] slice outputs over their $load_budget fF budget on the routed wires"
+    set over_file [open $reports/eco_load_pins_new.rpt w]
+    puts $over_file [join $over \n]
+    close $over_file
     exit
 }
 
