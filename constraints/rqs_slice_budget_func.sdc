@@ -21,10 +21,10 @@ set hold_uncertainty     8
 # Every share counts from the mean clock arrival at the slice's own flops.
 # Ports carry no clock tree, so each input delay adds that arrival and each
 # output delay takes it off. The figures are the mean arrivals at SS that
-# the views stage of run S10 reported; a new slice build writes its own in
+# the views stage of run S11 reported; a new slice build writes its own in
 # the views' rqs_slice_<corner>_clocks.txt, and these two lines must follow.
-set core_insertion 222.7
-set ring_insertion 136.2
+set core_insertion 222.4
+set ring_insertion 136.1
 
 # ------------------------------------------------------------------------------
 # Clocks

@@ -16,8 +16,8 @@ set hold_uncertainty     8
 
 # Mean clock arrival at the slice's own flops at SS (views of run S10), as
 # in the functional budgets
-set core_insertion 222.7
-set ring_insertion 136.2
+set core_insertion 222.4
+set ring_insertion 136.1
 
 # ------------------------------------------------------------------------------
 # Clocks
