@@ -14,7 +14,7 @@ set output_load          4.0
 set setup_uncertainty    35
 set hold_uncertainty     8
 
-# Mean clock arrival at the slice's own flops at SS (views of run S10), as
+# Mean clock arrival at the slice's own flops at SS (views of run S11), as
 # in the functional budgets
 set core_insertion 222.4
 set ring_insertion 136.1
