@@ -460,7 +460,12 @@ results and from the hand-off list, not from a review of the plan.
        differ only in ``optimize_mirroring`` (8,608 against 8,607 cells
        mirrored), so the place stage itself repeats. The difference of
        runs T16 and T19 lies in their inputs or an earlier stage, which
-       were not kept
+       were not kept. The slice built twice from empty folders at the same
+       stage keys (runs S10 and S11) has byte-identical databases up to its
+       placement; its tree stage's logs differ in one line, the wire length
+       after the legaliser's mirroring (170,613.3 against 170,613.5 um),
+       and every later stage differs from there (setup +14.2 against
+       +11.0 ps at sign-off)
    * - C15
      - The ECO's slew step wrote the routed database again after an
        extraction, which reorders the wires and drops the router's
@@ -502,17 +507,22 @@ results and from the hand-off list, not from a review of the plan.
      - The routing stages take the clock range from the script's head, and
        every slice tap gets a buffer of its own on the free site nearest its
        pin, so the crossbars become non-leaf nets on M6 and M7 and only the
-       tap drops go lower. ``scripts/measure_tree_layers.sh`` reports every
-       tree net's routed layers and fails on a wire outside M6 and M7 more
-       than 3 um from a pin of its net (``make tree-layers-bad``).
+       tap drops go lower; the tap nets are routed again alone on M6 and M7
+       before the detailed route, and the ECO fixes the held tree wires
+       before its route. The centre buffer stands clear of the spine's M5
+       supply pair, and each vertical tree net gets an M7 lane of its own
+       before the detailed route (``tree_lanes.tcl``).
+       ``scripts/measure_tree_layers.sh`` reports every tree net's routed
+       layers and fails on a wire outside M6 and M7 more than 3 um from a
+       pin of its net (``make tree-layers-bad``).
      - ``scripts/measure_tree_layers.sh``
-     - open, first attempt (runs T20 and T21): 35 of the 36 tree nets pass
-       on T21's final database. ``clk_centre`` leaves its driver on M5 for
-       3.56 um, 3.26 um from the pin at its far end (``signoff/pending``).
-       On run T20 the ring tap nets ran about 10 um on M2 and M4, and the
-       ECO routed 20 tree nets again off their layers; routing the tap nets
-       alone on M6 and M7 and fixing the tree's wires through the ECO closed
-       both in run T21
+     - closed (run T23): 36 of 36 tree nets on M6 and M7, every lower wire
+       within 1.66 um of a pin of its net, on the route and the final
+       database. The check failed before each mend on the data of runs
+       T20 (20 nets on the final database), T21 (``clk_centre``), T22 (two
+       nets) and T22b (one net). T22b's ``clk_trunk_1`` left M7 for 3.9 um
+       of M5 at a place in the spine where no cause was found; T23's lanes
+       do not pass there, and the lanes do not know that place
    * - H1
      - No ``make`` target gathers the hand-off views of both levels (GDS,
        LEF, Liberty, netlist, SPEF, SDC) as one set.

@@ -1503,8 +1503,17 @@ measurements are given below.
    * - The H-tree layer check passes a wire below M6 that lies within
        3 um of a pin of its net
      - The reach was set at the head of ``htree.tcl`` before the first
-       route and is not derived from the power grid. On run T21 the pin
-       drops reach 0.7 um at most, but for ``clk_centre`` (3.26 um)
+       route and is not derived from the power grid. On run T23 every drop
+       lies within 1.66 um of a pin of its net
+   * - The M7 lanes of the vertical tree nets (``tree_lanes.tcl``) are
+       chosen from the global router's guides of the other nets, not from
+       the detailed router's rules
+     - In run T22b a lane's net left M7 for 3.9 um of M5 at a place in the
+       spine where no other shape, supply wire or obstruction on M7 was
+       found; the same detour had appeared there in run T22 on another
+       tree net. The lanes of run T23 do not pass that place, by their
+       choice and not by a rule, so a later layout can meet it again.
+       The layer check then fails
    * - The hold-buffer count relies on the names that OpenROAD's hold
        repair gives (``hold<N>``)
      - A buffer inserted under another name is counted only when
