@@ -24,16 +24,16 @@ rqs_top,bench_ingress_per_kcycle,1000
 rqs_top,bench_slice_enq_per_kcycle,1000
 rqs_top,bench_workload_end_ns,6389
 rqs_top,bench_workload_start_ns,3447
-rqs_top,cell_area_um2,4140.97
+rqs_top,cell_area_um2,4151.82
 rqs_top,core_area_um2,122918
 rqs_top,die_area_um2,123430
 rqs_top,excepted_endpoints,771
 rqs_top,exceptions,15
-rqs_top,hold_slack_ns,0.010004
+rqs_top,hold_slack_ns,0.010022
 rqs_top,max_delays_ns,1.576
 rqs_top,period_ns,1.176
-rqs_top,power_mw,330.297
-rqs_top,setup_slack_ns,0.022931
+rqs_top,power_mw,330.378
+rqs_top,setup_slack_ns,0.051294
 rqs_top,synth_cells,16139
 rqs_top,timed_endpoints,31071
-rqs_top,wire_length_um,372962
+rqs_top,wire_length_um,373169
