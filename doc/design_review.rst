@@ -359,16 +359,16 @@ results and from the hand-off list, not from a review of the plan.
        commit 56d2510 found every stage up to date, and with the committed
        SDC it would build the top again from its tree.
      - high
-     - One clean build. Second attempt: runs S10, T20 and T21 from an
-       empty build folder in a fresh clone, every stage by ``make``.
+     - One clean build. Third attempt: runs S11 and T23, both levels built
+       by ``make`` in one fresh clone whose build folder began empty, with
+       sign-off, ``make measure``, ``make handoff`` and ``make
+       cross-report`` on that data.
      - ``make signoff`` from an empty build folder
-     - open: every stage of S10 and T21 has the key of commit cb4bcaf, but
-       T21 reran the top's detailed route onward in a copy of T20's build
-       folder after two fixes, so no single ``make signoff`` ran them all.
-       S10 passed its sign-off with ``--record`` and with ``--release``;
-       T21 passed its sign-off with
-       ``--record`` (SIGNOFF PASS, 29 checks); ``--release`` was not run
-       for the top
+     - open: the parts of ``make signoff`` ran one by one, not as one call,
+       and T23's ECO onward was built a second time after the ECO gained
+       its post-route load check (commit 38978ce). S11 passed its sign-off
+       with ``--record`` and ``--release``; T23 passed its sign-off with
+       ``--record`` (SIGNOFF PASS, 29 checks) and with ``--release`` (SIGNOFF PASS, 30 checks, at commit b44a601)
    * - C8
      - The README's status paragraph, table notes and list of weaknesses
        had grown into a run log, so the table of targets was no longer

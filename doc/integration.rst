@@ -105,7 +105,7 @@ are asynchronous to each other. Both enter on the south edge of the die, and
 each is distributed by a scripted H-tree on M7 and M6 from its own pin to
 one tap at every slice (Rockfowl-RQS specification, section 9.1). The clock
 pins of the slice are listed below, with what the top must deliver at them
-at SS and what it delivered in run T21.
+at SS and what it delivered in run T23.
 
 .. list-table::
    :header-rows: 1
@@ -114,33 +114,33 @@ at SS and what it delivered in run T21.
    * - Pin
      - Layer and place
      - Budget at SS
-     - Delivered (T21 measure)
+     - Delivered (T23 measure)
      - Status
    * - ``clk``
      - M6, spine-facing edge, y 66.512 um
      - arrival at most 330 ps, spread 20 ps, transition 45 ps
-     - arrival at most 274.6 ps, spread 3.6 ps, transition at most
-       20.0 ps
+     - arrival at most 275.2 ps, spread 3.2 ps, transition at most
+       19.9 ps
      - met
    * - ``ring_clk``
      - M5, south edge, x 79.740 um (R0)
      - spread 20 ps, transition 45 ps
-     - spread 3.7 ps, transition at most 22.9 ps
+     - spread 2.9 ps, transition at most 23.1 ps
      - met
 
 The arrival is the late arrival at the pin from the edge at the top's
 ``clk`` pin, with the 5% derate. The spread and the transition are taken at
 the loads of the slice's clock net next to the pin, so they include the
 slice's own wire from the pin. Over both levels, the insertion and skew at
-SS are 507.3 ps and 68.0 ps on ``clk``, over every register but the
-slices' SRAM clock pins, and 372.5 ps and 22.5 ps on ``ring_clk`` (T21
+SS are 512.9 ps and 72.4 ps on ``clk``, over every register but the
+slices' SRAM clock pins, and 370.4 ps and 21.4 ps on ``ring_clk`` (T23
 measure), within the limits of the specification.
 
 The slice's own insertion at SS is given in its timing view as the
-``max_clock_tree_path`` of ``clk`` (251.0 ps rise in the views of run S10),
+``max_clock_tree_path`` of ``clk`` (250.6 ps rise in the views of run S11),
 and the views stage reports the register count and mean arrival of each
-clock (``rqs_slice_<corner>_clocks.txt``). The mean arrival of the S10
-views at SS is 222.7 ps on ``clk`` and 136.2 ps on ``ring_clk``.
+clock (``rqs_slice_<corner>_clocks.txt``). The mean arrival of the S11
+views at SS is 222.4 ps on ``clk`` and 136.1 ps on ``ring_clk``.
 
 The top balances its spine registers to the mean tap arrival plus the
 view's ``max_clock_tree_path``, and its ``ring_clk`` registers to the mean
@@ -301,8 +301,8 @@ The budgets are written as plain SDC, one file per mode
 They source no other file. Because a port has no clock tree, each input delay adds
 the slice's mean flop arrival to the outside share and each output delay
 takes it off the outside share, with minimum delays equal to that arrival
-and its negative. The files take 222.7 ps on ``clk`` and 136.2 ps on
-``ring_clk`` from the views of run S10. A new slice build changes these two
+and its negative. The files take 222.4 ps on ``clk`` and 136.1 ps on
+``ring_clk`` from the views of run S11. A new slice build changes these two
 figures. The slice of run S7 timed with the functional budget SDC of its
 own figures in OpenSTA at SS read setup +13.4 ps and hold +22.9 ps.
 
@@ -320,8 +320,8 @@ flat design of both levels. Each share is taken from the last cell inside
 the slice to the first cell outside, so the slice's own wire from the pin
 to that cell counts against the top.
 
-Every budget is met at all eight instances on the final data of runs S10
-and T21. The figures are given below, the worst of the eight instances for each
+Every budget is met at all eight instances on the final data of runs S11
+and T23. The figures are given below, the worst of the eight instances for each
 row, and the clock pins are given in section 3.
 
 .. list-table::
@@ -330,7 +330,7 @@ row, and the clock pins are given in section 3.
 
    * - Budget
      - Limit
-     - Worst delivered (T21 measure)
+     - Worst delivered (T23 measure)
      - Status
    * - Outside shares of the port groups, the partner and ring crossings
        included
@@ -343,11 +343,13 @@ row, and the clock pins are given in section 3.
      - met
    * - Output load
      - 4.0 fF
-     - 3.76 fF (``u_slice7/dsp_msg[42]``)
+     - 3.68 fF at SS (``u_slice7/ring_out_data[20]``); 3.999 fF at FF
+       (``u_slice5/dsp_msg[24]``) by the closing ECO's count, which
+       equals sign-off's
      - met
    * - Top static drop at the slice supply pins
      - 2.5%
-     - 2.00% (T21 sign-off)
+     - 2.00% (T23 sign-off)
      - met
 
 ``scan_en`` and the scan chains are not measured. In ``func`` ``scan_en``
@@ -517,7 +519,7 @@ The limits of the views are given below.
        measurement and met by the top's ECO, not by the timer's limit check
    * - Two hold arcs of ``scan_en`` to ``ring_clk`` keep the model's value
      - Those arcs lack the slice's 5% on-chip variation
-   * - The budget SDCs hold the mean flop arrival of the views of run S10
+   * - The budget SDCs hold the mean flop arrival of the views of run S11
      - They must be brought up to the clock report of any new slice build
 
 8 Open items
@@ -525,9 +527,9 @@ The limits of the views are given below.
 
 The items that are still open are listed below with their figure and the
 run that made it. Flat setup and hold of both levels at SS and FF, both
-clocks' insertion, skew and tap spread, the clock pin transitions and every
-slice budget pass on runs S10 and T21, and the hand-off views reproduce
-the final stages' slack within 0.05 ps.
+clocks' insertion, skew and tap spread, the clock pin transitions, the
+H-tree's layers and every slice budget pass on runs S11 and T23, and the
+hand-off views reproduce the final stages' slack within 0.05 ps.
 
 .. list-table::
    :header-rows: 1
@@ -536,11 +538,14 @@ the final stages' slack within 0.05 ps.
    * - Item
      - Figure
      - Run
-   * - H-tree wires on M6 and M7 but for drops within 3 um of a pin
-     - 35 of 36 nets; ``clk_centre`` leaves its driver on M5 for 3.56 um
-     - T21 measure
-   * - Release run from a clean checkout at one commit, and
-       ``signoff run --release`` for the top
-     - every stage built by ``make`` from an empty build folder, the top's
-       detailed route onward a second time in a copy
-     - S10, T20, T21
+   * - Slice output loads at FF: the budget measurement counts at SS only
+     - 3.68 fF at SS by the measurement; 3.999 fF at FF
+       (``u_slice5/dsp_msg[24]``) by the closing ECO's count, which equals
+       sign-off's
+     - T23 measure; the ECO's count on T23's final parasitics
+   * - Release run as one ``make signoff`` call from an empty build
+       folder at one commit
+     - every stage built by ``make`` from an empty build folder and both
+       levels in SIGNOFF PASS with ``--release``, but the parts run one by
+       one and the top's ECO onward built twice
+     - S11, T23

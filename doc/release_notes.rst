@@ -13,10 +13,11 @@ Rockfowl-RQS release notes
 
 Release 1.0 of Rockfowl-RQS is the hard block ``rqs_top``: the spine and
 eight placements of the hardened slice ``rqs_slice``, in ASAP7 at 850 MHz.
-It has not been released. Its figures rest on runs S10 (slice) and T21
-(top) of one build folder that began empty in a fresh clone, in which the
-top's detailed route onward ran a second time after two fixes, not on one
-release run at one commit, and the items of section 4 are still open.
+Both levels are in SIGNOFF PASS with ``--release`` on runs S11 (slice)
+and T23 (top), built by ``make`` in one fresh clone whose build folder
+began empty. The release is not declared: the parts of ``make signoff``
+ran one by one rather than as one call at one commit, the top's closing
+ECO onward was built twice, and the items of section 4 are open.
 
 2 Contents
 ==========
@@ -43,7 +44,7 @@ carries these notes.
        ``runs/handoff_manifest.rst``
    * - Cross-partition path report
      - ``make cross-report``, committed in ``runs/cross_partition/`` from
-       runs S10 and T21
+       runs S11 and T23
    * - Specification, interface, integration notes, design review
      - ``doc/``
    * - Run records and sign-off figures
@@ -63,31 +64,33 @@ only SIGNOFF PASS is signed off.
      - Run
      - Verdict and main figures
    * - ``rqs_slice``
-     - S10 sign-off, ``--record``, commit 2222548
-     - SIGNOFF PASS, 28 checks; setup +14.2 ps, hold +6.2 ps, IR drop
+     - S11 sign-off, ``--record``, commit 0a3547c
+     - SIGNOFF PASS, 28 checks; setup +11.0 ps, hold +7.1 ps, IR drop
        0.33%, mutants 90% (100% in control)
    * - ``rqs_slice``
-     - S10 release, ``--release``, commit 2222548
+     - S11 release, ``--release``, commit 514127b
      - SIGNOFF PASS, 29 checks
    * - ``rqs_top``
-     - T21 sign-off, ``--record``, commit 31cfe11
-     - SIGNOFF PASS, 29 checks; setup +22.9 ps, hold +10.0 ps, IR drop
-       2.00%, mutants 96.7% (95% in control), power 330.3 mW
+     - T23 sign-off, ``--record``, commit 9cfb659
+     - SIGNOFF PASS, 29 checks; setup +51.3 ps, hold +10.0 ps, IR drop
+       2.00%, mutants 96.7% (95% in control), power 330.4 mW
+   * - ``rqs_top``
+     - T23 release, ``--release``, commit b44a601
+     - SIGNOFF PASS, 30 checks
 
-The project's own measurements on run T21 pass flat setup and hold at SS
-and FF in both modes (+17.6 and +214.0 ps setup, +7.4 and +1.9 ps hold),
-the core clock's insertion (507.3 ps), skew over every register (68.0 ps)
-and tap spread (3.6 ps), the same for ``ring_clk``, cross-partition hold
-and every slice budget. The H-tree layer check fails on ``clk_centre``.
-``make handoff-test`` reproduces the final stages' slack from the hand-off
-views within 0.05 ps. ``signoff run --release`` was run for the slice
-only.
+The project's own measurements on run T23 pass flat setup and hold at SS
+and FF in both modes (+14.3 and +225.3 ps setup in ``func``, +7.1 and
++1.8 ps hold), the core clock's insertion (512.9 ps), skew over every
+register (72.4 ps) and tap spread (3.2 ps), the same for ``ring_clk``,
+the H-tree's layers (36 of 36 nets), cross-partition hold and every slice
+budget. ``make handoff-test`` reproduces the final stages' slack from the
+hand-off views within 0.05 ps.
 
 4 Open items
 ============
 
-Each item below is also listed in ``signoff/pending``, the design review
-or the specification's known limitations.
+Each item below is also listed in the design review or the
+specification's known limitations.
 
 .. list-table::
    :header-rows: 1
@@ -95,15 +98,18 @@ or the specification's known limitations.
 
    * - Item
      - Figure or reason
-   * - H-tree wires on M6 and M7 but for drops to pins
-     - 35 of 36 nets (run T21); ``clk_centre`` leaves its driver on M5 for
-       3.56 um, 3.26 um from the pin against the 3.0 um drop reach
-   * - Release run: ``make signoff`` then ``make handoff`` from an empty
-       build folder at the release commit, and ``signoff run --release``
-       for the top
-     - not made as one run: runs S10 and T21 built every stage by ``make``
-       from an empty build folder, with the top's detailed route onward
-       run again in a copy after two fixes
+   * - Release run: ``make signoff`` then ``make handoff`` as one call
+       from an empty build folder at the release commit
+     - not made as one call: runs S11 and T23 built every stage by
+       ``make`` from an empty build folder and passed ``--release`` at
+       both levels, with the parts run one by one
+   * - Slice output loads at FF: the budget measurement counts at SS only
+     - 3.68 fF at SS by the measurement; 3.999 fF at FF
+       (``u_slice5/dsp_msg[24]``) by the closing ECO's count, which equals
+       sign-off's, against 4 fF
+   * - ``make handoff-bad``, Liberty case
+     - failed on run T23's data: no reproduced top figure ends at a slice
+       pin, so the fault has no place (listed miss)
    * - SRAM timing and layout
      - typical-only timing with a 10% derate; the kit has no SRAM layouts,
        so the macros are black boxes in the GDS

@@ -1495,11 +1495,23 @@ measurements are given below.
    * - ``scripts/measure_insertion.tcl`` reads clock arrivals through the
        arrival procedures of the sign-off command's SDC helper
      - Those procedures are not a published interface of the command
-   * - The own measurements ran on the final data of runs S10 and T21,
-       but of their bad-input tests (``make measure-bad``) only
-       ``port_skew`` and ``make tree-layers-bad`` ran on that data
-     - Each failed its doctored input as it must. The other tests last
-       ran on the data of runs S7 and T10
+   * - The bad-input tests of the own measurements and the hand-off on
+       the final data of runs S11 and T23
+     - On that data every case of ``make measure-bad`` (flat timing,
+       insertion, port skew, cross-partition hold, clock pins, hold
+       buffers, SLVT and the tree layers), ``make tree-layers-bad``,
+       ``make measure-budgets-bad`` and ``make cross-report-bad`` each
+       passed their unchanged inputs and failed every doctored one, as they
+       must. ``make handoff-bad`` failed its Liberty case, which
+       found no reproduced top figure ending at a slice pin to put its
+       fault on; its SPEF, abstract and SDC cases failed as they must. The
+       failing case stays in as a listed miss
+   * - The slice budget measurement counts output loads at SS only
+     - Sign-off and the closing ECO count them at both corners, and the
+       loads' input pins weigh more at FF. On run T23's final data the
+       measurement's largest load is 3.68 fF at SS; the ECO's count, which
+       equals sign-off's, gives 3.999 fF at FF on ``u_slice5/dsp_msg[24]``
+       against the 4 fF budget, met
    * - The H-tree layer check passes a wire below M6 that lies within
        3 um of a pin of its net
      - The reach was set at the head of ``htree.tcl`` before the first
@@ -1610,10 +1622,11 @@ The limits of the closing repair, of the build and of CI are given below.
        29.4 to 34.6 ps routed
    * - No single ``make signoff`` from an empty build folder has ended
        (design review, finding C7)
-     - Runs S10, T20 and T21 built both levels by ``make`` from an empty
-       build folder, and every stage of S10 and T21 has the key of one
-       commit, but T21 reran the top from its detailed route in a copy of
-       T20's folder after two fixes
+     - Runs S11 and T23 built both levels by ``make`` in one clone whose
+       build folder began empty, and their sign-off, measurements,
+       hand-off and cross-partition report ran there, but as separate
+       commands, and T23's closing ECO onward was built a second time
+       after the ECO gained its post-route load check
    * - The slice of run S8 failed sign-off (sdc and electrical)
      - Both causes are fixed in the flow (clock pins' BUFx4 drive with a
        320 ps input edge, a buffer on every input that reaches logic).

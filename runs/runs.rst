@@ -457,6 +457,54 @@ this folder.
      - 0
      - \-
      - s10_t20_t21_balanced_ports_tree_layers.rst
+   * - S11
+     - slice
+     - 258e1b5
+     - GDS and views again from an empty build folder at S10's stage keys;
+       differs from S10 from the tree stage's legaliser on
+     - +11.0 (final, extracted)
+     - 0.0
+     - +7.1 (FF, final, extracted)
+     - 0
+     - 0
+     - 5,508.4
+     - s11_t22_t23_tree_lanes_release.rst
+   * - T22
+     - top
+     - 258e1b5
+     - T21's folder, tree stage onward with the centre buffer clear of the
+       M5 supply pair; stopped in the ECO, two tree nets off M6 and M7
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - s11_t22_t23_tree_lanes_release.rst
+   * - T22b
+     - top
+     - 258e1b5
+     - T22's global route, detailed route with M7 lanes for the vertical
+       tree nets; one tree net off M6 and M7
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - s11_t22_t23_tree_lanes_release.rst
+   * - T23
+     - top
+     - 258e1b5
+     - GDS from an empty build folder on S11's views, centre buffer rule
+       and lanes; the ECO onward again with the post-route load check
+     - +50.4 (final, extracted)
+     - 0.0
+     - +10.0 (FF, final, extracted)
+     - 0
+     - 0
+     - \-
+     - s11_t22_t23_tree_lanes_release.rst
 
 2 Sign-off and measurement runs
 ===============================
@@ -580,3 +628,37 @@ the status of the design after each run are kept in Result history.
        handoff-test``: every view written, every figure from the views
        within 0.05 ps of the final stages'
      - Final data of runs S10 and T21
+   * - S11 sign-off
+     - The slice's whole sign-off run, ``signoff run signoff/rqs_slice.toml
+       -j 4 --record``, in the release clone (``/work/rel3``) at commit
+       0a3547c: SIGNOFF PASS, 28 checks, setup +11.0 ps, hold +7.1 ps, IR
+       drop 0.33%, mutants 90% (100% in control), power 40.63 mW
+     - Layout of run S11
+   * - S11 release
+     - ``signoff run signoff/rqs_slice.toml -j 4 --release`` at commit
+       514127b, which holds S11's record: SIGNOFF PASS, 29 checks
+     - Layout of run S11
+   * - T23 sign-off
+     - The top's whole sign-off run, ``signoff run signoff/rqs_top.toml -j
+       8 --record``, in the release clone at commit 9cfb659: SIGNOFF PASS,
+       29 checks, setup +51.3 ps, hold +10.0 ps, IR drop 2.00%, mutants
+       96.7% (95% in control), power 330.4 mW. A run on the first ECO's
+       layout failed ``electrical`` on one slice output's load and was
+       stopped
+     - Layout of run T23 with run S11's slice
+   * - T23 release
+     - ``signoff run signoff/rqs_top.toml -j 12 --release`` at commit
+       b44a601, which holds T23's record: SIGNOFF PASS, 30 checks,
+       ``record`` 21 of 21 and ``levels`` among them
+     - Layout of run T23 with run S11's slice
+   * - T23 measure
+     - ``make measure`` at commit 9cfb659: flat timing, insertion and skew
+       over every register, the H-tree layer check (36 of 36 nets),
+       cross-partition hold, slice budgets, hold buffers, SLVT and the scan
+       input proof pass
+     - Final data of runs S11 and T23
+   * - T23 hand-off
+     - ``make handoff SLICE_RUN=S11 TOP_RUN=T23`` and ``make
+       handoff-test``: every view written, every figure from the views
+       within 0.05 ps of the final stages'; ``make cross-report`` passes
+     - Final data of runs S11 and T23

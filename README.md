@@ -2,55 +2,57 @@
 
 Rockfowl-RQS is the preemptive shortest-remaining-first RPC scheduler of a 400G SmartNIC. A spine takes one 64-bit request descriptor per cycle from the NIC receive pipeline and steers it to one of eight slices. Each slice serves 16 of the host's 128 cores. It reads the method's service class and cost estimate from a method table, files the request into cost-ordered rings in four class SRAMs, dispatches the cheapest waiting request to an idle core, preempts the longest running call for a strictly cheaper one, and steals work from its partner across the spine. The slice is one hardened partition (`rqs_slice`) placed eight times around the spine in the top level (`rqs_top`), in ASAP7 at 850 MHz (SS, 0.63 V, 100 C). The design synthesizes to about 302,000 cells (runs S7 and T13) and has 40 SRAM macros.
 
-![Routed top level of run T21: slice outlines, their SRAM macros (blue and green), the clk H-tree (orange) and the ring_clk H-tree (magenta)](doc/images/rqs_top_release.png)
+![Routed top level of run T23: slice outlines, their SRAM macros (blue and green), the clk H-tree (orange) and the ring_clk H-tree (magenta)](doc/images/rqs_top_release.png)
 
 ## Targets and results
 
-The table gives each target of the specification against the figures of runs S10 (slice) and T21 (top). Both come from one build folder that began empty in a fresh clone of `main`: S10 and T20 were built by `make slice-final` and `make top-gds` at commits 32fbb1e and 2222548, and T21 is T20's folder copied, in which `make top-gds` at commit cb4bcaf kept every stage up to the global route by its key and ran the detailed route onward again (record: `runs/s10_t20_t21_balanced_ports_tree_layers.rst`). Every stage of S10 and T21 has the key that commit cb4bcaf gives it, but no single `make signoff` ran them all. Measurements are from T21's final data (`make measure`), sign-off figures from the sign-off runs named. Timing is from extracted parasitics, and paths through the SRAMs are estimates because their timing views are typical-only.
+The table gives each target of the specification against the figures of runs S11 (slice) and T23 (top). Both were built by `make` in one fresh clone of `main` whose build folder began empty: S11 by `make slice-final` at commit 356d155, and T23 by `make top-gds` at commit 0a3547c, with its closing ECO onward built again at commit 38978ce after that ECO gained its check of the slice output loads on the routed wires (record: `runs/s11_t22_t23_tree_lanes_release.rst`). Sign-off, `make measure`, `make handoff` and `make cross-report` ran in the same clone on that data; they are the parts of `make signoff` run one by one. Timing is from extracted parasitics, and paths through the SRAMs are estimates because their timing views are typical-only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| testbench runs | all pass | 12 of 12 at both levels, gatesim passes | S10 sign-off, T21 sign-off |
+| testbench runs | all pass | 12 of 12 at both levels, gatesim passes | S11 sign-off, T23 sign-off |
 | ingress throughput | at least 999 per 1000 cycles | 1000 | bench (workload) |
 | slice enqueue throughput | at least 999 per 1000 cycles | 1000 | bench (burst) |
 | idle latency, ingress to dispatch | at most 16 cycles | 14 | bench (latency) |
 | coverage | 90% of lines and branches | 100% at both levels; one mirrored slice alone (u_slice4) 120 of 120 lines, 338 of 340 branches | sign-off, `make coverage-mirror` |
-| setup at SS, 850 MHz | no negative slack | slice +14.2 ps, top +22.9 ps, flat +17.6 ps | S10 sign-off, T21 sign-off, T21 measure |
-| hold at SS and FF | no negative slack | slice +6.2 ps, top +10.0 ps; flat +7.4 ps (SS), +1.9 ps (FF) | S10 sign-off, T21 sign-off, T21 measure |
-| insertion delay | at most 595 ps | 507.3 ps | T21 measure |
-| skew across both levels, every register but the slices' SRAM clock pins | at most 100 ps | 68.0 ps; the 466 output port registers at 491.1 to 499.1 ps | T21 measure |
-| tap arrival spread | at most 20 ps at SS | 3.6 ps | T21 measure |
-| `ring_clk` insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 372.5 ps, 22.5 ps, 3.7 ps | T21 measure |
-| clock pin transition at the slice taps | at most 45 ps at SS | 22.9 ps | T21 measure |
-| H-tree on M6 and M7, only drops to pins below | every tree net | 35 of 36 nets; `clk_centre` leaves its driver on M5 for 3.56 um, 3.26 um from the pin against the 3.0 um drop reach (listed miss) | T21 measure |
-| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | +7.4 ps at SS, +1.9 ps at FF over 5,714 paths | T21 measure |
-| slice output load | at most 4 fF | at most 3.76 fF (`u_slice7/dsp_msg[42]`), every output of all eight instances within | T21 measure |
-| hold buffers | under 10% of cell area | slice 5.47%, top 2.44% | T21 measure |
-| SLVT cells | at most 28% | slice 11.70%, top 10.53% | T21 measure |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 90%, 100% in control; top 96.7%, 95% in control | S10 sign-off, T21 sign-off |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.33%, top 2.00% | S10 sign-off, T21 sign-off |
-| slice die | at most 11,800 um2 | 11,793.0 um2 | S10 sign-off |
-| top die | at most 123,500 um2 | 123,430.3 um2 | T21 sign-off |
-| scan chains | at most 500 flops, one clock each | longest 402 (slice), 429 (spine), flush passes on both final netlists | S10, T21 |
-| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks, and SIGNOFF PASS with `--release`, 29 checks; top SIGNOFF PASS, 29 checks passed | S10 sign-off, S10 release, T21 sign-off |
+| setup at SS, 850 MHz | no negative slack | slice +11.0 ps, top +51.3 ps, flat +14.3 ps | S11 sign-off, T23 sign-off, T23 measure |
+| hold at SS and FF | no negative slack | slice +7.1 ps, top +10.0 ps; flat +7.1 ps (SS), +1.8 ps (FF) | S11 sign-off, T23 sign-off, T23 measure |
+| insertion delay | at most 595 ps | 512.9 ps | T23 measure |
+| skew across both levels, every register but the slices' SRAM clock pins | at most 100 ps | 72.4 ps; the 466 output port registers at 488.3 to 498.1 ps | T23 measure |
+| tap arrival spread | at most 20 ps at SS | 3.2 ps | T23 measure |
+| `ring_clk` insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 370.4 ps, 21.4 ps, 2.9 ps | T23 measure |
+| clock pin transition at the slice taps | at most 45 ps at SS | 23.1 ps | T23 measure |
+| H-tree on M6 and M7, only drops to pins below | every tree net | 36 of 36 nets; every lower wire within 1.66 um of a pin of its net (drop reach 3.0 um) | T23 measure |
+| hold on slice-to-spine and partner paths | met at SS and FF with 5% OCV | +7.1 ps at SS, +1.8 ps at FF over 5,714 paths | T23 measure |
+| slice output load | at most 4 fF | 3.999 fF at FF (`u_slice5/dsp_msg[24]`, the closing ECO's count, which equals sign-off's, run by hand on the final parasitics); 3.68 fF at SS by the own measurement, which counts at SS only | T23 final, T23 measure |
+| hold buffers | under 10% of cell area | slice 5.47%, top 2.58% | T23 measure |
+| SLVT cells | at most 28% | slice 11.69%, top 10.50% | T23 measure |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 90%, 100% in control; top 96.7%, 95% in control | S11 sign-off, T23 sign-off |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.33%, top 2.00% | S11 sign-off, T23 sign-off |
+| slice die | at most 11,800 um2 | 11,793.0 um2 | S11 sign-off |
+| top die | at most 123,500 um2 | 123,430.3 um2 | T23 sign-off |
+| scan chains | at most 500 flops, one clock each | longest 402 (slice), 429 (spine), flush passes on both final netlists | S11, T23 |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS, 28 checks, and SIGNOFF PASS with `--release`, 29 checks; top SIGNOFF PASS, 29 checks, and SIGNOFF PASS with `--release`, 30 checks | S11 sign-off, S11 release, T23 sign-off, T23 release |
 
 ## Status
 
-The slice is in SIGNOFF PASS, with `--record` and with `--release` (run S10). The top of run T21 passes every flat timing figure at SS and FF, both clocks' insertion, skew over every register, tap spread, cross-partition hold, every slice budget and the hand-off test, and its sign-off with `--record` ended in SIGNOFF PASS (setup +22.9 ps, hold +10.0 ps, DRC, LVS, IR drop 2.00%, mutants 96.7%). The design is not released: the H-tree layer check fails on one net, and no single `make signoff` has built both levels. The RTL is frozen (specification, section 12).
+The slice is in SIGNOFF PASS, with `--record` and with `--release` (run S11). The top of run T23 passes every own measurement (flat timing at SS and FF, both clocks' insertion, skew over every register, tap spread, the H-tree's layers, cross-partition hold, every slice budget, hold buffers, SLVT, the scan input proof), the hand-off test and the cross-partition report, and its sign-off with `--record` ended in SIGNOFF PASS, 29 checks (setup +51.3 ps, hold +10.0 ps, DRC, LVS, IR drop 2.00%, mutants 96.7%, power 330.4 mW). Both levels then passed `signoff run --release` at commit b44a601, which holds their records. The design is not declared released: the release run as one `make signoff` call at one commit has not been made. The RTL is frozen (specification, section 12).
 
 Closed:
 
-- The output port registers are back on the balanced tree and count in skew; sign-off's skew exemption for them is gone (design review, findings S4, C3 and C16). The early output branch that clocked them before is in `flow/rqs_top/cts.tcl` and `early_branch.tcl` at commit 32fbb1e, which built runs T16 to T19.
-- The H-tree's trunk, bars and crossbars are routed on M6 and M7, which the routing stages take from the head of `flow/rqs_top/htree.tcl`; the ring tap drops run on M6, and the closing ECO keeps the tree's wires (finding C17, but for one net).
-- Flat setup and hold across both levels, cross-partition hold, insertion, skew, tap spread, clock pin transitions, hold buffers and SLVT share (T21 measure).
-- The hand-off views and their test, the slice budgets, the budget SDCs' latency lines (run S10) and the H-tree script (findings H1, H2, H3).
-- Scan flush through every chain of both final netlists (S10, T21).
-- The top's place stage repeats its netlist on one input (finding C14, the earlier difference untraced).
+- The H-tree runs on M6 and M7 with only drops to pins below on all 36 of its nets (finding C17): the routing stages take the layers from the head of `flow/rqs_top/htree.tcl`, a tap buffer beside each slice pin makes the crossbars non-leaf nets, the centre buffer stands clear of the spine's M5 supply pair, each vertical tree net gets an M7 lane of its own before the detailed route (`flow/rqs_top/tree_lanes.tcl`), and the closing ECO keeps the tree's wires.
+- The output port registers are on the balanced tree and count in skew; sign-off's skew exemption for them is gone (findings S4, C3 and C16). The early output branch that clocked them before is in `flow/rqs_top/cts.tcl` and `early_branch.tcl` at commit 32fbb1e, which built runs T16 to T19.
+- The closing ECO counts every slice output's load on its routed wires at both corners and repairs again until none is over the budget (T23's first ECO left `u_slice5/dsp_msg[32]` at 4.151 fF, which sign-off failed).
+- Both levels built by `make` in one clone whose build folder began empty, with sign-off, measurements, hand-off and cross-partition report on that data (runs S11 and T23; finding C7 but for one `make signoff` call).
+- The hand-off views and their test, the slice budgets, the budget SDCs' latency lines (run S11) and the H-tree script (findings H1, H2, H3); scan flush through every chain of both final netlists (S11, T23).
 
-Open, each in `signoff/pending`, the design review or the release notes:
+Open, each in the design review, the release notes or the specification's known limitations:
 
-- `clk_centre` leaves its driver on M5 for 3.56 um, 3.26 um from the pin against the 3.0 um drop reach (finding C17).
-- The release run: one `make signoff` then `make handoff` from an empty build folder at one commit, and `signoff run --release` for the top (finding C7, issue 15).
+- One `make signoff` call from an empty build folder at one commit: runs S11 and T23 ran its parts one by one in one clone, and T23's ECO onward was built twice (finding C7).
+- The own slice budget measurement counts output loads at SS only; at FF the largest is 3.999 fF against 4 fF by the ECO's count, which equals sign-off's.
+- `make handoff-bad`: its Liberty fault found no top figure ending at a slice pin on T23's data and failed (listed miss); its other three cases failed their faults as they must.
+- The slice's tree stage does not repeat exactly from the same inputs (finding C14: S10 and S11).
+- The M7 lanes are chosen from the global router's guides; the detour that runs T22 and T22b met in the spine has no known cause.
 
 Release 1.0 is described, with its open items, in `doc/release_notes.rst`.
 
